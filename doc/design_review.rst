@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding below was worked as a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. The last column names the test or run that covers the finding; "open" means that it is not covered yet and stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The AXI clock divider took its phase from the block's own reset release. With the fabric's clock rising on odd core edges and the block's on even ones, an AXI input with 1,040 ps of external delay is captured 943 ps after launch and misses by 127 ps.
+     - high
+     - The input ``axi_phase`` marks the core cycle before each fabric AXI edge, and the clock gate's enable register loads it in every cycle.
+     - bench runs ``test=resets`` and ``test=phase`` (both phases against reset release)
+   * - R2
+     - Clearing the divider under a joint reset either stopped ``axi_clk``, so the registered AXI reset never arrived, or ran it at the core rate.
+     - high
+     - The divider has no reset and follows ``axi_phase``, so ``axi_clk`` runs through every reset. The AXI reset is registered on ``axi_clk``.
+     - bench run ``test=resets`` (both resets together, first access after each)
+   * - R3
+     - In an 8x8 block with levels at (4,4), (4,0) and (3,3), the template of (3,3) missed its (x+1, y+1) neighbor (4,4), which lies in neither the column store nor the row store.
+     - high
+     - Each subblock row keeps the top-left level of the subblock that its entry last replaced.
+     - bench run ``test=template`` against the reference model
+   * - R4
+     - A throughput figure over the cycles in which all four lanes ran read 10.4 for lanes that ran at 0.8 bins per cycle, and bypass groups hid stalls.
+     - high
+     - Per lane, the costing cycles over the span from the first to the last costed bin of each candidate of 256 bins or more, a bypass group counting once, summed over the lanes. The raw figure is printed beside it.
+     - bench run ``test=workload`` (``FIGURE bins_per_cycle``, goal ``bench_bins_per_cycle``)
+   * - R5
+     - In an 8x8 transform-skip block in forward scan, (0,0) of subblock (0,1) takes its contexts from (0,3) of subblock (0,0), which no store kept.
+     - medium
+     - The template also keeps the bottom row and right column of the last coded subblocks, with their signs.
+     - bench run ``test=template`` against the reference model
+   * - R6
+     - With the SRAM read data used directly, about 618 ps were left for the selects, the update and the wires, against about 750 ps of logic.
+     - medium
+     - The read data is registered, the update writes from that register, and two forwarding registers cover the two previous bins.
+     - placed timing at SS; bench run ``test=hazard``
+   * - R7
+     - Budgets summing to 913 ps pass at each level but leave about -95 ps of flat slack, because each level lets port registers sit 30 ps off its mean clock and the unshared clock paths carry about 35 ps of OCV.
+     - medium
+     - The two budgets of a path sum to at most 813 ps, and hold budgets carry the same clock terms at FF.
+     - ``scripts/check_budgets.py``; flat timing (open)
+   * - R8
+     - With the SRAMs at about 1.0 W/mm2 and the die at 1.6 to 1.9 W/mm2, an M8 and M9 mesh fed at 50 um points drops about 2.7%, above a 2% share for the top.
+     - medium
+     - The top gets 2.5% and the lane 0.5%, and the top is fed at the encoder core's M9 feed points.
+     - ``ir`` check at each level (open)
+   * - R9
+     - In units of 1/256 bit a 24-bit rate saturates at 65,536 bits, which a 128x128 CU at low QP can pass.
+     - medium
+     - The rate is in units of 1/32 bit, accumulated wider and rounded once.
+     - bench run ``test=large`` (above 86,000 bits, and saturation)
+   * - R10
+     - ``fakeram7_128x64`` has no write mask, so an AXI write is a read and a write two cycles later, and a fork starting between them loses the write or the fork word.
+     - medium
+     - A command waits for an AXI access to finish, both halves included, and an AXI access waits for a running command.
+     - bench run ``test=axi_collide`` (a command in each cycle of an AXI write)
+   * - S1
+     - If the enable register of the AXI clock gate loads ``axi_phase`` itself, the gate passes the edge one core cycle after the fabric's, so every ``axi_clk`` edge is 943 ps away from the fabric's. Static timing against the block's own ``axi_clk`` and a bench that takes its AXI edges from that clock both pass.
+     - high
+     - The enable register loads the inverse of ``axi_phase``. The bench makes its own fabric clock, drives AXI inputs 1,040 ps after its edges and samples outputs on them.
+     - bench runs ``test=resets`` and ``test=phase``
+   * - S2
+     - Contexts 10 and 11 share one word, 11 is already adapted, and bins on 10, 40 and 11 follow. Bin 11 reads the word while bin 10's half is written. Forwarding by context index finds no match, so the SRAM's output of the collision is used.
+     - high
+     - The forwarding registers compare word addresses and carry the whole merged word. The SRAM model returns an unknown word on a collision.
+     - bench run ``test=hazard``; pipeline model ``update_pipeline.m``
+   * - S3
+     - A fork-only command between decisions can hang if ``lane_idle`` falls on release, or start queued candidates on the old states if it stays high.
+     - medium
+     - ``lane_idle`` is high whenever no candidate runs, including after reset and release. Commands block lookup grants, and mode decision holds back a new slice's headers until ``cmd_ready`` rises again.
+     - decision model ``decision.m``; bench run ``test=decisions``
