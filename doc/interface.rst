@@ -50,7 +50,7 @@ The AXI clock ``axi_clk`` is made inside the block by a clock gate on ``clk``. T
 
 Memories are not reset. The master table, the neighbor store (above row and left column) and the lanes' snapshots keep their contents through either reset.
 
-A core reset alone clears the lanes and the command unit. While it is asserted, and until ``seN_ready`` and ``cmd_ready`` rise again, no element or command is taken and no rate is returned. The AXI slave accepts no transfer while the core domain is in reset (its registers and the master table live there). A transfer that was accepted before the core reset completes with SLVERR. A write that is cut this way may or may not have reached the master table, and a cut read returns 0. After a core reset every lane waits for a fork (see `Decisions`_).
+A core reset alone clears the lanes and the command unit. A transfer taken in the cycle in which the reset is first seen low at the port is cleared with everything else. While it is asserted, and until ``seN_ready`` and ``cmd_ready`` rise again, no element or command is taken and no rate is returned. The AXI slave accepts no transfer while the core domain is in reset (its registers and the master table live there). A transfer that was accepted before the core reset completes with SLVERR. A write that is cut this way may or may not have reached the master table, and a cut read returns 0. After a core reset every lane waits for a fork (see `Decisions`_).
 
 An AXI reset alone clears the slave. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it is asserted and in the first ``axi_clk`` cycle after it is released. A master-table access that the core domain had already started completes there, and its response is dropped. Commands, candidates and rates are not affected.
 
@@ -334,7 +334,7 @@ Mode decision sends one ``COEF`` for every position that VVC visits: in a coded 
 Template
 ~~~~~~~~
 
-The lane keeps the levels of the already-coded positions of the block, saturated at 63. A position not yet coded in this block, or outside it, reads 0. For a position (x, y):
+The lane keeps the levels of the already-coded positions of the block, saturated at 63, and every template term below is taken from the stored level l. A position not yet coded in this block, or outside it, reads 0. For a position (x, y):
 
 * Regular coding uses the five neighbors (x+1, y), (x+2, y), (x, y+1), (x, y+2) and (x+1, y+1). ``sum1`` is the sum of ``min(l, 4 + (l & 1))`` for ``l > 3`` and ``l`` otherwise over the five, ``num`` the number of them that are nonzero, and ``sum`` the sum of their saturated levels. With ``d = x + y``:
 
@@ -342,7 +342,7 @@ The lane keeps the levels of the already-coded positions of the block, saturated
   - gtx offset ``o = min(sum1 - num, 4) + 1 + (d == 0 ? 15 : d < 3 ? 10 : d < 10 ? 5 : 0)`` for luma, ``min(sum1 - num, 4) + 1 + (d == 0 ? 5 : 0)`` for chroma, and ``o = 0`` for the block's last position (the first ``COEF`` of the block); the greater-than-1, parity and greater-than-3 flags use ``GT1 + o``, ``PAR + o`` and ``GT3 + o`` (``_C`` ranges for chroma);
   - Rice parameter ``k = rice(min(31, max(0, sum - 5 * b)))``, with ``b = 4`` in pass-one mode and ``b = 0`` in bypass mode, and ``rice`` the table below.
 
-* Transform-skip coding uses the left (x-1, y) and above (x, y-1) neighbors, their levels and signs. ``n`` is the number of them that are nonzero. The sig context is ``SIG_TS + n``, the greater-than-1 context ``GT1_TS + n``, the parity context ``PAR_TS`` and the greater-than-3 context ``GT3_TS``. The sign is context-coded, with context ``SIGN_TS + 0`` if both neighbors are zero or their signed levels cancel in sign (one positive and one negative), ``SIGN_TS + 1`` if neither is negative, and ``SIGN_TS + 2`` otherwise. The Rice parameter is 1.
+* Transform-skip coding uses the left (x-1, y) and above (x, y-1) neighbors, their levels and signs. ``n`` is the number of them that are nonzero. The sig context is ``SIG_TS + n``, the greater-than-1 context ``GT1_TS + n``, the parity context ``PAR_TS`` and the greater-than-3 context ``GT3_TS``. The sign is context-coded, with context ``SIGN_TS + 0`` if both neighbors are zero or their signed levels cancel in sign (one positive and one negative), ``SIGN_TS + 1`` if neither is negative, and ``SIGN_TS + 2`` otherwise. The Rice parameter is 1 in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +440,8 @@ A context-coded bin of value b costs ``COST[i]`` in units of 1/256 bit, where ``
 
 Each bin is costed and updated with the state that every earlier bin of the candidate has left, however close together bins of one context come. A bypass group of n bins costs 256 n.
 
+Elements whose fields lie outside the ranges above (a block size outside 2 to 5, a last position outside the block, a coefficient before any ``TB_START``) give an undefined rate.
+
 The rate is the sum of all the candidate's costs, rounded once to 1/32 bit as ``(sum + 4) >> 3`` and saturated at ``2^24 - 1``.
 
 Lane timing
@@ -490,9 +492,9 @@ Each lane holds two snapshots of the 512 states. A candidate starts from the lan
 
 A lane is idle whenever no candidate is running: after reset, while it waits for a command, and after a command has released it until its next candidate is granted its neighbor lookup. A candidate runs from the cycle after its lookup is granted until its rate has been returned.
 
-The command unit takes a command whenever ``cmd_ready`` is high. It then waits until every lane is idle and no AXI access to the master table is in progress, and runs its steps in the order commit, fork, neighbor update. Each of commit and fork takes 128 cycles of 128 bits. When the last step is done (or at once, for a command with none of bits 2 to 4), every lane is released and ``cmd_ready`` rises again. A command with none of bits 2 to 4 releases the lanes with their states unchanged.
+The command unit takes a command whenever ``cmd_ready`` is high. It then waits until every lane is idle and no AXI access to the master table is in progress, and runs its steps in the order commit, fork, neighbor update. Each of commit and fork takes 128 cycles of 128 bits. When the last step is done (or at once, for a command with none of bits 2 to 4), every lane is released and ``cmd_ready`` rises again. A command with none of bits 2 to 4 releases the lanes with their states unchanged. A commit copies the winning lane's merged states: the states that its last candidate adapted, and its current snapshot elsewhere, even when the lane ran no candidate in this decision and a fork has replaced its current snapshot since.
 
-From the cycle in which a command is taken until it completes, no lane is granted a neighbor lookup. A lane that was granted its lookup before the command was taken runs its candidate on the states from before the command, and the command waits until that candidate ends. A lane whose header is held in its queue, or whose lookup waits, starts after the command and sees its result.
+From the cycle after a command is taken until it completes, no lane is granted a neighbor lookup. A lane that was granted its lookup before the command was taken, or in the same cycle, runs its candidate on the states from before the command, and the command waits until that candidate ends. A lane whose header is held in its queue, or whose lookup waits, starts after the command and sees its result.
 
 After a core reset a lane starts no candidate until a command with the fork bit has completed. To start a new slice, software writes the slice's initial states to the master table over AXI and mode decision sends a fork-only command (``0x08``). Mode decision must hold back the new slice's headers until ``cmd_ready`` has risen again, since a header that reaches a released lane earlier can run on the old slice's states.
 
@@ -558,7 +560,7 @@ The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses mus
      - RW
      - state word of context c (0 to 511) in the master table
 
-A write to the master table is a read of the 64-bit word that holds two contexts, followed by a write of the merged word two cycles later. It waits for a running command, and a command waits for it (both halves). When a command and an AXI access to the master table are offered together, the order is free, but exactly one runs first and the other waits until it has completed; the AXI access returns the state from before the command or after it, never a mix.
+The master table keeps all 32 bits of a state as written; the lanes ignore bits 31:28 and write them as 0. A write to the master table is a read of the 64-bit word that holds two contexts, followed by a write of the merged word two cycles later. It waits for a running command, and a command waits for it (both halves). When a command and an AXI access to the master table are offered together, the order is free, but exactly one runs first and the other waits until it has completed; the AXI access returns the state from before the command or after it, never a mix.
 
 Lane ports
 ----------
@@ -591,7 +593,7 @@ Lane ports
    * - ``bin_costed``
      - out
      - 1
-     - high for one cycle for each costing cycle, 1 cycle after it, so the last pulse of a candidate comes one cycle before its ``rate_valid``; the top's ``LANE_PERF`` counts it
+     - high for one cycle for each costing cycle, 1 cycle after it, so the last pulse of a candidate comes one cycle before its ``rate_valid`` when its last costing cycle has bins; the top's ``LANE_PERF`` counts it
    * - ``fork_valid``, ``fork_addr``, ``fork_data``
      - in
      - 1, 7, 128
