@@ -91,9 +91,9 @@ Each lane N (0 to 3) has one valid/ready stream from mode decision.
      - 24
      - the rate in units of 1/32 bit
 
-The element queue holds ``SE_QUEUE_DEPTH`` elements. ``seN_ready`` depends only on the queue's fill and is high whenever fewer than ``SE_QUEUE_DEPTH`` elements are held. Mode decision must keep ``seN_data`` stable while ``seN_valid`` is high and ``seN_ready`` is low. ``rateN_valid`` has no ready: mode decision always takes a rate.
+The element queue holds ``SE_QUEUE_DEPTH`` elements. ``seN_ready`` depends only on the queue's fill. The lane registers the port's handshake, so an element taken at the port reaches the queue two cycles later, and ``seN_ready`` is high only while the elements held and those on their way still leave room for one more. Mode decision must keep ``seN_data`` stable while ``seN_valid`` is high and ``seN_ready`` is low. ``rateN_valid`` has no ready: mode decision always takes a rate.
 
-Every element word has its kind in bits 63:60 and ``last`` in bit 59. ``last`` marks the final element of a candidate. Reserved bits are ignored.
+Every element word has its kind in bits 63:60 and ``last`` in bit 59. ``last`` marks the final element of a candidate. Reserved bits are ignored. An element other than a header that reaches the head of the queue between candidates is dropped, and a header inside a candidate is taken as an element without bins.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 // Rate estimation lane
 module rdo_lane #(
-  parameter int SE_QUEUE_DEPTH = 16
+  parameter int SE_QUEUE_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

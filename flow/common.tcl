@@ -1,0 +1,38 @@
+# Stage setup
+
+set flow_dir [file normalize [file dirname [info script]]]
+set project_root [file dirname $flow_dir]
+set level $::env(FLOW_LEVEL)
+set build_dir $project_root/build/flow/$level
+set report_dir $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $report_dir
+source $flow_dir/$level/settings.tcl
+
+# Read a stage database with the libraries of one corner, the SDC of one mode and the wire model
+proc load_stage {stage {corner SS} {mode func}} {
+  global build_dir platform_dir macro_libs project_root level
+  source $platform_dir/liberty_suppressions.tcl
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # Take the oldest release where the kit ships two, as the platform does.
+      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty [string map [list %corner% [string tolower $corner]] $lib]
+  }
+  read_db $build_dir/$stage.odb
+  read_sdc $project_root/constraints/$level.$mode.sdc
+  # Free scan_en again, so that its net is buffered and the shift paths are repaired with the functional ones.
+  unset_case_analysis [get_ports scan_en]
+  source $platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFL* DHL* DLL*}
+}
+
+# Write a stage database
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "wrote $build_dir/$stage.odb"
+}

@@ -1,0 +1,37 @@
+# daisy_rdo physical settings
+
+# Views
+set lane_master rdo_lane
+set sram_masters {fakeram7_128x64 fakeram7_2048x39}
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
+  $project_root/build/flow/rdo_lane/views/rdo_lane_%corner%.lib]
+
+# Floorplan
+set aspect_ratio 1.6
+set core_margin 1.08
+set macro_halo 1.08
+set lane_channel 9.0
+set port_column 5.4
+set fork_commit_width 16.0
+set neighbor_channel 10.8
+
+# Pins
+set south_pins {clk rst_n axi_phase s_axi_aresetn s_axi_* scan_en scan_in[*] scan_out[*]}
+set command_pins {cmd_valid cmd_ready cmd_data[*]}
+
+# Routing
+# Every third M7 track is reserved for the encoder core's frame-store fabric.
+set min_routing_layer M2
+set max_routing_layer M7
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_reserved_phase 2
+set supply_layers {M8 M9}
+
+# Scan
+set scan_chains 8
+
+# Placement
+set place_density 0.60

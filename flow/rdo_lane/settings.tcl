@@ -1,0 +1,31 @@
+# rdo_lane physical settings
+
+# Views
+set sram_masters {fakeregfile_128x64}
+set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+
+# Floorplan
+set target_utilization 0.54
+set core_height 40.5
+set core_margin 1.08
+set macro_halo 1.08
+set sram_channel 6.48
+set east_logic_width 8.64
+
+# Pins
+set west_pins {se_valid se_ready se_data[*] rate_valid rate_value[*]}
+set east_pins {clk rst_n scan_en scan_in[*] scan_out[*] fork_valid fork_addr[*] fork_data[*] cmd_done
+  commit_valid commit_addr[*] commit_data[*] lane_idle nbr_req_valid nbr_req_ready nbr_req_data[*]
+  nbr_rsp_valid nbr_rsp_data[*] cu_record[*] bin_costed}
+set pin_sides [list west $west_pins east $east_pins]
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# Scan
+set scan_chains 2
+
+# Placement
+set place_density 0.64

@@ -1,0 +1,22 @@
+# Steps of the test suite, sourced by run_tests.sh
+
+# Model and vectors
+step model python3 -m pytest -q tests/test_model.py
+
+# Budgets, and the check failing on a sum of 814 ps
+step budgets python3 scripts/check_budgets.py
+step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints tests/cases/lane_budgets_sum_814.tcl'
+
+# Function at both levels
+signoff_step lane_function run signoff/rdo_lane.toml --only lock,design,bench
+signoff_step top_function run signoff/daisy_rdo.toml --only lock,design,bench
+
+# Lane flow through global placement
+step lane_flow make ci-flow FLOW_THREADS=8
+signoff_step lane_early run signoff/rdo_lane.toml --early build/flow/rdo_lane/global_place.odb
+step lane_floorplan make check-floorplan FLOW_THREADS=8
+step lane_floorplan_bad_case make check-floorplan-case FLOW_THREADS=8
+
+# Top constraints on its synthesized netlist
+step top_synth make top-synth FLOW_THREADS=8
+signoff_step top_early run signoff/daisy_rdo.toml --early build/flow/daisy_rdo/synth.v
