@@ -634,5 +634,6 @@ Handshakes between the top and a lane, as seen at the lane's ports (cycle t is t
 * Fork: the lane registers the word at the end of cycle t and writes it to its current snapshot in cycle t+1.
 * Commit: ``commit_data`` holds the merged word of the request made in cycle t during cycle t+3. The top issues at most one request a cycle, for words 0 to 127 in order.
 * Lookup: ``nbr_req_valid`` stays high, with ``nbr_req_data`` stable, until the lane has registered a cycle in which ``nbr_req_ready`` was high. ``nbr_req_ready`` is a one-cycle grant. The top gives a lane no second grant until it has seen that lane's request low. ``nbr_rsp_valid`` is a one-cycle pulse with the response.
-* ``cmd_done`` is a one-cycle pulse to every lane at once. ``lane_idle`` falls in the cycle after the lane registers its grant, so the top counts a lane as running from the cycle of its grant.
+* ``cmd_done`` is a one-cycle pulse to every lane at once. ``lane_idle`` falls at the lane's port three cycles after the grant, because the grant passes the lane's input register, its state machine and its output register. The top therefore counts a lane as running from the cycle of its grant until it sees ``lane_idle`` low, and starts a command only when no lane counts as running.
+* A lookup response reaches the lane's ports after the lane has registered its grant, and ``cmd_done`` follows the last fork word. The lane registers every input from the top with the same latency, so it sees grants, responses, fork words, commit requests and ``cmd_done`` in the order in which the top drives them.
 * ``cu_record`` and ``lane_idle`` are levels. ``cu_record`` does not change while the lane is idle.

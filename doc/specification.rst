@@ -131,6 +131,30 @@ Candidates
 
 The first element of a candidate is its header. The lane sends one neighbor lookup for the header once the previous decision's command has completed, so that the answer includes that decision's neighbor update. The lookup's latency is part of the stall between decisions. The rate is accumulated with more fraction bits than it is returned with and rounded once. After its candidate ends, a lane raises ``lane_idle`` and starts no other candidate until the top reports with ``cmd_done`` that a command has completed. After reset a lane waits for a fork.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The decision protocol and the lane's update pipeline were model-checked before their RTL was written (see doc/models.rst). Writing the models settled the rules below, and the RTL must keep every one of them.
+
+Decisions:
+
+1. The lane registers every input from the top with the same latency, so it sees grants, lookup responses, fork words, commit requests and ``cmd_done`` in the order in which the top drives them. ``cmd_done`` follows the last fork word.
+2. A lookup response reaches the lane after the lane has registered its grant.
+3. The top counts a lane as running from the cycle of its grant until it sees ``lane_idle`` low, and starts a command only when no lane counts as running. ``lane_idle`` falls three cycles after the grant at the lane's ports, so a fixed window after the grant is not enough.
+4. No lookup is granted while a command waits or runs, and the neighbor update is written before ``cmd_ready`` rises.
+5. One arbiter gives the master-table port either to an AXI access or to a command's first step. A command that still waits for its lanes does not hold off AXI, and no command starts between the read and the write of an AXI write.
+6. A commit copies the winner's merged states, also after a fork. Mode decision must not name a lane in a commit before that lane's first fork after power-up.
+7. ``cmd_done`` releases a lane that waits for a fork only if the lane has taken a fork word since reset. It leaves a lane that is ready, or that waits for its grant, as it is.
+
+Update pipeline:
+
+1. Forwarding compares word addresses (bank and word) and carries the whole merged word as written. The register of the previous bin has priority over the older one.
+2. The other half of a forwarded word is the other context's merged state as selected.
+3. Read data of a word that is written in the same cycle is never selected, because that word is always held in a forwarding register.
+4. The dirty bit of a write must reach the select of the third bin after that write. It may be set up to two cycles late.
+5. The current snapshot is written only between candidates.
+6. A candidate starts only after the last write of the previous one has landed, and its start clears the dirty vector.
+
 Top
 ---
 

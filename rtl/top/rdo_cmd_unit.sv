@@ -62,12 +62,13 @@ module rdo_cmd_unit (
 
   assign winner = command[1:0];
 
-  // Count a lane as running from the cycle of its grant, before lane_idle falls
+  // Count a lane as running from the cycle of its grant until lane_idle is seen low.
+  // lane_idle falls three cycles after the grant at the lane's ports, so a fixed window is not used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_shadow <= '0;
     end else begin
-      grant_shadow <= lane_grant;
+      grant_shadow <= (grant_shadow & lane_idle) | lane_grant;
     end
   end
 
