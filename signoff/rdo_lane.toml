@@ -33,3 +33,188 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.sv"]
+
+# Lane port budgets in func, as constraints/lane_budgets.tcl sets them from constraints/lane_budgets.csv
+# The -40 ps minimum carries the clock terms of the hold budget (doc/budgets.rst).
+[[timing.port]]
+name = "se_valid"
+modes = ["func"]
+input_ns = [-0.040, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "se_data*"
+modes = ["func"]
+input_ns = [-0.040, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "se_ready"
+modes = ["func"]
+output_ns = [-0.040, 0.580]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rate_valid"
+modes = ["func"]
+output_ns = [-0.040, 0.580]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rate_value*"
+modes = ["func"]
+output_ns = [-0.040, 0.580]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fork_valid"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fork_addr*"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fork_data*"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "commit_valid"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "commit_addr*"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "commit_data*"
+modes = ["func"]
+output_ns = [-0.040, 0.310]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cmd_done"
+modes = ["func"]
+input_ns = [-0.040, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lane_idle"
+modes = ["func"]
+output_ns = [-0.040, 0.260]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bin_costed"
+modes = ["func"]
+output_ns = [-0.040, 0.260]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "nbr_req_valid"
+modes = ["func"]
+output_ns = [-0.040, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "nbr_req_data*"
+modes = ["func"]
+output_ns = [-0.040, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "nbr_req_ready"
+modes = ["func"]
+input_ns = [-0.040, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "nbr_rsp_valid"
+modes = ["func"]
+input_ns = [-0.040, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "nbr_rsp_data*"
+modes = ["func"]
+input_ns = [-0.040, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cu_record*"
+modes = ["func"]
+output_ns = [-0.040, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.040, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.040, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.040, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.040, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Tester, 30% of the shift period each way, as at the top
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clock port driver
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
