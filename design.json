@@ -77,10 +77,11 @@
       "+test=decisions",
       "+test=large",
       "+test=axi_collide",
-      "+test=resets",
-      "+test=phase",
+      "+test=resets +seed=1",
+      "+test=phase +seed=1",
       "+test=latency",
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

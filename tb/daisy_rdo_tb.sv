@@ -19,7 +19,7 @@ module daisy_rdo_tb;
   real    high_ns;
   real    low_ns;
   int     fabric_parity = 0;
-  longint cycle_limit = 400000;
+  longint cycle_limit = 300000;
 
   // Clocks
   logic   clk = 1'b0;
@@ -273,7 +273,8 @@ module daisy_rdo_tb;
   // End the run
   task automatic finish_run();
     if (error_count == 0) begin
-      $display("%s: BENCH PASS", test_name);
+      $display("%s: no mismatches", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("%s: %0d mismatches, BENCH FAIL", test_name, error_count);
     end
@@ -292,6 +293,9 @@ module daisy_rdo_tb;
     end
     if (error_count >= error_limit) begin
       fatal("too many mismatches");
+    end
+    if (hang_message != "") begin
+      fatal(hang_message);
     end
   end
 
@@ -312,8 +316,6 @@ module daisy_rdo_tb;
   bit [2:0] core_reset_history = '0;
   longint   core_release_edge = -100;
   bit [4:0] ready_seen = '1;
-  longint   element_count [4] = '{0, 0, 0, 0};
-  longint   command_count = 0;
   longint   first_element_edge = -1;
   bit       element_statistics = 0;
 
@@ -362,17 +364,11 @@ module daisy_rdo_tb;
       fail($sformatf("ready not high within 4 cycles of the core reset release (seen %b)", ready_seen));
     end
 
-    // Count transfers taken
+    // Note the first element of the workload
     for (int lane = 0; lane < 4; lane++) begin
-      if (se_valid[lane] && se_ready[lane]) begin
-        element_count[lane]++;
-        if (element_statistics && first_element_edge < 0) begin
-          first_element_edge = cycle;
-        end
+      if (se_valid[lane] && se_ready[lane] && element_statistics && first_element_edge < 0) begin
+        first_element_edge = cycle;
       end
-    end
-    if (cmd_valid && cmd_ready) begin
-      command_count++;
     end
 
     // Check that slave outputs change only on fabric clock edges
@@ -1214,6 +1210,7 @@ module daisy_rdo_tb;
 
   // Reset each domain in mid-traffic
   task automatic resets_test();
+    logic [31:0] data;
     logic [1:0] response;
     bit cut;
 
@@ -1339,6 +1336,27 @@ module daisy_rdo_tb;
     join
     recover();
     replay_named("smoke");
+
+    // Drop a master-table write that waits for a command
+    $display("reset: AXI reset while a master-table write waits for a fork");
+    fork
+      send_command(8'h08);
+      begin
+        core_cycles(10);
+        fork
+          u_axi.write(16'h1000 + 16'(4 * 450), master_image[450] ^ 32'h0000_0F0F, response, cut);
+          begin
+            core_cycles(8);
+            axi_reset(4, 1);
+          end
+        join
+      end
+    join
+    u_axi.read(16'h1000 + 16'(4 * 450), data, response, cut);
+    if (cut || response != OKAY || (data != master_image[450] && data != (master_image[450] ^ 32'h0000_0F0F))) begin
+      fail($sformatf("context 450 reads 0x%08x after a dropped write", data));
+    end
+    axi_write(16'h1000 + 16'(4 * 450), master_image[450]);
 
     // Reset in every core cycle of a master-table access
     reset_sweep(0);

@@ -36,6 +36,7 @@ module rdo_axi_master (
   int     reset_length = 0;
   bit     reset_start = 0;
   longint release_cycle = 0;
+  int     response_limit = 200;
 
   // Write channel state
   phase_t      write_phase = IDLE;
@@ -49,7 +50,6 @@ module rdo_axi_master (
   int          write_wait = 0;
   longint      write_offer_cycle = 0;
   longint      write_accept_cycle = 0;
-  longint      write_response_cycle = 0;
 
   // Read channel state
   phase_t      read_phase = IDLE;
@@ -62,7 +62,6 @@ module rdo_axi_master (
   int          read_wait = 0;
   longint      read_offer_cycle = 0;
   longint      read_accept_cycle = 0;
-  longint      read_response_cycle = 0;
 
   bit          held_bvalid = 0;
   bit          held_rvalid = 0;
@@ -170,6 +169,12 @@ module rdo_axi_master (
     held_rresp = s_axi_rresp;
     held_rdata = s_axi_rdata;
 
+    // Give up on an access that the slave never answers
+    if ((write_phase != IDLE && fabric_cycle - write_offer_cycle > response_limit) ||
+        (read_phase != IDLE && fabric_cycle - read_offer_cycle > response_limit)) begin
+      hang_message = $sformatf("AXI access without a response for %0d cycles", response_limit);
+    end
+
     // Advance the write channel
     case (write_phase)
       ADDRESS: begin
@@ -182,7 +187,6 @@ module rdo_axi_master (
       RESPONSE: begin
         if (s_axi_bvalid && s_axi_bready) begin
           write_response = s_axi_bresp;
-          write_response_cycle = fabric_cycle - 1;
           write_phase = IDLE;
           write_done = 1;
         end else if (write_wait > 0) begin
@@ -206,7 +210,6 @@ module rdo_axi_master (
         if (s_axi_rvalid && s_axi_rready) begin
           read_data = s_axi_rdata;
           read_response = s_axi_rresp;
-          read_response_cycle = fabric_cycle - 1;
           read_phase = IDLE;
           read_done = 1;
         end else if (read_wait > 0) begin

@@ -15,7 +15,6 @@ module rdo_rate_monitor #(
   int     expected [$];
   int     alternate [$];
   int     received = 0;
-  int     last_value = 0;
   longint last_cycle = 0;
   bit     last_was_alternate = 0;
 
@@ -37,7 +36,6 @@ module rdo_rate_monitor #(
   always @(posedge clk) begin
     if (rate_valid) begin
       received++;
-      last_value = int'(rate_value);
       last_cycle = cycle;
       if (expected.size() == 0) begin
         fail($sformatf("lane %0d returned rate %0d with no candidate outstanding", LANE, rate_value));

@@ -16,7 +16,6 @@ module rdo_se_driver (
   logic [63:0] pending [$];
   int          gap_left = 0;
   bit          saw_full = 0;
-  longint      taken_count = 0;
   longint      gap_count = 0;
   longint      gap_cycles = 0;
 
@@ -47,7 +46,6 @@ module rdo_se_driver (
       if (pending.size() > 0) begin
         void'(pending.pop_front());
       end
-      taken_count++;
       if (burst_mode != 0 && saw_full) begin
         gap_left = random_range(1, longest_gap);
         gap_count++;

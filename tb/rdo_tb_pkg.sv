@@ -7,6 +7,7 @@ package rdo_tb_pkg;
   int error_count = 0;
   int error_limit = 20;
   string context_label = "";
+  string hang_message = "";
 
   function automatic void fail(string message);
     error_count++;
