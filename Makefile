@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model cases signoff views clean
+.PHONY: all test model cases signoff signoff-lane signoff-top clean
 
 all: test
 
@@ -12,13 +12,25 @@ test:
 
 # Regenerate the scenario files from the reference model
 cases:
-	python3 model/gen_cases.py --out tests/cases
+	python3 model/gen_cases.py --output tests/cases
 
 # Check the Murphi models (outside CI)
 model:
 	model/murphi/run.sh
 
+# Rebuild both levels from synthesis to GDS, then judge them
+signoff:
+	$(MAKE) flow
+	$(MAKE) -k signoff-lane signoff-top own-checks
+
+signoff-lane:
+	signoff run signoff/rdo_lane.toml
+
+signoff-top:
+	signoff run signoff/daisy_rdo.toml
+
 -include flow/flow.mk
+-include flow/signoff.mk
 
 clean:
 	rm -rf build/*

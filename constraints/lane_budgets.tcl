@@ -5,11 +5,11 @@ set_input_delay {*}$outside -max 540 [get_ports {se_valid se_data[*]}]
 set_input_delay {*}$outside -min -40 [get_ports {se_valid se_data[*]}]
 
 # se_ready
-set_output_delay {*}$outside -max 580 [get_ports {se_ready}]
+set_output_delay {*}$outside -max 600 [get_ports {se_ready}]
 set_output_delay {*}$outside -min -40 [get_ports {se_ready}]
 
 # rate
-set_output_delay {*}$outside -max 580 [get_ports {rate_valid rate_value[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {rate_valid rate_value[*]}]
 set_output_delay {*}$outside -min -40 [get_ports {rate_valid rate_value[*]}]
 
 # fork

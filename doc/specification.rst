@@ -374,7 +374,7 @@ Over a lane the top has only M7, which runs north to south, so every east-west t
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-The encoder core reserves every third M7 track over the whole die for its frame-store fabric. M7 is vertical with a pitch of 0.064 um, and the platform's track setup starts the grid at x = 0.016 um. Track i lies at x = 0.016 + 0.064 i um, and a track is reserved when i is a multiple of 3 (x = 0.016 + 0.192 k um). The top's M7 track grid is therefore two grids of pitch 0.192 um with offsets 0.080 and 0.144 um. The top uses no horizontal M7, since any horizontal segment would cross a reserved track. Every M7 shape of the power grid, such as a pad in a via stack from M8 down to M6, must also stay clear of the reserved tracks. The gap between two reserved tracks, less the M7 spacing of 0.032 um on each side, leaves 0.096 um, so each such pad is at most 0.096 um wide and is centered between two reserved tracks.
+The encoder core reserves every third M7 track over the whole die for its frame-store fabric. M7 is vertical with a pitch of 0.064 um, and the platform's track setup starts the grid at x = 0.016 um. Track i lies at x = 0.016 + 0.064 i um, and a track is reserved when i mod 3 is 2 (x = 0.144 + 0.192 k um). The top's M7 track grid is therefore two grids of pitch 0.192 um with offsets 0.016 and 0.080 um. The phase of the reserved tracks must match the encoder core's fabric grid, which chip integration confirms; it is set once, as ``m7_reserved_phase`` in the top's flow settings. The top uses no horizontal M7, since any horizontal segment would cross a reserved track. Every M7 shape of the power grid, such as a pad in a via stack from M8 down to M6, must also stay clear of the reserved tracks. The gap between two reserved tracks, less the M7 spacing of 0.032 um on each side, leaves 0.096 um, so each such pad is at most 0.096 um wide and is centered between two reserved tracks.
 
 Power
 -----

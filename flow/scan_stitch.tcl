@@ -37,6 +37,33 @@ proc thread_chain {block first_net cells} {
   return $net
 }
 
+# Remove the buffers and tie cells that drove a scan output before it moved to its chain
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads > 0 || ![regexp {^(BUF|TIE|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 set block [ord::get_db_block]
 set scan_cells {}
 foreach inst [$block getInsts] {
@@ -68,22 +95,45 @@ if {$level eq "rdo_lane"} {
     set first [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set last [thread_chain $block $first $cells]
     set output [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$output getNet]
     $output disconnect
     $output connect $last
+    remove_dead_drivers $old_net
     puts "chain $chain: [llength $cells] cells"
   }
 } else {
-  # Stitch each top chain's share between its scan_in port and the lane chain that it feeds
-  # The lane's own chain then ends the top chain, so no top chain ends on a boundary register.
+  # Split each top chain's share around the lane chain that it passes through.
+  # The first half runs from scan_in into the lane and the second half from the lane back to scan_out,
+  # so that both ports and both lane pins meet a top register instead of a path across the die.
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane [$block findInst "u_lane[expr {$chain / 2}]"]
     set lane_input [$lane findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set cells [order_chain [lindex $slices $chain] east]
+    set half [expr {[llength $cells] / 2}]
+    set before [lrange $cells 0 [expr {$half - 1}]]
+    set after [lreverse [lrange $cells $half end]]
+
     set first [$lane_input getNet]
     $lane_input disconnect
-    set cells [order_chain [lindex $slices $chain] east]
-    set last [thread_chain $block $first $cells]
+    set last [thread_chain $block $first $before]
     $lane_input connect $last
-    puts "chain $chain: [llength $cells] top cells, then [$lane getName]"
+
+    set port_net [$lane_output getNet]
+    $lane_output disconnect
+    set lane_net [odb::dbNet_create $block "[$lane getName]_scan_out_$chain"]
+    $lane_output connect $lane_net
+    set last [thread_chain $block $lane_net $after]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $last
+    }
+    foreach bterm [$port_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $last
+    }
+    odb::dbNet_destroy $port_net
+    puts "chain $chain: [llength $before] top cells, [$lane getName], [llength $after] top cells"
   }
 }
 

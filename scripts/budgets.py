@@ -27,6 +27,7 @@ CLOCK_TO_OUTPUT_PS = 70
 REPEATER_PS = 40
 PORT_BUFFER_PS = 50
 SELECT_PS = 45
+RESET_MASK_PS = 20
 SETUP_PS = 35
 EXTERNAL_INPUT_PS = 380
 EXTERNAL_OUTPUT_PS = 420
@@ -68,9 +69,9 @@ GROUPS = [
     {"group": "se", "direction": "input", "ports": ["se_valid", "se_data[*]"],
      "edge": "west", "span": (2.0, 24.0), "shape": "west", "endpoint": "west ports"},
     {"group": "se_ready", "direction": "output", "ports": ["se_ready"],
-     "edge": "west", "span": (2.0, 24.0), "shape": "west", "endpoint": "west ports"},
+     "edge": "west", "span": (2.0, 24.0), "shape": "west", "endpoint": "west ports", "mask": True},
     {"group": "rate", "direction": "output", "ports": ["rate_valid", "rate_value[*]"],
-     "edge": "west", "span": (26.0, 38.0), "shape": "west", "endpoint": "west ports"},
+     "edge": "west", "span": (26.0, 38.0), "shape": "west", "endpoint": "west ports", "mask": True},
     {"group": "fork", "direction": "input", "ports": ["fork_valid", "fork_addr[*]", "fork_data[*]"],
      "edge": "east", "span": (1.0, 13.0), "shape": "broadcast", "endpoint": "fork launch registers"},
     {"group": "commit_request", "direction": "input", "ports": ["commit_valid", "commit_addr[*]"],
@@ -183,7 +184,8 @@ def top_terms(group, wire_ps):
     if group["shape"] == "west" and group["direction"] == "input":
         terms = [EXTERNAL_INPUT_PS, PORT_BUFFER_PS, wire_ps]
     elif group["shape"] == "west":
-        terms = [wire_ps, PORT_BUFFER_PS, EXTERNAL_OUTPUT_PS]
+        # The top masks se_ready and rate_valid with its reset register ahead of the port buffer.
+        terms = [wire_ps, RESET_MASK_PS if group.get("mask") else 0, PORT_BUFFER_PS, EXTERNAL_OUTPUT_PS]
     elif group["direction"] == "input":
         terms = [CLOCK_TO_OUTPUT_PS, REPEATER_PS, wire_ps]
     else:

@@ -53,21 +53,21 @@ load_ff = 4
 [[timing.port]]
 name = "se_ready"
 modes = ["func"]
-output_ns = [-0.040, 0.580]
+output_ns = [-0.040, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rate_valid"
 modes = ["func"]
-output_ns = [-0.040, 0.580]
+output_ns = [-0.040, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rate_value*"
 modes = ["func"]
-output_ns = [-0.040, 0.580]
+output_ns = [-0.040, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -158,9 +158,9 @@ module rdo_lane #(
     .commit_data  (core_commit_data)
   );
 
-  // Drop se_ready on the reset port itself, so that no element is taken while the queue is held in reset
+  // Element ready
   always_ff @(posedge clk) begin
-    if (!rst_n || !reset_n) begin
+    if (!reset_n) begin
       se_ready <= 1'b0;
     end else begin
       se_ready <= front_se_ready;

@@ -140,20 +140,31 @@ module daisy_rdo (
     .axi_rst_n     (axi_rst_n)
   );
 
-  // Feed the lanes the rst_n port itself, since each lane registers its own rst_n input.
-  // Taking the boundary register here would add a cycle before seN_ready falls in a reset.
+  // Lanes take the boundary register of the core reset and register it once more.
+  // The west-edge ready and rate valid are masked with the boundary register, so they fall in the second cycle of a reset.
+  logic [3:0] lane_se_ready;
+  logic [3:0] lane_rate_valid;
+
+  assign se0_ready   = lane_se_ready[0] & core_rst_n;
+  assign se1_ready   = lane_se_ready[1] & core_rst_n;
+  assign se2_ready   = lane_se_ready[2] & core_rst_n;
+  assign se3_ready   = lane_se_ready[3] & core_rst_n;
+  assign rate0_valid = lane_rate_valid[0] & core_rst_n;
+  assign rate1_valid = lane_rate_valid[1] & core_rst_n;
+  assign rate2_valid = lane_rate_valid[2] & core_rst_n;
+  assign rate3_valid = lane_rate_valid[3] & core_rst_n;
 
   // Lane 0
   rdo_lane u_lane0 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[1:0]),
     .scan_out      (scan_out[1:0]),
     .se_valid      (se0_valid),
-    .se_ready      (se0_ready),
+    .se_ready      (lane_se_ready[0]),
     .se_data       (se0_data),
-    .rate_valid    (rate0_valid),
+    .rate_valid    (lane_rate_valid[0]),
     .rate_value    (rate0_value),
     .bin_costed    (bin_costed[0]),
     .fork_valid    (fork_valid),
@@ -175,14 +186,14 @@ module daisy_rdo (
   // Lane 1
   rdo_lane u_lane1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:2]),
     .scan_out      (scan_out[3:2]),
     .se_valid      (se1_valid),
-    .se_ready      (se1_ready),
+    .se_ready      (lane_se_ready[1]),
     .se_data       (se1_data),
-    .rate_valid    (rate1_valid),
+    .rate_valid    (lane_rate_valid[1]),
     .rate_value    (rate1_value),
     .bin_costed    (bin_costed[1]),
     .fork_valid    (fork_valid),
@@ -204,14 +215,14 @@ module daisy_rdo (
   // Lane 2
   rdo_lane u_lane2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:4]),
     .scan_out      (scan_out[5:4]),
     .se_valid      (se2_valid),
-    .se_ready      (se2_ready),
+    .se_ready      (lane_se_ready[2]),
     .se_data       (se2_data),
-    .rate_valid    (rate2_valid),
+    .rate_valid    (lane_rate_valid[2]),
     .rate_value    (rate2_value),
     .bin_costed    (bin_costed[2]),
     .fork_valid    (fork_valid),
@@ -233,14 +244,14 @@ module daisy_rdo (
   // Lane 3
   rdo_lane u_lane3 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:6]),
     .scan_out      (scan_out[7:6]),
     .se_valid      (se3_valid),
-    .se_ready      (se3_ready),
+    .se_ready      (lane_se_ready[3]),
     .se_data       (se3_data),
-    .rate_valid    (rate3_valid),
+    .rate_valid    (lane_rate_valid[3]),
     .rate_value    (rate3_value),
     .bin_costed    (bin_costed[3]),
     .fork_valid    (fork_valid),
@@ -259,7 +270,7 @@ module daisy_rdo (
     .cu_record     (cu_record[3])
   );
 
-  assign rate_valid = {rate3_valid, rate2_valid, rate1_valid, rate0_valid};
+  assign rate_valid = lane_rate_valid;
 
   // Decisions
   rdo_cmd_unit u_cmd_unit (

@@ -1,0 +1,121 @@
+Project checks
+==============
+
+``daisy_rdo`` and its lane ``rdo_lane`` are judged by the ``signoff`` command at each level. The targets that the command does not measure are covered by the scripts in ``scripts/signoff/``. Each script prints its progress and a verdict line, and exits with a non-zero status when a check fails or when an input is missing or cannot be read. A missing report section or an unparsed line is a failure, never a pass.
+
+Running the checks
+------------------
+
+``flow/signoff.mk`` holds one target for each check and the target ``own-checks``, which runs them all and fails if any of them fails:
+
+.. code-block:: sh
+
+   make -f flow/signoff.mk own-checks
+   make -f flow/signoff.mk own-checks CHECK_STAGE=place
+
+By default the checks read the routed database (``final.odb``), the final netlist (``final.v``) and the extracted SPEF of each corner (``spef/LEVEL_ss.spef`` and ``spef/LEVEL_ff.spef``) of each level under ``build/flow/LEVEL/``. With ``CHECK_STAGE=place`` they read ``place.odb`` instead. The placed levels have no netlist or SPEF of their own, so ``scripts/signoff/placed_parasitics.tcl`` writes both into ``build/checks/place/``, with wire parasitics estimated from placement. The timing scripts then print that their figures are estimates and that the clocks are ideal, because a placed layout has no clock tree. ``CHECK_THREADS`` (default 4) limits the number of tool sessions that run at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Target of the specification
+   * - ``scan-shift-sim``
+     - ``scan_shift_sim.py``
+     - every scan chain of both levels shifts
+   * - ``four-state-sim``
+     - ``four_state_sim.sh``
+     - no control output is unknown after reset
+   * - ``flat-timing``
+     - ``flat_timing.py``, ``flat_timing.tcl``
+     - flat setup and hold over both levels, both corners and both modes
+   * - ``lane-budgets``
+     - ``lane_budgets.py``, ``lane_budgets.tcl``
+     - lane port budgets met in all four placements
+   * - ``reserved-m7``
+     - ``reserved_m7.tcl``
+     - no top-level routing on a reserved M7 track
+   * - ``slvt-share``
+     - ``slvt_share.tcl``
+     - at most 25% SLVT cells a level
+   * - ``floorplan-check``
+     - ``scripts/check_floorplan.tcl``
+     - lane utilization of 54% and channels of at most 12 um
+   * - ``clock-slew-grep``
+     - none
+     - no clock-path slew limit in the constraints
+
+The target ``own-checks-cases`` runs every script on its bad input from ``tests/cases/`` and fails unless each of them is rejected with the expected message. Netlists and databases are never committed, so the bad inputs are made at test time from the good files of the chosen stage.
+
+Scan shift
+----------
+
+``scan_shift_sim.py`` traces every chain in the scan-stitched netlist, from ``scan_out[k]`` back through buffers, inverters and the ``SI`` to ``QN`` connections of the scan flip-flops to ``scan_in[k]``. At the top it passes through the lane instance, whose chain lengths come from the lane netlist. Chain order and length are therefore read from the netlist and never typed in. The trace also fails when a chain net has two drivers, and when the ``SE`` pin of a scan flip-flop is not driven from ``scan_en`` through buffers.
+
+The script then simulates the level in Icarus with ``scan_en`` held at 1 and every other input at a known value. It shifts a random pattern through all chains at once, for the longest chain's length plus 64 cycles, and compares ``scan_out`` with the pattern delayed by the chain's length. ``SDFHx*`` has only ``QN``, so a chain with an odd number of flip-flops and inverters inverts the pattern, and the expected value allows for it. The cell models are the kit's RVT models, copied at run time into LVT and SLVT twins. Their flip-flop outputs get 10 ps of delay, so that a flip-flop behind a deeper branch of the zero-delay clock tree still samples its neighbor's old value. SRAMs use the models in ``rtl/models/``.
+
+.. code-block:: sh
+
+   scripts/signoff/scan_shift_sim.py --level rdo_lane --netlist build/flow/rdo_lane/final.v
+   scripts/signoff/scan_shift_sim.py --level daisy_rdo --netlist build/flow/daisy_rdo/final.v \
+     --lane-netlist build/flow/rdo_lane/final.v
+
+``--trace-only`` checks the chains' structure without simulating. The lane simulation takes about 4 minutes and the top 15 to 30.
+
+Bad input: ``tests/cases/scan_shift_sim_se_tied_low.py`` ties the ``SE`` pin of one lane scan flip-flop to 0. The script reports ``SE is driven from 1'b0, not from scan_en`` and fails.
+
+Four-state reset
+----------------
+
+``four_state_sim.sh`` compiles the RTL of ``design.json`` with the macro models and the kit's cell model of ``ICGx1_ASAP7_75t_R``, and runs its own driver ``four_state_driver.sv`` in Icarus (``iverilog -g2012``). The driver holds every input at a known value from time 0, toggles ``axi_phase`` in every core cycle, and releases each reset after its minimum length: ``rst_n`` after 8 core cycles and ``s_axi_aresetn`` after 4 edges of the fabric's AXI clock. It then checks in each of 64 core cycles that none of these outputs is unknown:
+
+* ``cmd_ready``, ``seN_ready`` and ``rateN_valid``
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
+* ``lane_idle``, ``nbr_req_valid`` and ``bin_costed`` of each lane instance
+
+It runs once with ``axi_phase`` starting at 0 and once starting at 1.
+
+Bad input: ``tests/cases/four_state_sim_ready_without_reset.sh`` removes the reset of the AXI slave's ready registers, and the script reports ``s_axi_awready`` unknown in the first cycles after reset.
+
+Flat timing
+-----------
+
+``flat_timing.py`` runs ``flat_timing.tcl`` in ``sta`` for each mode (``func``, ``scan_shift``) and corner (SS with the slow cells, FF with the fast ones). Each session reads the top's netlist, links it with the lane's netlist in each of ``u_lane0`` to ``u_lane3`` (never the lane's Liberty view), reads the top's SPEF and the lane's SPEF with ``-path`` for each instance, then the top's SDC for the mode with its 5% derates. The lane's two-port SRAMs have only a typical view, so they get the lane's own 10% derate. Clocks are propagated on a routed layout. The script prints WNS and TNS of setup and hold for each mode and corner and fails on any negative slack. Path reports are written next to the logs.
+
+The inputs are set by ``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_LANE_SPEF`` (``%corner%`` in a SPEF name is replaced by ``ss`` or ``ff``), and ``FLAT_CLOCKS`` (``propagated`` or ``ideal``). Each session takes about a minute on the placed design.
+
+Bad input: ``tests/cases/flat_timing_heavy_top_spef.py`` multiplies every capacitance of the top's SPEF by 20. Setup in ``func`` at SS then fails.
+
+Lane budgets
+------------
+
+``lane_budgets.py`` first runs ``scripts/check_budgets.py``, which checks that the two budgets of every port sum to at most 813 ps. It then measures each lane port path in two views:
+
+* The top with the lane's timing view (``build/flow/rdo_lane/views/rdo_lane_ss.lib`` and ``_ff.lib``) gives the top's part at each of the four instances. For a lane input it is the arrival at the lane pin from the launch clock, and for a lane output it is the time from the lane pin to the capture clock (period less setup uncertainty less the required time at the pin). Both count from the mean clock arrival.
+* The lane alone with its own constraints gives the lane's part, which is its budget less the slack on the port.
+
+Setup parts are measured at SS and must not exceed the group's budget in ``constraints/lane_budgets.csv``. Hold parts are measured at FF and must reach the group's hold budget (40 ps). The script prints the worst part of each group in each placement and lists every group that misses. A lane pin that the mode holds constant is left out with a note, and so is a lane output that nothing reads at the top. Any other pin without a timed path fails, as does an output driven by a constant.
+
+Bad input: ``tests/cases/lane_budgets_fork_top_100.csv`` is the budget table with the fork group's top budget cut to 100 ps. The check of the sums still passes, and the measured fork paths fail.
+
+Reserved M7 tracks
+------------------
+
+``reserved_m7.tcl`` reads the routed top (``CHECK_ODB``, default ``build/flow/daisy_rdo/final.odb``) and checks every M7 wire and via shape of every net, special and regular, signal and supply, and every M7 pin shape. A shape fails when it overlaps the footprint of a reserved track, which is every third M7 track over the whole die. The pitch, the first track and the reserved phase come from ``flow/daisy_rdo/settings.tcl``. The script also reads the reserved track position that ``doc/specification.rst`` states and fails when the two disagree.
+
+Bad input: ``tests/cases/reserved_m7_wire_on_track.tcl`` adds one regular 10 um M7 wire to ``scan_en`` on the reserved track nearest the middle of the die, and the script reports that wire.
+
+SLVT share
+----------
+
+``slvt_share.tcl`` counts the standard cells of each database, without macros, taps, fill and decaps, and the share of them whose master name ends in ``_SL``. It fails when a share is above 25%. By default it reads ``place.odb`` and ``final.odb`` of both levels, and ``CHECK_ODB`` can name other databases.
+
+Bad input: ``tests/cases/slvt_share_swapped.tcl`` swaps every second logic cell of the lane to its SLVT twin, and the script reports a share of about 53%.
+
+Floorplan and clock slew
+------------------------
+
+Lane utilization and the channel widths between lanes are checked by ``scripts/check_floorplan.tcl``, which the target ``floorplan-check`` runs on both levels of the chosen stage. Its bad input is ``tests/cases/floorplan_west_pin_on_east_edge.tcl``.
+
+The constraints set no slew limit on clock paths (``set_max_transition -clock_path``). If one is ever added, the target ``clock-slew-grep`` fails, since such a limit must then be measured at every pin of the clock tree.

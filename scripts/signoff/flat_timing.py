@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# Flat timing over both levels
+
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+RESULT = re.compile(r"^RESULT (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)$")
+DEFAULTS = {
+    "FLAT_TOP_NETLIST": "build/flow/daisy_rdo/final.v",
+    "FLAT_LANE_NETLIST": "build/flow/rdo_lane/final.v",
+    "FLAT_TOP_SPEF": "build/flow/daisy_rdo/spef/daisy_rdo_%corner%.spef",
+    "FLAT_LANE_SPEF": "build/flow/rdo_lane/spef/rdo_lane_%corner%.spef",
+    "FLAT_CLOCKS": "propagated",
+    "FLAT_PARASITICS": "extracted",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time the top with its four lanes flat, in every mode and corner.")
+    parser.add_argument("--modes", default=os.environ.get("FLAT_MODES", "func scan_shift"))
+    parser.add_argument("--corners", default=os.environ.get("FLAT_CORNERS", "SS FF"))
+    parser.add_argument("--work", default=os.environ.get("FLAT_WORK", str(ROOT / "build" / "checks" / "flat_timing")))
+    args = parser.parse_args()
+    work = pathlib.Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ)
+    for key, value in DEFAULTS.items():
+        environment.setdefault(key, str(ROOT / value) if key.startswith("FLAT_TOP_") or key.startswith("FLAT_LANE_")
+                               else value)
+    environment["FLAT_REPORTS"] = str(work)
+    threads = max(1, int(environment.get("CHECK_THREADS", "4")))
+    start = time.time()
+
+    print(f"flat_timing: top {environment['FLAT_TOP_NETLIST']}")
+    print(f"flat_timing: lane {environment['FLAT_LANE_NETLIST']} as u_lane0 to u_lane3")
+    print(f"flat_timing: parasitics {environment['FLAT_PARASITICS']}, clocks {environment['FLAT_CLOCKS']}")
+    if environment["FLAT_PARASITICS"] != "extracted" or environment["FLAT_CLOCKS"] != "propagated":
+        print("note: these figures are estimates until the routed layout is extracted")
+
+    # One sta session for each mode and corner
+    sessions = []
+    for mode in args.modes.split():
+        for corner in args.corners.split():
+            while sum(1 for session in sessions if session[3].poll() is None) >= threads:
+                time.sleep(2)
+            log = work / f"{mode}_{corner}.log"
+            handle = open(log, "w")
+            process = subprocess.Popen(["sta", "-no_init", "-exit", str(ROOT / "scripts/signoff/flat_timing.tcl")],
+                                       env=dict(environment, FLAT_MODE=mode, FLAT_CORNER=corner),
+                                       stdout=handle, stderr=subprocess.STDOUT)
+            sessions.append((mode, corner, log, process, handle))
+            print(f"started sta for {mode} at {corner}")
+
+    # Collect the slack of each session
+    failures = []
+    rows = []
+    for mode, corner, log, process, handle in sessions:
+        process.wait()
+        handle.close()
+        text = log.read_text()
+        for line in text.splitlines():
+            if line.startswith(("FAIL", "note:", "Found", "linked", "Error")):
+                print(f"  {mode} {corner}: {line}")
+        results = [RESULT.match(line) for line in text.splitlines() if line.startswith("RESULT")]
+        if process.returncode != 0 or len(results) != 1 or results[0] is None:
+            failures.append(f"{mode} at {corner} gave no result (status {process.returncode}), see {log}")
+            continue
+        figures = [float(value) for value in results[0].groups()[2:]]
+        rows.append((mode, corner, *figures))
+        if figures[0] < 0:
+            failures.append(f"setup in {mode} at {corner}: WNS {figures[0]:.1f} ps, TNS {figures[1]:.1f} ps")
+        if figures[2] < 0:
+            failures.append(f"hold in {mode} at {corner}: WNS {figures[2]:.1f} ps, TNS {figures[3]:.1f} ps")
+
+    # Report
+    print(f"{'mode':12}{'corner':>7}{'setup WNS':>11}{'setup TNS':>11}{'hold WNS':>10}{'hold TNS':>10}   (ps)")
+    for mode, corner, setup_wns, setup_tns, hold_wns, hold_tns in rows:
+        print(f"{mode:12}{corner:>7}{setup_wns:11.1f}{setup_tns:11.1f}{hold_wns:10.1f}{hold_tns:10.1f}")
+    print(f"path reports in {work}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"timed in {time.time() - start:.0f} s")
+    if failures:
+        print(f"flat_timing: FAILED, {len(failures)} checks")
+        return 1
+    print("flat_timing: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        print("flat_timing: check could not run")
+        sys.exit(1)
