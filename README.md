@@ -1,0 +1,52 @@
+# daisy-rdo
+
+daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical lanes each take one mode-decision candidate's syntax elements on a 64-bit valid/ready stream, binarize them, derive the context of every bin (with a residual template of already-coded levels), cost each bin against their own copy of the two-rate context states at one bin a cycle, and return a 24-bit rate. When mode decision names the winning lane, the top copies that lane's adapted states into a master table and forks them back to all four lanes. The design is built in ASAP7 at 943 ps (1.06 GHz) as two levels: the top `daisy_rdo` and the hardened lane `rdo_lane`, placed four times.
+
+![daisy_rdo layout](runs/daisy_rdo.png)
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model, the Murphi models of the decision protocol and the update pipeline, the self-checking top-level bench and the constraints are complete, and both levels are placed at full size with scan and meet setup at the slow corner. Clock trees, routing, GDS and whole `signoff` runs are in progress; every open item stands in `signoff/pending` with its figure.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 943 ps | 943 ps in every SDC | |
+| Lane setup WNS, SS, placed | ≥ -47 ps (within 5%) | +103.2 ps | runs/runs.csv run 01 |
+| Top setup WNS, SS, placed | ≥ -47 ps (within 5%) | +46.3 ps | runs/00-first-placement.rst |
+| Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
+| Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
+| Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
+| Lane cells | about 24,000 | 23,540 at synthesis | runs/runs.csv run 01 |
+| Top own cells | about 13,000 | 13,821 at synthesis | runs/00-first-placement.rst |
+| Lane utilization | 54% | 54.5% placed | `make check-floorplan` |
+| Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
+| SLVT share per level | ≤ 25% | lane 5.5%, top 6.8% placed | `make slvt-share` |
+| Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
+| Static IR drop | 0.5% lane, 2.5% top | not measured yet | |
+| Flat setup and hold, both corners and modes | ≥ 0 | not measured on routed levels yet | |
+
+## Using the repository
+
+You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test suite that CI runs: model tests, budget check, `signoff run --only lock,design,bench` at both levels, the lane's flow through global placement with its constraint and supply checks, `signoff run --early` at both levels, and the floorplan and scan target check with its bad input. It ends with a line `N passed, N failed`. |
+| `make model` | The Murphi models (outside CI; needs the Debian package `rumur`). |
+| `make cases` | Regenerates the scenario files in `tests/cases` from the reference model. |
+| `make flow` | Both levels from synthesis to GDS. |
+| `make views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff`. |
+| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff` on `signoff/rdo_lane.toml` and `signoff/daisy_rdo.toml`, and runs the project's own checks (`make own-checks`). |
+
+The build folder `build/` may be a link to a larger disk. Every result is rebuilt from the committed files.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan, clocking, and the main sizes and margins.
+- `doc/interface.rst`: ports, element words, bins, contexts, costs, decisions, resets and the AXI register map.
+- `doc/budgets.rst`: the lane port budgets from Steiner estimates over the pin plan.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/models.rst`, `doc/verification.rst`, `doc/own_checks.rst`: the protocol models, the bench, and the project's own sign-off scripts.
+- `runs/`: the table of runs and a record of each run that decided something.
