@@ -18,7 +18,7 @@ Structure
    * - ``tb/rdo_se_driver.sv``
      - element stream driver for one lane, in every-cycle or bursty mode
    * - ``tb/rdo_rate_monitor.sv``
-     - rate checker for one lane, with an optional second acceptable rate
+     - rate checker for one lane, with an optional second acceptable rate, or any rate for a test that judges the last rate itself
    * - ``tb/rdo_tb_pkg.sv``
      - error count, a repeatable random generator, the cost table, the state update and element words
 
@@ -41,25 +41,19 @@ Scenario replay
 
 A decision is replayed as the scenario format requires. The bench streams all of the decision's candidates into their lanes at once and waits for every rate. It then reads ``LANE_PERF`` of each lane that had a candidate and compares bits 31:16 with the candidate's costing cycles (saturated at 0xFFFF). Only then does it send the command and wait for ``cmd_ready`` to rise again. ``MASTER_LOAD`` writes the 512 states over AXI and ``MASTER_CHECK`` reads them back and compares all 32 bits.
 
-In bursty mode a lane's driver holds ``seN_valid`` low for 1 to 7 cycles (uniformly drawn) after the first element it places once the lane's ``seN_ready`` has been seen low, that is, once the queue has been full. Otherwise it offers an element in every cycle. A gap therefore never starts from a queue that is not full. With this shape a 16-entry queue never runs dry on the workload, while shallower queues do:
+The workload is streamed in bursty mode. A lane's driver offers an element in every cycle until it sees the lane's ``seN_ready`` low, that is, until the queue has been full. After the next element that it places, it holds ``seN_valid`` low for a gap of 1 to 7 cycles (uniformly drawn), and then offers elements in every cycle again. A gap never starts from a queue that has not been full, and no gap is longer than 7 cycles. The other runs offer an element in every cycle.
+
+A queue of the design's depth rides through every gap of this shape, while a shallow queue runs dry and the lane stalls inside its candidates. ``scripts/queue_depth_check.sh`` shows this. It builds the bench twice in ``build/verif/queue_depth``, on copies of the RTL in which the default of ``SE_QUEUE_DEPTH`` in ``rdo_lane`` is the design's own value and 8, runs ``+test=workload +seed=1`` on each, prints both ``bins_per_cycle`` figures and fails unless the first is 4.000 and the second is below 4.0. The copies are needed because the bench does not override parameters. The script takes about eight minutes with two build threads (``QUEUE_DEPTH_THREADS``).
 
 .. list-table::
    :header-rows: 1
 
    * - ``SE_QUEUE_DEPTH``
-     - ``bins_per_cycle``, gaps up to 7 cycles
-     - gaps up to 12 cycles
-   * - 16
+     - ``bins_per_cycle``
+   * - 24 (the design)
      - 4.000
-     - 3.990
-   * - 12
-     - 3.996 to 3.997
-     - 3.943
    * - 8
-     - 3.943 to 3.950
-     - 3.788
-
-These figures were taken with the RTL's default depth changed in a scratch copy, since the bench does not override parameters.
+     - 3.950
 
 Runs
 ----
@@ -75,7 +69,7 @@ Runs
      - every element kind, a neighbor update and a master check
    * - ``+test=kinds``
      - ``kinds``
-     - reserved and empty elements, both binarizations, every neighbor rule, edge field values, commit without fork, release without steps
+     - reserved and empty elements, both binarizations, truncated unary values 0 to 16, every neighbor rule, edge field values, commit without fork, release without steps, and every left-column entry of both trees written and read back
    * - ``+test=template``
      - ``template``
      - residual template, including the diagonal neighbor, budget exhaustion and transform skip
@@ -87,7 +81,7 @@ Runs
      - 36 random decisions with every command combination and winner
    * - ``+test=large``
      - ``large``
-     - rates above 65,536 bits, the largest unsaturated rate and saturation
+     - rates above 65,536 bits, the largest unsaturated rate, saturation, sums of 2^20 bits and more (where the high part of the accumulator wraps), and every Rice escape length for each Rice parameter in both coefficient modes
    * - ``+test=axi_collide``
      - own
      - an AXI master-table access against a command offered in each core cycle from one cycle before the access to one cycle after its response: writes against commit and fork, writes against a fork-only command, reads against commit and fork
@@ -99,7 +93,7 @@ Runs
      - the same sequence with the fabric clock on the other core edges, so that every reset is released in the other phase of ``axi_phase``
    * - ``+test=latency``
      - own
-     - fork-only and stepless command durations, release to rate of a one-bin candidate on each lane alone and on all four together
+     - fork-only and stepless command durations, release to rate of a one-bin candidate on each lane alone and on all four together, then the protocol cases below
    * - ``+test=workload +seed=1``
      - ``workload``
      - the sustained workload with bursty streams, for the throughput figures and the power activity
@@ -110,6 +104,33 @@ Runs
 After every core reset in ``resets`` and ``phase`` the bench replays ``smoke`` from its start, which reloads the master table, forks it and checks every rate and the master table again. The first access after each reset is offered in the first cycle in which the reset is released: the first candidate of ``smoke`` after a reset in a candidate or a neighbor update, a fork-only command after a reset in a commit, and an ``ID`` read after the others. A write cut by a reset must leave the old or the new state in the master table, and one that returned OKAY must have landed. A read cut by a core reset must return SLVERR with 0, or OKAY with the old state.
 
 In ``axi_collide`` a write against commit and fork must leave either the committed state (write first) or the written state (command first) in the master table, and the other context of the same 64-bit word must hold its committed state. A write against a fork-only command must land in the master table, and every lane's next candidate must cost the state from before the write or after it, the same in all four lanes. A read against commit and fork must return the state from before the commit or after it.
+
+Protocol cases
+--------------
+
+The ``latency`` run ends with three cases taken from the counterexamples of the decision model, which Protocol models lists under Counterexamples. Every candidate in them reads and adapts contexts 0 to 63 in order, one bin a cycle. A fork word that reached a running lane would change the state of a context before its bin reads it, so it would show in the rate, and a commit request would show in the master table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+     - Stimulus
+     - Pass condition
+   * - Release, then fork, after reset
+     - 1
+     - After a core reset, with contexts 0 to 63 of the master table changed over AXI and a candidate queued in every lane, ``0x00`` and then ``0x08`` offered in the cycle in which the release completes. The case runs twice, with the release taken an even and then an odd number of cycles after the reset ends.
+     - ``0x08`` is taken in the first cycle after the release completes, every rate is the rate of the forked states, and no rate arrives before the fork completes.
+   * - Command at a lookup grant
+     - 3
+     - Every lane waits with a candidate queued while a commit without fork (``0x04``) runs. The swept command, ``0x08`` and then ``0x0C`` naming each lane in turn, is offered 0 to 13 cycles after the commit completes, one offset per decision.
+     - Each rate is the model's rate for the lane's states from before the command or from after it. A lane on the old states returns its rate before the command completes, and a lane on the new states after it. The number of lanes on the old states never falls as the offset grows, and it is 0 at offset 0 and 4 at offset 13. Contexts 0 to 63 of the master table then hold the states that the order shown by the rates gives.
+   * - Release while lane 0 runs, then commit
+     - 6
+     - ``0x00`` offered while lane 0 runs a candidate, then a commit naming lane 0 (``0x04``).
+     - The release is taken before lane 0's rate and completes no earlier than it, and contexts 0 to 65 of the master table equal lane 0's merged states.
+
+The grant cycle is not seen at the ports, so the sweep finds it from the rates. Because the count of lanes on the old states goes from 0 to 4, the sweep holds the cycle of each lane's grant and the four cycles after it. Before the sweep, contexts 0 to 63 are given rate index 0, whose fast update moves a state far enough in one bin that the rates before and after a command always differ. A lane that started before a fork-only command runs one more candidate after it, so that every lane again waits for the next command with its header queued.
 
 Figures
 -------
@@ -143,6 +164,38 @@ Figures
      - the same with all four lanes starting together; each lane at most 3 more than alone
 
 The bench prints ``bins_per_cycle`` and does not judge it. The goal of at least 4.0 is held by the sign-off configuration.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage and mutant checks run the same twelve runs. Both levels reach every line and branch, so no exclusion is listed. The lane level runs the lane where it stands in the top, through all four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ``daisy_rdo``
+     - 1188 of 1188
+     - 589 of 589
+     - 29 of 30
+     - 20 of 20
+   * - ``rdo_lane``
+     - 831 of 831
+     - 403 of 403
+     - 29 of 30
+     - 18 of 20
+
+These survivors remain. None of them was seen to change a port, and the reasons below suggest that none can, although the proofs did not settle them:
+
+* ``rdo_cmd_unit``, ``fork_next`` without ``~commit_next``. A command with commit and fork then also starts a fork together with the commit. The commit reads each lane word about two cycles before the early fork writes it, and the real fork that follows rewrites every word, so nothing changes at the ports.
+* ``rdo_decision_fsm``, the ``state == RUN && nbr_rsp_valid`` term of ``neighbors_valid`` stuck at 0 or inverted. In every run the first element reaches the decode stage only after the lookup response, so the term that lets it pass in the response cycle is not needed, and every rate and latency stays the same.
+* ``rdo_lane``, reset value of the ``lane_idle`` output register. It only changes ``lane_idle`` in the first cycle after the lane's reset, when the command unit is itself held and ``STATUS`` cannot be read.
+
+A mutant run of ``daisy_rdo`` takes 7 to 10 minutes on four cores and about 17 minutes on two. One of ``rdo_lane`` takes about 5 minutes on four cores and 7 minutes on two.
 
 Running the bench
 -----------------

@@ -384,6 +384,41 @@ def make_kinds():
     candidates = {lane: candidate(header_for(estimator, 0, 4, 4, 3, 3), fixed[lane:] + small_block)
                   for lane in range(LANES)}
     scenario.decision(candidates, COMMIT_FORK | 3)
+
+    # Run truncated unary values 0 to 16 with every bin context-coded
+    unary_steps = [regular_word(260 + value, value, 16, tu=1, nctx=15, cap=7) for value in range(17)]
+    candidates = {lane: candidate(header_for(estimator, 0, 4, 4, 3, 3), unary_steps[lane:] + unary_steps[:lane])
+                  for lane in range(LANES)}
+    scenario.decision(candidates, 0x00)
+
+    # Write every left-column entry of both trees, each with its own row and tree in its flags
+    def left_flags(tree, row, tag):
+        return row | (tree << 5) | (1 << 6) | (tag << 7) | (rng.getrandbits(20) << 8)
+
+    def write_left(tree, row, tag):
+        lane = row % LANES
+        header = header_word(tree, row, 64 * tree + row, entry_word(2, 2, left_flags(tree, row, tag)))
+        scenario.decision({lane: candidate(header, [bypass_word(1)])}, 0x10 | lane)
+
+    # Read the entry back through rule 1 on flag bits 0 to 7
+    probe = [regular_word(120 + 2 * bit, 1, 1, nctx=1, rule=1, sel=6 + bit) for bit in range(8)]
+
+    def read_left(cells):
+        candidates = {}
+        for lane, (tree, row) in enumerate(cells):
+            candidates[lane] = candidate(header_for(estimator, tree, row, 2000, 2, 2, above=False), probe)
+        scenario.decision(candidates, 0x00)
+
+    cells = [(tree, row) for tree in range(2) for row in range(32)]
+    for tree, row in cells:
+        write_left(tree, row, 0)
+    for first in range(0, len(cells), LANES):
+        read_left(cells[first:first + LANES])
+
+    # Rewrite row 0 and read row 31, which the last sweep wrote last
+    write_left(0, 0, 1)
+    write_left(1, 0, 1)
+    read_left([(0, 31), (1, 31), (0, 0), (1, 0)])
     scenario.master_check()
     return scenario
 
@@ -669,6 +704,47 @@ def make_large():
     mixed = transform_skip_block(5, 5, 0, large_levels(rng, 5, 5, 5000, 65535))
     mixed += [bypass_word(60000)]
     scenario.decision({0: candidate(header, coefficients), 3: candidate(header, mixed)}, COMMIT_FORK | 3)
+
+    # Pass 2^20 bits, where the high part of the accumulator wraps
+    exact = [bypass_word(65535)] * 16 + [bypass_word(16)]
+    beyond = [bypass_word(65535)] * 17 + [random_regular(rng)]
+    widest = [bypass_word(65535)] * 24
+    scenario.decision({0: candidate(header, exact), 1: candidate(header, beyond),
+                       2: candidate(header, widest)}, COMMIT_FORK | 1)
+
+    # Step the Rice escape through every length with k = 1 in transform skip, in pass-one mode
+    # first and in bypass mode once the budget is spent
+    pass_one = [20 + 4 * (1 << i) for i in range(1, 14)] + [16 + 8 * (1 << i) for i in range(1, 13)]
+    pass_one += [5, 100, 1000]
+    bypass = [2 * (4 + (1 << i)) for i in range(1, 15)] + [2 * (3 + (2 << i)) + 1 for i in range(1, 14)]
+    bypass += [rng.randint(1, 40) for _ in range(9)]
+    order = [position for group in forward_positions(3, 3) for position in group]
+    candidates = {}
+    for lane in range(LANES):
+        levels = {position: rng.choice([1, -1]) * level
+                  for position, level in zip(order, pass_one + sorted(bypass, reverse=bool(lane & 1)))}
+        candidates[lane] = candidate(header, transform_skip_block(3, 3, lane >> 1, levels))
+    scenario.decision(candidates, COMMIT_FORK | 2)
+
+    # Step the escape for every Rice parameter in regular coding. Position (0,0) of a 4x4 block
+    # takes the step, and the level of its five template neighbors sets k. With the other ten
+    # positions coded too, the budget is spent before (0,0), which is then in bypass mode.
+    neighbors = [(1, 0), (2, 0), (0, 1), (0, 2), (1, 1)]
+    others = [(x, y) for y in range(4) for x in range(4) if (x, y) != (0, 0) and (x, y) not in neighbors]
+    ladder = []
+    for mode, neighbor_levels in (("pass_one", (1, 6, 8, 12)), ("bypass", (1, 2, 3, 6))):
+        for k, neighbor in enumerate(neighbor_levels):
+            for i in range(16):
+                for value in ((4 + (1 << i)) << k, ((4 + (2 << i)) << k) - 1):
+                    level = 4 + 2 * value if mode == "pass_one" else value
+                    if level > 65535:
+                        continue
+                    levels = {position: neighbor for position in neighbors}
+                    if mode == "bypass":
+                        levels.update({position: neighbor for position in others})
+                    levels[(0, 0)] = rng.choice([1, -1]) * level
+                    ladder += regular_block(2, 2, 0, levels)
+    scenario.decision({lane: candidate(header, ladder) for lane in range(LANES)}, COMMIT_FORK | 0)
     scenario.master_check()
     return scenario
 

@@ -205,6 +205,15 @@ module daisy_rdo_tb;
     endcase
   endfunction
 
+  function automatic int last_rate(int lane);
+    case (lane)
+      0: return lanes[0].u_monitor.last_value;
+      1: return lanes[1].u_monitor.last_value;
+      2: return lanes[2].u_monitor.last_value;
+      default: return lanes[3].u_monitor.last_value;
+    endcase
+  endfunction
+
   function automatic bit rate_was_alternate(int lane);
     case (lane)
       0: return lanes[0].u_monitor.last_was_alternate;
@@ -429,6 +438,7 @@ module daisy_rdo_tb;
 
   // Send a command and wait for it to complete
   longint command_release_edge = 0;
+  longint command_take_edge = 0;
   int     command_low_cycles = 0;
 
   // An aligned command is driven at once, since the caller already stands at a core drive slot.
@@ -448,6 +458,7 @@ module daisy_rdo_tb;
         fatal($sformatf("command 0x%02x not taken", command));
       end
     end while (!cmd_ready && !(abortable && abort_replay));
+    command_take_edge = cycle;
     #(input_delay_ns);
     cmd_valid = 1'b0;
     cmd_data = 8'(next_random());
@@ -769,6 +780,8 @@ module daisy_rdo_tb;
 
   logic [31:0] model_start [512];
   logic [31:0] model_end [512];
+  bit          model_touched [512];
+  bit          lane_dirty [4][512];
 
   function automatic int model_candidate(int lane);
     longint sum;
@@ -779,6 +792,9 @@ module daisy_rdo_tb;
     bit bin;
     logic [63:0] word;
     model_end = model_start;
+    for (int index = 0; index < 512; index++) begin
+      model_touched[index] = 0;
+    end
     sum = 0;
     for (int position = 0; position < own_words[lane].size(); position++) begin
       word = own_words[lane][position];
@@ -795,6 +811,7 @@ module daisy_rdo_tb;
             context_index = (int'(word[54:46]) + ((bin_index < cap) ? bin_index : cap)) % 512;
             sum += longint'(bin_cost(model_end[context_index], bin));
             model_end[context_index] = update_state(model_end[context_index], bin);
+            model_touched[context_index] = 1;
           end else begin
             sum += 256;
           end
@@ -812,6 +829,7 @@ module daisy_rdo_tb;
     model_start = lane_states[lane];
     rate = model_candidate(lane);
     adapted_states[lane] = model_end;
+    lane_dirty[lane] = model_touched;
     return rate;
   endfunction
 
@@ -1104,6 +1122,257 @@ module daisy_rdo_tb;
       end
     end
     $display("FIGURE lookup_start_four_cycles %0d", together);
+  endtask
+
+  // Build a candidate that reads and adapts contexts 0 to 63 in order
+  // One bin a cycle on each context in turn means that a fork word reaching a running lane
+  // changes the state of a context before its bin reads it, and so changes the rate.
+  task automatic wide_candidate(int lane);
+    own_words[lane].delete();
+    own_words[lane].push_back(header_word(lane, 4 * lane, 1'b0));
+    for (int element = 0; element < 8; element++) begin
+      own_words[lane].push_back(regular_word(8 * element, 8, 7, 8, random_range(0, 255), element == 7));
+    end
+  endtask
+
+  // Merge a lane's adapted states over its current snapshot
+  logic [31:0] merged_image [512];
+
+  task automatic merge_lane(int lane);
+    for (int index = 0; index < 512; index++) begin
+      merged_image[index] = lane_dirty[lane][index] ? adapted_states[lane][index] : lane_states[lane][index];
+    end
+  endtask
+
+  task automatic check_master_range(int first, int count, string what);
+    for (int index = first; index < first + count; index++) begin
+      check_read(16'h1000 + 16'(4 * index), master_image[index], what);
+    end
+  endtask
+
+  // Replay the protocol counterexamples
+  logic [31:0] master_if_early [512];
+  logic [31:0] master_if_late [512];
+  int          rate_early [4];
+  int          rate_after [4];
+  int          rate_after_early [4];
+
+  task automatic release_then_fork(int round);
+    longint release_edge;
+    longint release_take;
+    $display("protocol: release and fork-only command back to back after a core reset, round %0d", round);
+    context_label = $sformatf("release then fork after reset, round %0d", round);
+    core_reset(8);
+    recover();
+    for (int index = 0; index < 64; index++) begin
+      master_image[index] = own_state(index + 200 + 64 * round);
+      axi_write(16'h1000 + 16'(4 * index), master_image[index]);
+    end
+    fork_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      wide_candidate(lane);
+      expect_rate(lane, model_lane(lane));
+      stream_own(lane);
+    end
+    core_cycles(16);
+    while (((cycle - core_release_edge) % 2) != round) begin
+      core_slot();
+    end
+    send_command(8'h00);
+    release_take = command_take_edge;
+    release_edge = command_release_edge;
+    #(input_delay_ns);
+    send_command(8'h08, 4000, 1);
+    if (command_take_edge != release_edge + 1) begin
+      fail($sformatf("fork-only command taken %0d cycles after the release completed",
+                     command_take_edge - release_edge));
+    end
+    wait_rates(2000);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rate_cycle(lane) <= command_release_edge) begin
+        fail($sformatf("lane %0d returned its rate in cycle %0d, before the fork completed in cycle %0d", lane,
+                       rate_cycle(lane), command_release_edge));
+      end
+    end
+    $display("protocol: release taken %0d cycles after the reset, every lane started after the fork, lane 0 rate %0d cycles after it",
+             release_take - core_release_edge, rate_cycle(0) - command_release_edge);
+  endtask
+
+  task automatic protocol_test();
+    longint release_edge;
+    logic [7:0] command;
+    int winner;
+    int committer;
+    int early_count;
+    int previous_count;
+    int value;
+    bit winner_early;
+    bit lane_early [4];
+
+    // Release and fork-only command back to back after a core reset
+    // The two rounds offer the release at even and odd cycle counts from the reset release, so
+    // that the lanes see cmd_done in both phases.
+    for (int round = 0; round < 2; round++) begin
+      release_then_fork(round);
+    end
+
+    // Release while lane 0 runs, then commit lane 0
+    $display("protocol: release taken while lane 0 runs, then a commit of lane 0");
+    context_label = "release while lane 0 runs";
+    send_command(8'h00);
+    wide_candidate(0);
+    expect_rate(0, model_lane(0));
+    stream_own(0);
+    core_cycles(24);
+    send_command(8'h00);
+    wait_rates(2000);
+    if (rate_cycle(0) <= command_take_edge) begin
+      fail($sformatf("lane 0 rate in cycle %0d, before the release was taken in cycle %0d", rate_cycle(0),
+                     command_take_edge));
+    end
+    if (command_release_edge < rate_cycle(0)) begin
+      fail($sformatf("release completed in cycle %0d while lane 0 ran until cycle %0d", command_release_edge,
+                     rate_cycle(0)));
+    end
+    send_command(8'h04);
+    merge_lane(0);
+    master_image = merged_image;
+    check_master_range(0, 66, "master after a commit of the lane released while running");
+
+    // Offer a command in each cycle around the lookup grants
+    // Every lane waits with a header queued while a commit without fork runs. The swept command is
+    // offered from the cycle in which that commit completes, so the lookup grants fall inside the sweep.
+    // Contexts 0 to 63 take rate index 0 first, whose fast update moves a state far enough in one
+    // bin that the rates before and after the command differ.
+    for (int index = 0; index < 64; index++) begin
+      master_image[index] = {4'd0, 4'd0, 14'(random_range(3000, 13000)), 10'(random_range(200, 800))};
+      axi_write(16'h1000 + 16'(4 * index), master_image[index]);
+    end
+    send_command(8'h08);
+    fork_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      wide_candidate(lane);
+      expect_rate(lane, model_lane(lane));
+      stream_own(lane);
+    end
+    wait_rates(2000);
+    for (int kind = 0; kind < 2; kind++) begin
+      previous_count = 0;
+      for (int offset = 0; offset <= 13; offset++) begin
+        committer = (offset + 1) % 4;
+        winner = offset % 4;
+        command = (kind == 0) ? 8'h08 : (8'h0C | 8'(winner));
+        context_label = $sformatf("grant sweep command 0x%02x offset %0d", command, offset);
+
+        // Queue a candidate behind every waiting lane
+        for (int lane = 0; lane < 4; lane++) begin
+          wide_candidate(lane);
+          model_start = lane_states[lane];
+          rate_early[lane] = model_candidate(lane);
+          if (lane == winner) begin
+            master_if_early = model_end;
+          end
+          expect_rate(lane, -1);
+          stream_own(lane);
+        end
+        core_cycles(16);
+
+        // Commit without fork, then offer the swept command
+        send_command(8'h04 | 8'(committer));
+        merge_lane(committer);
+        master_image = merged_image;
+        merge_lane(winner);
+        master_if_late = (kind == 0) ? master_image : merged_image;
+        if (kind == 0) begin
+          master_if_early = master_image;
+        end
+        release_edge = command_release_edge;
+        #(input_delay_ns);
+        if (offset > 0) begin
+          core_cycles(offset);
+        end
+        send_command(command, 4000, 1);
+        wait_rates(2000);
+
+        // Find which lanes ran before the command from their rates
+        for (int lane = 0; lane < 4; lane++) begin
+          model_start = master_if_late;
+          rate_after[lane] = model_candidate(lane);
+          model_start = master_if_early;
+          rate_after_early[lane] = model_candidate(lane);
+        end
+        value = last_rate(winner);
+        winner_early = (value == rate_early[winner]);
+        if (rate_early[winner] == rate_after[winner]) begin
+          fail($sformatf("lane %0d rates before and after the command are equal", winner));
+        end else if (!winner_early && value != rate_after[winner]) begin
+          fail($sformatf("lane %0d rate %0d, expected %0d before the command or %0d after it", winner, value,
+                         rate_early[winner], rate_after[winner]));
+        end
+        early_count = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (winner_early) begin
+            rate_after[lane] = rate_after_early[lane];
+          end
+          value = last_rate(lane);
+          lane_early[lane] = (value == rate_early[lane]);
+          if (rate_early[lane] == rate_after[lane]) begin
+            fail($sformatf("lane %0d rates before and after the command are equal", lane));
+          end else if (!lane_early[lane] && value != rate_after[lane]) begin
+            fail($sformatf("lane %0d rate %0d, expected %0d before the command or %0d after it", lane, value,
+                           rate_early[lane], rate_after[lane]));
+          end
+          if (lane_early[lane]) begin
+            early_count++;
+            if (rate_cycle(lane) >= command_release_edge) begin
+              fail($sformatf("lane %0d ran on the old states but returned its rate after the command", lane));
+            end
+          end else if (rate_cycle(lane) <= command_release_edge) begin
+            fail($sformatf("lane %0d ran on the new states but returned its rate before the command", lane));
+          end
+        end
+        if (early_count < previous_count) begin
+          fail($sformatf("%0d lanes ran before a later command, %0d before an earlier one", early_count,
+                         previous_count));
+        end
+        if (offset == 0 && early_count != 0) begin
+          fail($sformatf("%0d lanes started before a command offered as the previous one completed", early_count));
+        end
+        if (offset == 13 && early_count != 4) begin
+          fail($sformatf("only %0d lanes started before a command offered 13 cycles late", early_count));
+        end
+        previous_count = early_count;
+
+        // Follow the fork in the lane models and check the master table
+        if (kind == 1) begin
+          master_image = winner_early ? master_if_early : master_if_late;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_early[lane]) begin
+            void'(model_lane(lane));
+            lane_states[lane] = master_image;
+          end else begin
+            lane_states[lane] = master_image;
+            void'(model_lane(lane));
+          end
+        end
+        check_master_range(0, 64, "master after the swept command");
+
+        // Bring the lanes that ran first back to waiting for a command
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_early[lane]) begin
+            wide_candidate(lane);
+            expect_rate(lane, model_lane(lane));
+            stream_own(lane);
+          end
+        end
+        wait_rates(2000);
+        $display("protocol: command 0x%02x offered %0d cycles after the release, taken %0d cycles after it, started before it: lane 0 %0d, 1 %0d, 2 %0d, 3 %0d",
+                 command, offset, command_take_edge - release_edge, lane_early[0], lane_early[1], lane_early[2],
+                 lane_early[3]);
+      end
+    end
+    context_label = "";
   endtask
 
   // Choose the first access after a reset
@@ -1705,6 +1974,7 @@ module daisy_rdo_tb;
       end
       "latency": begin
         latency_test();
+        protocol_test();
       end
       "registers": begin
         registers_test();

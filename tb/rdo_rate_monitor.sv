@@ -16,6 +16,7 @@ module rdo_rate_monitor #(
   int     alternate [$];
   int     received = 0;
   longint last_cycle = 0;
+  int     last_value = 0;
   bit     last_was_alternate = 0;
 
   task automatic expect_rate(int value, int other = -1);
@@ -33,15 +34,17 @@ module rdo_rate_monitor #(
   endfunction
 
   // Compare each returned rate
+  // An expected rate of -1 takes any value, for a caller that judges last_value itself.
   always @(posedge clk) begin
     if (rate_valid) begin
       received++;
       last_cycle = cycle;
+      last_value = int'(rate_value);
       if (expected.size() == 0) begin
         fail($sformatf("lane %0d returned rate %0d with no candidate outstanding", LANE, rate_value));
       end else begin
         last_was_alternate = (alternate[0] >= 0) && (int'(rate_value) == alternate[0]);
-        if (int'(rate_value) != expected[0] && !last_was_alternate) begin
+        if (expected[0] >= 0 && int'(rate_value) != expected[0] && !last_was_alternate) begin
           if (alternate[0] >= 0) begin
             fail($sformatf("lane %0d rate %0d, expected %0d or %0d", LANE, rate_value, expected[0],
                            alternate[0]));
