@@ -8,8 +8,8 @@ step budgets python3 scripts/check_budgets.py
 step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints tests/cases/lane_budgets_sum_814.tcl'
 
 # Function at both levels
-signoff_step lane_function run signoff/rdo_lane.toml --only lock,design,bench
-signoff_step top_function run signoff/daisy_rdo.toml --only lock,design,bench
+signoff_step lane_function run signoff/rdo_lane.toml --only lock,design,bench,mutants
+signoff_step top_function run signoff/daisy_rdo.toml --only lock,design,bench,mutants
 
 # Lane flow through global placement
 step lane_flow make ci-flow FLOW_THREADS=8
@@ -18,5 +18,7 @@ step lane_floorplan make check-floorplan FLOW_THREADS=8
 step lane_floorplan_bad_case make check-floorplan-case FLOW_THREADS=8
 
 # Top constraints on its synthesized netlist
-step top_synth make top-synth FLOW_THREADS=8
+# The top's early check needs lane views; CI takes them from the placed lane, not the routed one.
+step lane_place make lane-place FLOW_THREADS=8
+step top_synth make top-synth FLOW_THREADS=8 LANE_VIEW_STAGE=place
 signoff_step top_early run signoff/daisy_rdo.toml --early build/flow/daisy_rdo/synth.v

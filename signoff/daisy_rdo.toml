@@ -23,7 +23,7 @@ model = ["rtl/models/fakeram7_2048x39.sv"]
 name = "rdo_lane"
 lef = "build/flow/rdo_lane/views/rdo_lane.lef"
 gds = "build/flow/rdo_lane/final.gds"
-lib = { slow = "build/flow/rdo_lane/views/rdo_lane_ss.lib", fast = "build/flow/rdo_lane/views/rdo_lane_ff.lib" }
+lib = { slow = "build/flow/rdo_lane/views/rdo_lane_ss.lib", typical = "build/flow/rdo_lane/views/rdo_lane_tt.lib", fast = "build/flow/rdo_lane/views/rdo_lane_ff.lib" }
 
 [[mode]]
 name = "func"
