@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A throughput figure over the cycles in which all four lanes ran read 10.4 for lanes that ran at 0.8 bins per cycle, and bypass groups hid stalls.
      - high
      - Per lane, the costing cycles over the span from the first to the last costed bin of each candidate of 256 bins or more, a bypass group counting once, summed over the lanes. The raw figure is printed beside it.
-     - bench run ``test=workload`` (``FIGURE bins_per_cycle``, goal ``bench_bins_per_cycle``)
+     - bench run ``test=workload`` (``FIGURE bins_per_cycle``, goal ``bench_bins_per_cycle``); ``scripts/queue_depth_check.sh`` (4.000 at depth 24, 3.950 at depth 8)
    * - R5
      - In an 8x8 transform-skip block in forward scan, (0,0) of subblock (0,1) takes its contexts from (0,3) of subblock (0,0), which no store kept.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Budgets summing to 913 ps pass at each level but leave about -95 ps of flat slack, because each level lets port registers sit 30 ps off its mean clock and the unshared clock paths carry about 35 ps of OCV.
      - medium
      - The two budgets of a path sum to at most 813 ps, and hold budgets carry the same clock terms at FF.
-     - ``scripts/check_budgets.py``; flat timing (open)
+     - ``scripts/check_budgets.py``; ``scripts/signoff/flat_timing.py`` and ``scripts/signoff/lane_budgets.py`` (open until both levels are routed)
    * - R8
      - With the SRAMs at about 1.0 W/mm2 and the die at 1.6 to 1.9 W/mm2, an M8 and M9 mesh fed at 50 um points drops about 2.7%, above a 2% share for the top.
      - medium
@@ -76,4 +76,4 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A fork-only command between decisions can hang if ``lane_idle`` falls on release, or start queued candidates on the old states if it stays high.
      - medium
      - ``lane_idle`` is high whenever no candidate runs, including after reset and release. Commands block lookup grants, and mode decision holds back a new slice's headers until ``cmd_ready`` rises again.
-     - decision model ``decision.m``; bench run ``test=decisions``
+     - decision model ``decision.m``; bench runs ``test=decisions`` and ``test=latency`` (a command swept over the cycles of a lookup grant, a release and a fork-only command back to back after reset)
