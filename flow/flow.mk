@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
@@ -19,12 +19,30 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
   FLOW_LEVEL=$(1) $(4) openroad -exit -no_init -threads $(FLOW_THREADS) \
   -log $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_DIR)/$(3)
 
+report_timing = for mode in func scan_shift; do for corner in SS FF; do \
+  $(call run_stage,$(1),$(2)_timing_$${mode}_$${corner},timing_report.tcl,FLOW_STAGE=$(2) FLOW_MODE=$$mode FLOW_CORNER=$$corner) || exit 1; \
+  done; done
+
+# Stream the final DEF with the platform's layer map, cells kept as instances
+# The .lyt names its LEFs relative to the DEF's folder, so it is written there and the DEF is read by its real path.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream_gds = cd $(FLOW_BUILD)/$(1) && \
+  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $$(realpath .)/final.lyt --reference-dir $$(realpath .) --lef-files $(CELL_LEFS) $(2) && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(realpath final.def) \
+    -rd in_files="$(CELL_GDS) $(3)" -rd seal_file= -rd out_file=$$(realpath .)/final.gds \
+    -rd tech_file=$$(realpath .)/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && \
+  grep -E "ERROR|WARN|All LEF cells" logs/gds.log; echo "wrote $(FLOW_BUILD)/$(1)/final.gds"
+
 copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb $(FLOW_BUILD)/$(1)/synth.odb && \
   cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v && \
   cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views top-synth top-floorplan top-place ci-flow check-floorplan check-floorplan-placed check-floorplan-case
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views \
+  top-synth top-floorplan top-place top-cts top-route top-final views flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case
 
 # Lane
 lane-synth:
@@ -56,9 +74,39 @@ lane-place: | $(LANE_BUILD)/global_place.odb
 $(LANE_BUILD)/place.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-place
 
-lane-views: | $(LANE_BUILD)/place.odb
-	$(call run_stage,rdo_lane,views_ss,rdo_lane/views.tcl,FLOW_CORNER=SS)
-	$(call run_stage,rdo_lane,views_ff,rdo_lane/views.tcl,FLOW_CORNER=FF)
+lane-cts: | $(LANE_BUILD)/place.odb
+	$(call run_stage,rdo_lane,cts,cts.tcl)
+	$(call run_stage,rdo_lane,cts_cells,cell_report.tcl,FLOW_STAGE=cts)
+	$(call report_timing,rdo_lane,cts)
+
+$(LANE_BUILD)/cts.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-cts
+
+lane-route: | $(LANE_BUILD)/cts.odb
+	# The lane routes its tree stage directly, because legalization after the repair at global route spread it to 3,794 overflows.
+	$(call run_stage,rdo_lane,global_route,global_route.tcl,FLOW_INPUT=cts)
+	$(call report_timing,rdo_lane,groute)
+	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
+
+$(LANE_BUILD)/route.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-route
+
+lane-final: | $(LANE_BUILD)/route.odb
+	$(call run_stage,rdo_lane,final,final.tcl)
+	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)
+	$(call run_stage,rdo_lane,parasitics,parasitics.tcl)
+	$(call report_timing,rdo_lane,final)
+	$(call stream_gds,rdo_lane,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,)
+
+$(LANE_BUILD)/final.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-final
+
+# The top is built on the routed lane's views. LANE_VIEW_STAGE=cts gives earlier ones from the lane's tree.
+LANE_VIEW_STAGE ?= final
+lane-views: | $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
+	$(call run_stage,rdo_lane,views_ss,views.tcl,FLOW_CORNER=SS FLOW_STAGE=$(LANE_VIEW_STAGE))
+	$(call run_stage,rdo_lane,views_ff,views.tcl,FLOW_CORNER=FF FLOW_STAGE=$(LANE_VIEW_STAGE))
+	$(call run_stage,rdo_lane,views_tt,views.tcl,FLOW_CORNER=TT FLOW_STAGE=$(LANE_VIEW_STAGE))
 
 $(LANE_BUILD)/views/rdo_lane.lef:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-views
@@ -85,6 +133,53 @@ top-place: | $(TOP_BUILD)/pdn.odb
 	$(call run_stage,daisy_rdo,place,place.tcl)
 	$(call run_stage,daisy_rdo,place_cells,cell_report.tcl,FLOW_STAGE=place)
 
+$(TOP_BUILD)/place.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place
+
+top-cts: | $(TOP_BUILD)/place.odb
+	$(call run_stage,daisy_rdo,cts,cts.tcl)
+	$(call run_stage,daisy_rdo,cts_cells,cell_report.tcl,FLOW_STAGE=cts)
+	$(call report_timing,daisy_rdo,cts)
+
+$(TOP_BUILD)/cts.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-cts
+
+top-route: | $(TOP_BUILD)/cts.odb
+	$(call run_stage,daisy_rdo,groute_repair,groute_repair.tcl)
+	$(call run_stage,daisy_rdo,global_route,global_route.tcl)
+	$(call report_timing,daisy_rdo,groute)
+	$(call run_stage,daisy_rdo,detail_route,detail_route.tcl)
+
+$(TOP_BUILD)/route.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
+
+top-final: | $(TOP_BUILD)/route.odb
+	$(call run_stage,daisy_rdo,final,final.tcl)
+	$(call run_stage,daisy_rdo,final_cells,cell_report.tcl,FLOW_STAGE=final)
+	$(call run_stage,daisy_rdo,parasitics,parasitics.tcl)
+	$(call report_timing,daisy_rdo,final)
+	$(call stream_gds,daisy_rdo,$(foreach sram,fakeram7_128x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(sram).lef) $(LANE_BUILD)/views/rdo_lane.lef,$(LANE_BUILD)/final.gds)
+
+$(TOP_BUILD)/final.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
+
+# Hand-off views of both levels
+HANDOFF := $(FLOW_ROOT)/build/handoff
+views: | $(LANE_BUILD)/views/rdo_lane.lef $(TOP_BUILD)/final.odb
+	$(call run_stage,daisy_rdo,views_ss,views.tcl,FLOW_CORNER=SS)
+	$(call run_stage,daisy_rdo,views_ff,views.tcl,FLOW_CORNER=FF)
+	for level in rdo_lane daisy_rdo; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(FLOW_BUILD)/$$level/final.gds $(FLOW_BUILD)/$$level/final.v $(FLOW_BUILD)/$$level/spef/*.spef \
+	    $(FLOW_BUILD)/$$level/views/* $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF)/$$level/ && \
+	  echo "collected $$level views in $(HANDOFF)/$$level"; \
+	done
+
+# Both levels from synthesis to GDS
+flow:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth top-floorplan top-place top-cts top-route top-final views
+
 # Continuous integration: the lane through global placement
 ci-flow:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place
@@ -109,3 +204,10 @@ check-floorplan-case: | $(LANE_BUILD)/global_place.odb
 	  echo "check_floorplan passed a lane with se_valid on the east edge"; exit 1; fi
 	grep "FAIL: port se_valid is on the east edge, not the west edge" $(FLOW_BUILD)/tests/check_floorplan_case.log
 	echo "check_floorplan rejected the moved port as expected"
+
+# Layout pictures for the run records
+layout-images: | $(LANE_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	for level in rdo_lane daisy_rdo; do \
+	  klayout -zz -rd gds=$(FLOW_BUILD)/$$level/final.gds -rd png=$(FLOW_ROOT)/runs/$$level.png -rd width=900 \
+	    -r $(FLOW_DIR)/layout_image.py || exit 1; \
+	done

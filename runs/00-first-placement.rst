@@ -1,4 +1,4 @@
-Run 01: first placement at both levels
+Run 00: first placement at both levels
 ======================================
 
 Both levels were taken from ORFS synthesis through the project's floorplan, power grid, scan swap and stitch, global placement and detailed placement, with the real clock and the SS libraries (5% OCV, 10% on the SRAMs, 30 ps setup uncertainty). The lane was run first and its placed views fed the top. Figures are from the timing report written by ``flow/place.tcl`` at commit 06ba437, on 8 threads.

@@ -1,5 +1,15 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+00,2026-12-24,rdo_lane,place,116.0,0.0,-30.3,,,3315,21421,first placement; queue depth 16; ideal clocks; commit 06ba437
+00,2026-12-24,daisy_rdo,place,46.3,0.0,17.7,,,2413,14174,first placement on the lane's placed views; commit 06ba437
 01,2026-12-24,rdo_lane,place,103.2,0.0,-29.4,,,3677.9,23450,SE_QUEUE_DEPTH 24 from synthesis (23540 cells at synthesis); ideal clocks at SS
 02,2026-12-24,rdo_lane,cts,-1995.0,,-95.6,,,,,scan_en buffer chain timed at 943 ps after the tree; false path from scan_en in the flow
 03,2026-12-24,rdo_lane,cts,65.4,0.0,10.0,,,,,DPL-0036 on 430 cells after 2932 hold buffers; east logic strip widened from 8.64 to 17.28 um
 04,2026-12-24,rdo_lane,cts,30.9,0.0,6.7,,,3936.0,27236,east strip 17.28 um; 3344 hold buffers; SS setup and FF hold with placement parasitics
+05,2026-12-24,rdo_lane,groute,-5.6,,-36.4,117,,,,layer adjustment 0.25 on M2-M6: GRT-0116 at the east strip corner; then 0.15 on M4-M6: 0 overflow
+06,2026-12-24,rdo_lane,groute,,,,,,,,incremental route after repair ran over 20 min without end; repair moved to a session of its own
+07,2026-12-24,daisy_rdo,cts,-238.2,,-668.3,,,,,axi_clk on the divider gate hid AXI arrivals from the balancer and mixed corners; left out of both-corner sessions
+07,2026-12-24,daisy_rdo,cts,7.5,0.0,-14.6,,,2768.5,17972,after the fix; 3036 hold buffers; single-corner reports (hold at FF on AXI inputs)
+08,2026-12-24,rdo_lane,groute,10.2,0.0,-0.3,3794,,,,legalization after repair at global route moved 16800 um of cells; lane routed from the tree stage instead
+09,2026-12-24,daisy_rdo,groute,,,,,,,,DRT-0073 no access point for u_lane0/clk in pin access; top not routed
+10,2026-12-24,rdo_lane,groute,-5.0,-13.7,-36.6,0,,3936.0,27236,routed from cts.odb without repair; single-corner reports (setup SS, hold FF)
+10,2026-12-24,rdo_lane,final,-3.6,-3.6,-28.6,0,0,3936.0,27236,detailed route 0 violations in 25 min on 7 threads; antennas 0; extracted; hold TNS -614.7 ps at FF

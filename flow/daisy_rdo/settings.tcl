@@ -3,6 +3,7 @@
 # Views
 set lane_master rdo_lane
 set sram_masters {fakeram7_128x64 fakeram7_2048x39}
+set sram_clock_pins {clk}
 set macro_libs [list \
   $platform_dir/lib/NLDM/fakeram7_128x64.lib \
   $platform_dir/lib/NLDM/fakeram7_2048x39.lib \
@@ -25,6 +26,8 @@ set command_pins {cmd_valid cmd_ready cmd_data[*]}
 # Every third M7 track is reserved for the encoder core's frame-store fabric.
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M6
 set m7_pitch 0.064
 set m7_offset 0.016
 set m7_reserved_phase 2
@@ -35,3 +38,13 @@ set scan_chains 8
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# Global route
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Timing repair
+set setup_margin 5
+set hold_margin 5

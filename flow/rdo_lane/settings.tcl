@@ -2,6 +2,7 @@
 
 # Views
 set sram_masters {fakeregfile_128x64}
+set sram_clock_pins {wclk rclk}
 set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
 
 # Floorplan
@@ -10,7 +11,7 @@ set core_height 40.5
 set core_margin 1.08
 set macro_halo 1.08
 set sram_channel 6.48
-set east_logic_width 8.64
+set east_logic_width 17.28
 
 # Pins
 set west_pins {se_valid se_ready se_data[*] rate_valid rate_value[*]}
@@ -23,9 +24,22 @@ set pin_sides [list west $west_pins east $east_pins]
 set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
+set min_clock_layer M4
+set max_clock_layer M6
 
 # Scan
 set scan_chains 2
 
 # Placement
 set place_density 0.64
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# Global route
+# The east strip and the rows around the SRAM row overflowed M4 and M6 at 0.25, the platform's default.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
+
+# Timing repair
+set setup_margin 5
+set hold_margin 10

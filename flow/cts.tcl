@@ -1,0 +1,219 @@
+# Clock tree and post-tree repair
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage place {SS FF}
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M6 at about 19.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flip-flops.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "disconnected [llength $sram_clocks] SRAM clock pins"
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list $clock_buffer -root_buf $clock_buffer
+
+# Find the nets below a net that clock flip-flops, through the tree's buffers only
+proc leaf_nets {net} {
+  set leaves {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      # Dummy loads from the tree builder have no output net.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend branches $output
+      }
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {[info exists leaf]} {
+    lappend leaves $net
+  }
+  foreach branch $branches {
+    lappend leaves {*}[leaf_nets $branch]
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+foreach entry $sram_clocks {
+  lassign $entry iterm net
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [leaf_nets $net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      lassign [list $x $y] leaf_x leaf_y
+    } else {
+      lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "hung %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Collect the flip-flop clock pins below a gated clock net, through the tree's buffers only
+proc branch_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[branch_register_pins $output]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Average the slow-corner clock arrival over pins, in ps
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set corners [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]]
+    foreach corner_times $corners {
+      if {[dict exists $corner_times SS]} {
+        set total [expr {$total + [dict get $corner_times SS]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count * 1e12 : 0.0}]
+}
+
+# Read the slow-corner insertion delay of a hardened block from its timing view, in ps
+proc block_insertion_delay {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay
+  return $delay
+}
+
+# Find the branches that the tree builder left off the registers' mean arrival
+# It balances gated branches and hardened blocks coarsely, so each branch root is moved by a chain of buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    if {[dict exists $corners SS]} {
+      set total [expr {$total + [dict get $corners SS]}]
+      incr count
+    }
+  }
+}
+set register_mean [expr {$total / $count * 1e12}]
+set branches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[info exists lane_master] && $master eq $lane_master} {
+    set insertion [block_insertion_delay [string map {%corner% ss} [lindex $macro_libs end]]]
+    lappend branches [list [$inst getName]/clk lane $insertion]
+  } elseif {[string match ICG* $master]} {
+    lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]
+  }
+}
+puts [format "register mean arrival %.1f ps at SS, %d branches" $register_mean [llength $branches]]
+
+# Delay each early branch root by buffers, measuring every branch before each round of insertion
+set delay_cell BUFx2_ASAP7_75t_L
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set delays {}
+  foreach branch $branches {
+    lassign $branch root registers insertion
+    set root_pin [get_pins $root]
+    if {$registers eq "lane"} {
+      set arrival [expr {[mean_arrival [list $root_pin]] + $insertion}]
+    } else {
+      set arrival [mean_arrival $registers]
+    }
+    set shift [expr {$register_mean - $arrival}]
+    set count [expr {int($shift / 22.0)}]
+    if {$round == 0 || $count > 0} {
+      puts [format "round %d, branch %s: arrival %.1f ps, %.1f ps early, %d buffers" \
+        $round $root $arrival $shift [expr {max($count, 0)}]]
+    }
+    if {$count > 0} {
+      lappend delays $root $count
+    }
+  }
+  if {![llength $delays]} {
+    break
+  }
+  foreach {root count} $delays {
+    for {set index 0} {$index < $count} {incr index} {
+      set root_pin [get_pins $root]
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
+        -buffer_name clock_delay -net_name clock_delay
+    }
+  }
+}
+
+# Legalize the tree buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Read the SDC again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Legalize and connect the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts

@@ -1,0 +1,46 @@
+# Fill, final database and netlist
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage route
+set block [ord::get_db_block]
+
+# Fill every gap in the rows
+# Decap cells carry M1 shapes that can break spacing to routed wires, so only plain fillers go in.
+# Each gap takes a filler of its neighbours' threshold voltage, so every flavor is offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "wrote $build_dir/final.def and $build_dir/final.v"
+
+# Check that no signal wire lies on a reserved M7 track
+if {[info exists m7_reserved_phase]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {round(3 * $m7_pitch * $dbu)}]
+  set reserved [expr {round(($m7_offset + $m7_reserved_phase * $m7_pitch) * $dbu) % $pitch}]
+  set stream [open $build_dir/final.def]
+  set def [read $stream]
+  close $stream
+  set nets [string range $def [string first "\nNETS " $def] end]
+  set on_reserved 0
+  set checked 0
+  foreach statement [regexp -all -inline {(?:ROUTED|NEW) M7 [^\n;]*} $nets] {
+    foreach {all x y} [regexp -all -inline {\( (\S+) (\S+)[^)]*\)} $statement] {
+      if {$x ne "*"} {
+        set last_x $x
+      }
+      incr checked
+      if {$last_x % $pitch == $reserved} {
+        incr on_reserved
+      }
+    }
+  }
+  puts "checked $checked M7 wire points: $on_reserved on reserved tracks"
+  if {$on_reserved} {
+    error "$on_reserved M7 wire points lie on reserved tracks"
+  }
+}
