@@ -28,19 +28,19 @@ The design has two levels. The lane ``rdo_lane`` is hardened once and placed fou
      - 1
      - 13,000 of its own
      - 2 ``fakeram7_128x64``, 2 ``fakeram7_2048x39``
-     - measured after the first synthesis
+     - 13,705 at the first synthesis (13,736 at freeze)
    * - lane
      - ``rdo_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 24,000 each
      - 4 ``fakeregfile_128x64`` each
-     - measured after the first synthesis
+     - 22,853 at the first synthesis with a 16-entry queue (23,540 at freeze with 24 entries)
    * - whole design
      -
      -
      - 109,000
      - 20
-     - measured after the first synthesis
+     - 105,117 at the first synthesis (107,896 at freeze)
 
 The planned cell counts are estimates. The depth of the lane's element queue (``SE_QUEUE_DEPTH``) moves the lane's size most. It is planned at 16 entries and accepted from 8 to 24. Below 16, bursty input lowers the throughput under four bins per cycle.
 
@@ -428,7 +428,7 @@ The lane height is set by the SRAM row. A 33.6 um SRAM with a 1.08 um halo above
 
 The SRAM row at the east end takes about 64 um of that width: four macros of 8.36 um, three pin channels of about 6.5 um between them, the halos, and a column of about 8.6 um for the east-edge registers.
 
-Lane cell area: measured after the first synthesis.
+Lane cell area, measured: 2,915.8 um2 at synthesis with a 16-entry queue and 3,231.6 um2 with 24 entries; 3,583.5 um2 placed, with the port buffers and repair (runs 00 and 10). The measured outline is given under `RTL freeze`_.
 
 Die
 ~~~
@@ -476,7 +476,7 @@ The top strip is the tight dimension. From west to east it is divided as follows
 
 The 2048x39 SRAMs are 166.6 um tall, which leaves 15.7 um above and below them in a die 198 um tall. The two master table SRAMs stacked with a 1 um gap take 44.2 um at mid-height, and a lane SRAM with its halos takes 35.8 um of the lane's 40.5 um. The top has 13,000 cells, about 1,790 um2 at the lane's average cell size, against about 14,200 um2 of strip outside the macros, so the bands can spread north and south as far as their logic needs.
 
-Top cell area: measured after the first synthesis.
+Top cell area, measured: 2,016.0 um2 at synthesis and 2,392.9 um2 placed (run 07).
 
 Pin edges
 ~~~~~~~~~
@@ -538,10 +538,10 @@ Estimates
      - Status
    * - cells (lane, top)
      - 24,000, 13,000
-     - estimate, measured after the first synthesis
+     - measured: 23,540 and 13,736 at synthesis
    * - lane cell area
      - 3,300 um2
-     - estimate, measured after the first synthesis
+     - estimate; measured 3,583.5 um2 placed
    * - lane outline, die outline
      - 202.3 x 40.5 um, 316.8 x 198.0 um
      - derived from the estimates above
@@ -563,3 +563,26 @@ Estimates
    * - IR drop (top, lane)
      - about 1.7%, about 0.2%
      - estimates until the ``ir`` check
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The lane's queue depth is 24 entries, the top of its accepted range, because that brings the lane nearest its planned 24,000 cells (23,540 at synthesis, against 21,480 with 16 entries). A later change to the RTL needs a reason from a report, a review or a failing test.
+
+The outline follows from the measured areas. A lane holds 3,583.5 um2 of placed cells and 1,123.6 um2 of SRAM, so 54% utilization needs 8,716.9 um2 of core. At 150 rows (40.5 um) the core is 215.6 um wide, and with 1.08 um margins the lane is 217.73 x 42.66 um (9,288 um2). Four lanes with three 9.18 um channels and the top's margins make the die 200.88 um tall, and the 1.6:1 aspect makes it 321.84 um wide (64,651 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - lane ``rdo_lane``
+     - 217.73
+     - 42.66
+     - 9,288
+   * - die ``daisy_rdo``
+     - 321.84
+     - 200.88
+     - 64,651

@@ -8,8 +8,8 @@ step budgets python3 scripts/check_budgets.py
 step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints tests/cases/lane_budgets_sum_814.tcl'
 
 # Function at both levels
-signoff_step lane_function run -j 8 signoff/rdo_lane.toml --only lock,design,bench,mutants
-signoff_step top_function run -j 8 signoff/daisy_rdo.toml --only lock,design,bench,mutants
+signoff_step lane_function run -j 8 signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function run -j 8 signoff/daisy_rdo.toml --only lock,design,bench,coverage,mutants
 
 # Lane flow through global placement
 step lane_flow make ci-flow FLOW_THREADS=8

@@ -29,6 +29,7 @@ module daisy_rdo_tb;
 
   // Design ports
   logic        rst_n = 1'b0;
+  bit          rates_armed = 0;
   logic        s_axi_aresetn;
   logic        se_valid [4];
   logic        se_ready [4];
@@ -166,6 +167,7 @@ module daisy_rdo_tb;
 
     rdo_rate_monitor #(.LANE(lane)) u_monitor (
       .clk        (clk),
+      .armed      (rates_armed),
       .cycle      (cycle),
       .rate_valid (rate_valid[lane]),
       .rate_value (rate_value[lane])
@@ -337,6 +339,9 @@ module daisy_rdo_tb;
   always @(posedge clk) begin
     core_reset_history = {core_reset_history[1:0], rst_n};
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
+    if (core_reset_age >= 2) begin
+      rates_armed = 1;
+    end
 
     if (monitors_armed && !core_reset_history[1]) begin
       for (int lane = 0; lane < 4; lane++) begin

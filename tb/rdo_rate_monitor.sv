@@ -5,6 +5,7 @@ module rdo_rate_monitor #(
   parameter int LANE = 0
 ) (
   input logic        clk,
+  input logic        armed,
   input longint      cycle,
   input logic        rate_valid,
   input logic [23:0] rate_value
@@ -33,10 +34,11 @@ module rdo_rate_monitor #(
     return expected.size();
   endfunction
 
-  // Compare each returned rate
+  // Compare each returned rate once the first reset has acted
+  // The flip-flops start in a random state, so a rate pulse before then is not judged.
   // An expected rate of -1 takes any value, for a caller that judges last_value itself.
   always @(posedge clk) begin
-    if (rate_valid) begin
+    if (armed && rate_valid) begin
       received++;
       last_cycle = cycle;
       last_value = int'(rate_value);

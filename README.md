@@ -2,11 +2,13 @@
 
 daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical lanes each take one mode-decision candidate's syntax elements on a 64-bit valid/ready stream, binarize them, derive the context of every bin (with a residual template of already-coded levels), cost each bin against their own copy of the two-rate context states at one bin a cycle, and return a 24-bit rate. When mode decision names the winning lane, the top copies that lane's adapted states into a master table and forks them back to all four lanes. The design is built in ASAP7 at 943 ps (1.06 GHz) as two levels: the top `daisy_rdo` and the hardened lane `rdo_lane`, placed four times.
 
-![daisy_rdo layout](runs/daisy_rdo.png)
+![rdo_lane routed layout](runs/rdo_lane.png)
+
+The routed lane `rdo_lane` (217.73 x 42.66 um): the element queue and the residual template on the west, the four two-port SRAMs and the update loop at the east end.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the Murphi models of the decision protocol and the update pipeline, the self-checking top-level bench and the constraints are complete, and both levels are placed at full size with scan and meet setup at the slow corner. Clock trees, routing, GDS and whole `signoff` runs are in progress; every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench (100% line and branch coverage, mutants 29 of 30 and 20 of 20 at the top) and the constraints are complete. Both levels are placed at full size with scan and meet setup at the slow corner. The lane is routed to GDS with no router violation, but after extraction it misses setup by 3.6 ps at SS and hold by 28.6 ps at FF. The top has its clock tree but is not routed: pin access finds no access point for the lane's clock pin (runs/09-top-lane-clock-pin-access.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -14,18 +16,22 @@ The design is **not signed off**. The RTL, the reference model, the Murphi model
 |---|---|---|---|
 | Core clock | 943 ps | 943 ps in every SDC | |
 | Lane setup WNS, SS, placed | ≥ -47 ps (within 5%) | +103.2 ps | runs/runs.csv run 01 |
-| Top setup WNS, SS, placed | ≥ -47 ps (within 5%) | +46.3 ps | runs/00-first-placement.rst |
+| Lane setup and hold, routed and extracted | ≥ 0 | setup -3.6 ps at SS, hold -28.6 ps at FF | runs/10-lane-routed.rst, commit 9bb54ff |
+| Lane routing | no violation | 0 router violations, 0 antenna violations | run 10 |
+| Top setup WNS, SS, placed | ≥ -47 ps (within 5%) | +46.3 ps (+16.1 ps on the lane's tree views) | runs/00-first-placement.rst, run 07 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
 | Lane cells | about 24,000 | 23,540 at synthesis | runs/runs.csv run 01 |
-| Top own cells | about 13,000 | 13,821 at synthesis | runs/00-first-placement.rst |
+| Top own cells | about 13,000 | 13,736 at synthesis | run 07 |
+| All cells | about 109,000 | 107,896 at synthesis | run 07 |
 | Lane utilization | 54% | 54.5% placed | `make check-floorplan` |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
 | SLVT share per level | ≤ 25% | lane 5.5%, top 6.8% placed | `make slvt-share` |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
 | Static IR drop | 0.5% lane, 2.5% top | not measured yet | |
-| Flat setup and hold, both corners and modes | ≥ 0 | not measured on routed levels yet | |
+| Flat setup and hold, both corners and modes | ≥ 0 | not measured on routed levels yet (placed: hold -16.2 ps at FF inside the lanes) | `make flat-timing` |
+| Reserved M7 tracks | none used by the top | the top is not routed yet | `make reserved-m7` |
 
 ## Using the repository
 
