@@ -13,3 +13,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09,2026-12-24,daisy_rdo,groute,,,,,,,,DRT-0073 no access point for u_lane0/clk in pin access; top not routed
 10,2026-12-24,rdo_lane,groute,-5.0,-13.7,-36.6,0,,3936.0,27236,routed from cts.odb without repair; single-corner reports (setup SS, hold FF)
 10,2026-12-24,rdo_lane,final,-3.6,-3.6,-28.6,0,0,3936.0,27236,detailed route 0 violations in 25 min on 7 threads; antennas 0; extracted; hold TNS -614.7 ps at FF
+11,2026-12-24,rdo_lane,signoff,-3.6,-3.6,-28.6,0,0,3936.0,27236,whole signoff run: 21 passed; failed gatesim rtl structure slack clocks electrical record; ir 0.486%
