@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - With the SRAMs at about 1.0 W/mm2 and the die at 1.6 to 1.9 W/mm2, an M8 and M9 mesh fed at 50 um points drops about 2.7%, above a 2% share for the top.
      - medium
      - The top gets 2.5% and the lane 0.5%, and the top is fed at the encoder core's M9 feed points.
-     - ``ir`` check at each level (open)
+     - ``ir`` check at each level: the lane reads 0.486% against its 0.5% share (run 11); the top is open until it is routed
    * - R9
      - In units of 1/256 bit a 24-bit rate saturates at 65,536 bits, which a 128x128 CU at low QP can pass.
      - medium

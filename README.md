@@ -29,7 +29,8 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
 | SLVT share per level | ≤ 25% | lane 5.5%, top 6.8% placed | `make slvt-share` |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
-| Static IR drop | 0.5% lane, 2.5% top | not measured yet | |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.486%; top not routed | runs/11-lane-first-signoff.rst |
+| Lane whole `signoff` run | SIGNOFF PASS | FAIL: 21 checks pass (drc, lvs, routing, ir, power among them); slack, clocks, electrical, structure, rtl, gatesim, record open | run 11 |
 | Flat setup and hold, both corners and modes | ≥ 0 | not measured on routed levels yet (placed: hold -16.2 ps at FF inside the lanes) | `make flat-timing` |
 | Reserved M7 tracks | none used by the top | the top is not routed yet | `make reserved-m7` |
 
