@@ -35,7 +35,7 @@ The 80 ps are split evenly. The top guarantees at least 40 ps at FF from its lau
 Wire estimates
 --------------
 
-The lane pins are grouped as in the pin table of ``doc/specification.rst`` (Floorplan). Lanes 0 and 1 are placed R0 and lanes 2 and 3 are mirrored about the x axis, so the bus pins of every lane face the middle of the die. Each group is evaluated at both ends of its pin span, because the worst bit of a group is one of its end bits. The top endpoints below are typed into the script from the planned floorplan. Each is evaluated at its center height plus and minus the half-height given, because the registers of a wide group are spread along y.
+The lane pins are grouped as in the pin table of ``doc/specification.rst`` (Floorplan). The plan placed lanes 0 and 1 R0 and mirrored lanes 2 and 3 about the x axis, so that the bus pins of every lane face the middle of the die; the built floorplan places all four R0 (``doc/specification.rst``, Floorplan), and ``scripts/signoff/lane_budgets.py`` checks the budgets on the built placements. Each group is evaluated at both ends of its pin span, because the worst bit of a group is one of its end bits. The top endpoints below are typed into the script from the planned floorplan. Each is evaluated at its center height plus and minus the half-height given, because the registers of a wide group are spread along y.
 
 .. list-table::
    :header-rows: 1

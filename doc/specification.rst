@@ -303,6 +303,8 @@ East of the lanes is the top's strip, 109.5 um wide. Its west side, facing the l
 
 These positions are the first estimate. They are replaced by the floorplan that the scripts derive from the first synthesis.
 
+As built (``flow/daisy_rdo/floorplan.tcl`` and ``flow/rdo_lane/floorplan.tcl``), the four lanes are all placed R0, without mirroring, 9.18 um apart. Each lane's pin columns keep 1.5 um clear at both ends of its core edge, and its ``clk`` pin stands in the middle of the east edge; the first lane floorplan put ``clk`` at the north-east corner, where the top's pin access found no access point (run 09). The port groups keep the order of the pin table below, spread evenly over the rest of the edge.
+
 Pins
 ~~~~
 
@@ -404,6 +406,8 @@ Clock
 -----
 
 The top builds one tree from ``clk`` on the south edge to its own flip-flops, the clock pins of its four SRAMs, the divider's clock gate and the four lane ``clk`` pins. The SRAM clock pins hang on the register tree, not on a separate macro tree. The lane builds its own tree from its ``clk`` pin, and its timing view gives the insertion delay of that tree. The top balances each lane ``clk`` pin earlier than its own registers by that insertion delay, so that the lane registers and the top registers share one mean clock arrival. The AXI domain hangs behind the divider's clock gate, whose output is balanced to the same mean at the AXI registers.
+
+In the lane, the tree builder keeps its buffers off the SRAM row, so the registers east of it (the fork, commit, neighbor and ``cu_record`` registers) first hung on taps west of the row by 70 um wires and were clocked up to 60.5 ps after the mean (run 11). ``flow/cts.tcl`` now moves the leaf buffers east of the SRAM row onto two taps of their own in that strip, fed from the root buffer's net, and delays the taps by buffers until their registers sit at the mean.
 
 Each level's sign-off lets the registers on port paths sit up to 30 ps from that level's mean clock arrival, and the clock-pin slew must stay within 60 ps at the typical corner.
 

@@ -24,8 +24,14 @@ puts "disconnected [llength $sram_clocks] SRAM clock pins"
 
 # Build the tree
 repair_clock_inverters
+# Smaller leaf clusters where the settings ask for them: leaves of up to 19 flip-flops reached 64.9 ps of
+# clock-pin slew at the typical corner in the lane (limit 60 ps).
+set cluster_options {}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_options -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list $clock_buffer -root_buf $clock_buffer
+  -buf_list $clock_buffer -root_buf $clock_buffer {*}$cluster_options
 
 # Find the nets below a net that clock flip-flops, through the tree's buffers only
 proc leaf_nets {net} {
@@ -80,6 +86,81 @@ foreach entry $sram_clocks {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Feed the leaves beyond the SRAM row from taps of their own
+# The tree builder keeps its buffers off the SRAMs, so the lane's east strip hung on taps west of the SRAM row
+# by 70 um wires and was clocked up to 60 ps after the registers' mean (the specification allows 47 ps at the
+# port registers). Its leaf buffers are moved onto new taps in the strip, fed from the root's net, and the
+# balancing below delays those taps to the mean.
+set east_taps {}
+if {[info exists east_clock_taps] && $east_clock_taps > 0} {
+  set sram_east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+    }
+  }
+  set east_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [lindex [$inst getLocation] 0] > $sram_east} {
+      lappend east_leaves [list [lindex [$inst getLocation] 1] $inst]
+    }
+  }
+  set east_leaves [lmap entry [lsort -integer -index 0 $east_leaves] {lindex $entry 1}]
+  set root_net [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
+  set buffer_master [[ord::get_db] findMaster $clock_buffer]
+  set per_tap [expr {int(ceil([llength $east_leaves] / double($east_clock_taps)))}]
+  set strip_x [expr {($sram_east + [[$block getCoreArea] xMax]) / 2}]
+  set parents {}
+  for {set tap 0} {$tap < $east_clock_taps} {incr tap} {
+    set group [lrange $east_leaves [expr {$tap * $per_tap}] [expr {($tap + 1) * $per_tap - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $buffer_master clock_east_tap_$tap]
+    set net [odb::dbNet_create $block clock_east_$tap]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $root_net
+    [$inst findITerm Y] connect $net
+    set y 0
+    foreach leaf $group {
+      set iterm [$leaf findITerm A]
+      lappend parents [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      set y [expr {$y + [lindex [$leaf getLocation] 1]}]
+    }
+    $inst setLocation [expr {round($strip_x)}] [expr {round($y / double([llength $group]))}]
+    $inst setPlacementStatus PLACED
+    lappend east_taps $inst
+    puts "east tap $tap feeds [llength $group] leaves"
+  }
+  # Remove tree buffers left without loads, up the tree
+  set parents [lsort -unique $parents]
+  while {[llength $parents]} {
+    set next {}
+    foreach net $parents {
+      if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        lappend next [[$driver findITerm A] getNet]
+        puts "removed [$driver getName], left without loads"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+    set parents [lsort -unique $next]
+  }
+}
+
+# The timer's pin for a database pin, whose instance name may hold brackets
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
 # Collect the flip-flop clock pins below a gated clock net, through the tree's buffers only
 proc branch_register_pins {net} {
   set pins {}
@@ -95,7 +176,7 @@ proc branch_register_pins {net} {
         lappend pins {*}[branch_register_pins $output]
       }
     } elseif {[regexp {^(SDF|DFF)} $master]} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend pins [sta_pin $iterm]
     }
   }
   return $pins
@@ -151,6 +232,9 @@ foreach inst [$block getInsts] {
   } elseif {[string match ICG* $master]} {
     lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]
   }
+}
+foreach inst $east_taps {
+  lappend branches [list [$inst getName]/A [branch_register_pins [[$inst findITerm Y] getNet]] 0.0]
 }
 puts [format "register mean arrival %.1f ps at SS, %d branches" $register_mean [llength $branches]]
 

@@ -83,8 +83,8 @@ $(LANE_BUILD)/cts.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-cts
 
 lane-route: | $(LANE_BUILD)/cts.odb
-	# The lane routes its tree stage directly, because legalization after the repair at global route spread it to 3,794 overflows.
-	$(call run_stage,rdo_lane,global_route,global_route.tcl,FLOW_INPUT=cts)
+	$(call run_stage,rdo_lane,groute_repair,groute_repair.tcl)
+	$(call run_stage,rdo_lane,global_route,global_route.tcl)
 	$(call report_timing,rdo_lane,groute)
 	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
 

@@ -23,8 +23,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and connect the new cells
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+# A full legalization here moved cells 16,800 um in all for 11 new buffers and overflowed the next route,
+# so only the new and resized cells and their neighbours move. With the tree stage's padding of one site
+# kept, 11 cells in the densest rows found no site (DPL-0036), so the new cells may use one-site gaps.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
 check_placement -verbose
 global_connect
 

@@ -51,4 +51,55 @@ if {$::clock_tree_built} {
   report_clock_latency -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Port registers' clock arrival against the mean over all registers (the specification allows 5% of the period)
+# Port registers are those on a path from a data input or to an output, as the port budgets count them.
+if {$::clock_tree_built && $mode eq "func"} {
+  set port_registers {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$cell ne ""} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$cell ne ""} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict lappend times [lindex [dict values $corners] 0] [get_full_name [get_cells -of_objects $pin]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap {time names} $times {expr {$time * [llength $names]}}]] / double([dict size $pins])}]
+    set worst 0.0
+    set over 0
+    set port_count 0
+    dict for {time names} $times {
+      foreach name $names {
+        if {[dict exists $port_registers $name]} {
+          incr port_count
+          set skew [expr {abs($time - $mean) * 1e12}]
+          if {$skew > 0.05 * [[sta::find_clock $clock] period] * 1e12} {
+            incr over
+          }
+          if {$skew > $worst} {
+            set worst $skew
+            set worst_name $name
+          }
+        }
+      }
+    }
+    set line [format "port_skew clock %s corner %s mean_ps %.1f worst_ps %.1f at %s port_registers %d over_5pct %d" \
+      $clock $corner [expr {$mean * 1e12}] $worst [expr {$port_count ? $worst_name : "none"}] $port_count $over]
+    puts $line
+    set stream [open $summary a]
+    puts $stream $line
+    close $stream
+  }
+}
 puts "wrote $report and $summary"

@@ -70,12 +70,21 @@ foreach {side patterns} $pin_sides {
       lappend names [lindex $entry 1]
     }
   }
+  # The clock enters in the middle of its edge, so the trunk to the tree's root is short and the top's
+  # pin access finds it clear of the outline's corners.
+  set clock_index [lsearch -exact $names clk]
+  if {$clock_index >= 0} {
+    set names [lreplace $names $clock_index $clock_index]
+    set names [linsert $names [expr {[llength $names] / 2}] clk]
+  }
+  # Each column keeps pin_inset clear at both ends of the core edge: a pin within one track of the corner
+  # had no access point at the top, next to the edge of the lane's abstract obstruction.
   set layers [expr {[llength $names] > 150 ? {M4 M6} : {M4}}]
-  set pitch [expr {($die_height - 2 * $core_margin) / [llength $names]}]
+  set pitch [expr {($die_height - 2 * $core_margin - 2 * $pin_inset) / [llength $names]}]
   set x [expr {$side eq "west" ? 0 : $die_width}]
   set index 0
   foreach name $names {
-    set y [expr {$die_height - $core_margin - ($index + 0.5) * $pitch}]
+    set y [expr {$die_height - $core_margin - $pin_inset - ($index + 0.5) * $pitch}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.128 0.032} -force_to_die_boundary
     incr index

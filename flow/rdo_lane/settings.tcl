@@ -19,6 +19,8 @@ set east_pins {clk rst_n scan_en scan_in[*] scan_out[*] fork_valid fork_addr[*] 
   commit_valid commit_addr[*] commit_data[*] lane_idle nbr_req_valid nbr_req_ready nbr_req_data[*]
   nbr_rsp_valid nbr_rsp_data[*] cu_record[*] bin_costed}
 set pin_sides [list west $west_pins east $east_pins]
+# Clear length at each end of a pin column, in um
+set pin_inset 1.5
 
 # Routing
 set min_routing_layer M2
@@ -35,6 +37,11 @@ set place_density 0.64
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
+# Flip-flops per leaf and leaf diameter in um
+set cts_cluster_size 12
+set cts_cluster_diameter 25
+# Clock taps of their own for the leaves east of the SRAM row
+set east_clock_taps 2
 
 # Global route
 # The east strip and the rows around the SRAM row overflowed M4 and M6 at 0.25, the platform's default.
