@@ -61,7 +61,24 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# The output net of the first buffer of the tree above a net, through the tree's buffers only
+proc tree_root_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    set above_driver [$above getFirstOutput]
+    if {$above_driver eq "NULL" || ![string match BUF* [[[$above_driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net $above
+  }
+}
+
 # Hang each SRAM clock pin on the nearest leaf of the register tree
+set sram_taps {}
 foreach entry $sram_clocks {
   lassign $entry iterm net
   set box [$iterm getBBox]
@@ -80,6 +97,25 @@ foreach entry $sram_clocks {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {[info exists sram_tap_distance] && $best_distance > $sram_tap_distance * [$block getDbUnitsPerMicron]} {
+    # A far leaf carries the wire to the SRAM and is slowed with all its flip-flops: at the top, a leaf 101 um
+    # away clocked a neighbor SRAM 170 ps after the registers' mean at the fast corner. Such a pin gets a buffer
+    # of its own beside it, fed from the tree's root net and delayed to the mean by the balancing below.
+    set root_net [tree_root_net $best]
+    set name clock_sram_tap_[llength $sram_taps]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+    set tap_net [odb::dbNet_create $block $name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $root_net
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    $tap setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+    $tap setPlacementStatus PLACED
+    lappend sram_taps [list $tap $iterm]
+    puts [format "hung %s/%s on its own tap from %s; the nearest leaf was %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$root_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    continue
   }
   $iterm connect $best
   puts [format "hung %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
@@ -235,6 +271,10 @@ foreach inst [$block getInsts] {
 }
 foreach inst $east_taps {
   lappend branches [list [$inst getName]/A [branch_register_pins [[$inst findITerm Y] getNet]] 0.0]
+}
+foreach entry $sram_taps {
+  lassign $entry inst iterm
+  lappend branches [list [$inst getName]/A [list [sta_pin $iterm]] 0.0]
 }
 puts [format "register mean arrival %.1f ps at SS, %d branches" $register_mean [llength $branches]]
 

@@ -45,7 +45,9 @@ copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   top-synth top-floorplan top-place top-cts top-route top-final views flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case
 
 # Lane
+# The stock flow's make tracks neither the settings nor the views that synthesis reads, so it starts afresh.
 lane-synth:
+	rm -rf $(LANE_BUILD)/orfs
 	$(call orfs_synth,rdo_lane)
 	$(call copy_synth,rdo_lane)
 	$(call run_stage,rdo_lane,synth_cells,cell_report.tcl,FLOW_STAGE=synth)
@@ -105,6 +107,7 @@ $(LANE_BUILD)/final.odb:
 LANE_VIEW_STAGE ?= final
 lane-views: | $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
 	$(call run_stage,rdo_lane,views_ss,views.tcl,FLOW_CORNER=SS FLOW_STAGE=$(LANE_VIEW_STAGE))
+	python3 $(FLOW_DIR)/abstract_pin_cutouts.py $(LANE_BUILD)/views/rdo_lane.lef
 	$(call run_stage,rdo_lane,views_ff,views.tcl,FLOW_CORNER=FF FLOW_STAGE=$(LANE_VIEW_STAGE))
 	$(call run_stage,rdo_lane,views_tt,views.tcl,FLOW_CORNER=TT FLOW_STAGE=$(LANE_VIEW_STAGE))
 
@@ -112,7 +115,9 @@ $(LANE_BUILD)/views/rdo_lane.lef:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-views
 
 # Top
+# The synthesis database holds the lane's abstract as it was read, so the top's synthesis starts afresh too.
 top-synth: | $(LANE_BUILD)/views/rdo_lane.lef
+	rm -rf $(TOP_BUILD)/orfs
 	$(call orfs_synth,daisy_rdo)
 	$(call copy_synth,daisy_rdo)
 	$(call run_stage,daisy_rdo,synth_cells,cell_report.tcl,FLOW_STAGE=synth)

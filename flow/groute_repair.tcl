@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 puts [format "after global route: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair slew and capacitance, then setup and hold
-repair_design
+# Extraction read scan enable slews up to 60 ps above the global-route estimate (run 12), so the repair
+# aims 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -28,6 +30,32 @@ puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_sla
 # kept, 11 cells in the densest rows found no site (DPL-0036), so the new cells may use one-site gaps.
 set_placement_padding -global -left 0 -right 0
 detailed_placement -incremental
+
+# Give every cell its row's orientation
+# The incremental legalizer leaves a new cell as repair created it (R0), so in a flipped row its supply pins lay
+# on the opposite rails: 14 hold buffers of the lane shorted VDD to VSS in the routed layout.
+set block [ord::get_db_block]
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [[$row getBBox] yMin] [$row getOrient]
+}
+set flipped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" || ![dict exists $rows [lindex [$inst getLocation] 1]]} {
+    continue
+  }
+  set row_orient [dict get $rows [lindex [$inst getLocation] 1]]
+  set orient [$inst getOrient]
+  set fixed [dict get {R0 {R0 R0 MY MY MX R0 R180 MY} MX {R0 MX MY R180 MX MX R180 R180}} $row_orient]
+  set fixed [dict get $fixed $orient]
+  if {$fixed ne $orient} {
+    set location [$inst getLocation]
+    $inst setOrient $fixed
+    $inst setLocation {*}$location
+    incr flipped
+  }
+}
+puts "gave $flipped cells their row's orientation"
 check_placement -verbose
 global_connect
 

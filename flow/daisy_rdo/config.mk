@@ -38,7 +38,7 @@ export SYNTH_CANONICALIZE_TCL = $(CONFIG_ROOT)/flow/daisy_rdo/synth_canonicalize
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 0
 

@@ -41,6 +41,8 @@ set place_density 0.60
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
+# An SRAM clock pin farther than this from every leaf, in um, gets a tap of its own
+set sram_tap_distance 20
 
 # Global route
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -27,7 +27,10 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x6
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+# The register arrays become flip-flops when the sources are read, and the state machines keep their RTL
+# encoding, so every register keeps its RTL name.
+export SYNTH_CANONICALIZE_TCL = $(CONFIG_ROOT)/flow/rdo_lane/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 0
 
