@@ -575,6 +575,8 @@ The RTL is frozen at the commit that adds this section. The lane's queue depth i
 
 The outline follows from the measured areas. A lane holds 3,583.5 um2 of placed cells and 1,123.6 um2 of SRAM, so 54% utilization needs 8,716.9 um2 of core. At 150 rows (40.5 um) the core is 215.6 um wide, and with 1.08 um margins the lane is 217.73 x 42.66 um (9,288 um2). Four lanes with three 9.18 um channels and the top's margins make the die 200.88 um tall, and the 1.6:1 aspect makes it 321.84 um wide (64,651 um2).
 
+Synthesis that keeps every register's RTL name (run 13) gives the lane 23,526 cells and 3,591.3 um2 before placement, so the floorplan script makes its core 216.00 um wide and the lane 218.16 x 42.66 um (9,307 um2). The die keeps its size, because its height follows the lane stack, and the top's strip is 0.43 um narrower.
+
 .. list-table::
    :header-rows: 1
 

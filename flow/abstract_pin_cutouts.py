@@ -3,7 +3,9 @@
 
 # write_abstract_lef -bloat_occupied_layers covers each occupied layer with one obstruction over the whole block,
 # its own pins included, and the top's pin access then finds no access point for some of them (DRT-0073). This
-# rewrites the LEF in place with each signal pin cut out of its layer's obstruction, bloated by one track pitch.
+# rewrites the LEF in place with each signal pin cut out of its layer's obstruction, three track pitches deep
+# into the block and two to each side. A cut of one pitch all round still left the M4 pins without an access
+# point, since M4's end-of-line keep-out reaches past it.
 
 import argparse
 import re
@@ -82,7 +84,7 @@ def main():
         pieces = [cover]
         pitch = PITCH_UM[layer]
         for x1, y1, x2, y2 in pins[layer]:
-            cut = (x1 - pitch, y1 - pitch, x2 + pitch, y2 + pitch)
+            cut = (x1 - 3 * pitch, y1 - 2 * pitch, x2 + 3 * pitch, y2 + 2 * pitch)
             pieces = [piece for rect in pieces for piece in subtract(rect, cut)]
         rects = "\n".join(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;" for x1, y1, x2, y2 in pieces)
         lines[lines.index(f"@{layer}")] = rects

@@ -17,7 +17,9 @@ set_propagated_clock [all_clocks]
 # adds to the usage of the routes stored in the database, so those are cleared first.
 grt::clear_route_guides
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+# The lane's rows above the SRAM row carry the east-west buses on M2 and M4 and end with about 130 edges one to
+# three tracks over (run 13), so detailed routing is left to clear them.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "after global route: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 
 # Route
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute_repair_congestion.rpt -verbose
+# The route here only gives the repair its parasitics, so it may end with some overflow. With 50 iterations the
+# lane's router stayed in iteration 23 for over ten minutes (run 13).
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "after global route: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 

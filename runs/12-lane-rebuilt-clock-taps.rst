@@ -30,6 +30,19 @@ over the 320 ps slew limit at SS, most of them scan enable pins of the fork regi
 the global-route estimate had shown one pin over by 6 ps. The repair after global route now aims 20% under the
 slew and capacitance limits. ``rtl`` found 324 RTL registers without a partner in the netlist, which is not a
 consequence of the RTL freeze as run 11 supposed, since this netlist was synthesized from the frozen RTL.
+Synthesis widened the register arrays before mapping them (``Widening base width of memory
+u_front.u_se_queue.entry ... by factor 8``, ``current_level`` by 8), so RTL word 8 of ``current_level`` became
+row 1 of the netlist and took the name of RTL word 1. The check then paired different words and found 884
+next states unequal. The lane's synthesis now maps the arrays to flip-flops as the sources are read
+(``flow/rdo_lane/synth_canonicalize.tcl``) and keeps the state machines' encoding (``-nofsm``), which pairs
+4,904 of the 4,954 RTL flip-flops by name in a trial synthesis, against 3,092 before; the rest are merged or
+constant registers.
+
+The top's pin access failed again (DRT-0073 on ``u_lane0/cmd_done``). With ``clk`` now an M6 pin, the first M4
+pin was the one without an access point. The abstract's cover obstruction also covered the pins, and the M4
+pins were 0.032 um tall, off M4's width table. A pin access run on the top's placed database passed once the M4
+pins were 0.024 um tall and cut out of the obstruction three pitches deep and two to each side; a cut of one
+pitch all round still failed.
 
 .. list-table::
    :header-rows: 1

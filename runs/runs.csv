@@ -14,3 +14,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10,2026-12-24,rdo_lane,groute,-5.0,-13.7,-36.6,0,,3936.0,27236,routed from cts.odb without repair; single-corner reports (setup SS, hold FF)
 10,2026-12-24,rdo_lane,final,-3.6,-3.6,-28.6,0,0,3936.0,27236,detailed route 0 violations in 25 min on 7 threads; antennas 0; extracted; hold TNS -614.7 ps at FF
 11,2026-12-24,rdo_lane,signoff,-3.6,-3.6,-28.6,0,0,3936.0,27236,whole signoff run: 21 passed; failed gatesim rtl structure slack clocks electrical record; ir 0.486%
+12,2026-12-24,rdo_lane,signoff,30.0,0.0,0.6,0,0,3928.8,26874,frozen RTL; clk mid east edge; east clock taps; repair after global route; 17 passed; failed grid lvs routing ir (14 hold buffers in flipped rows) electrical (46 slew pins) rtl (array widening in synthesis); commit 39aef7a

@@ -86,7 +86,10 @@ foreach {side patterns} $pin_sides {
   foreach name $names {
     set y [expr {$die_height - $core_margin - $pin_inset - ($index + 0.5) * $pitch}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.128 0.032} -force_to_die_boundary
+    # A pin is as tall as its layer's wire: a 0.032 um M4 pin is off M4's width table, and the top's pin access
+    # found no access point on it.
+    set pin_height [dict get {M4 0.024 M6 0.032} $layer]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.128 $pin_height] -force_to_die_boundary
     incr index
   }
   puts "placed $index pins on the $side edge"
