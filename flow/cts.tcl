@@ -308,7 +308,7 @@ for {set round 0} {$round < 3} {incr round} {
     for {set index 0} {$index < $count} {incr index} {
       set root_pin [get_pins $root]
       insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
     }
   }
 }

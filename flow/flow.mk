@@ -95,6 +95,7 @@ $(LANE_BUILD)/route.odb:
 
 lane-final: | $(LANE_BUILD)/route.odb
 	$(call run_stage,rdo_lane,final,final.tcl)
+	$(call run_stage,rdo_lane,rename_nets,rename_nets.tcl)
 	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)
 	$(call run_stage,rdo_lane,parasitics,parasitics.tcl)
 	$(call report_timing,rdo_lane,final)
@@ -160,6 +161,7 @@ $(TOP_BUILD)/route.odb:
 
 top-final: | $(TOP_BUILD)/route.odb
 	$(call run_stage,daisy_rdo,final,final.tcl)
+	$(call run_stage,daisy_rdo,rename_nets,rename_nets.tcl)
 	$(call run_stage,daisy_rdo,final_cells,cell_report.tcl,FLOW_STAGE=final)
 	$(call run_stage,daisy_rdo,parasitics,parasitics.tcl)
 	$(call report_timing,daisy_rdo,final)

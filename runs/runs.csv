@@ -15,3 +15,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10,2026-12-24,rdo_lane,final,-3.6,-3.6,-28.6,0,0,3936.0,27236,detailed route 0 violations in 25 min on 7 threads; antennas 0; extracted; hold TNS -614.7 ps at FF
 11,2026-12-24,rdo_lane,signoff,-3.6,-3.6,-28.6,0,0,3936.0,27236,whole signoff run: 21 passed; failed gatesim rtl structure slack clocks electrical record; ir 0.486%
 12,2026-12-24,rdo_lane,signoff,30.0,0.0,0.6,0,0,3928.8,26874,frozen RTL; clk mid east edge; east clock taps; repair after global route; 17 passed; failed grid lvs routing ir (14 hold buffers in flipped rows) electrical (46 slew pins) rtl (array widening in synthesis); commit 39aef7a
+13,2026-12-24,rdo_lane,cts,30.9,0.0,6.7,,,4011.6,26907,register names kept in synthesis (23526 cells); M4 pins 0.024 um; abstract pin cutouts; commit 8f15fea
+13,2026-12-24,rdo_lane,groute,26.9,,-1.8,133,,,,rows above the SRAM row one to three tracks over; both corners loaded
+13,2026-12-24,rdo_lane,route,,,,133,2503,,,detailed route stopped after 9 iterations (13441 to 2503 violations); not converging
+14,2026-12-24,daisy_rdo,cts,9.4,0.0,5.0,,,,,on the run 13 lane's tree views; 3623 hold buffers; both corners loaded
+14,2026-12-24,daisy_rdo,final,-140.4,-1659.2,-94.5,0,0,2833.1,19567,pin access clean; 0 router violations; 0 M7 points on reserved tracks; SRAM taps 118 ps early; left-column row 30 late at FF
