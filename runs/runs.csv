@@ -20,3 +20,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 13,2026-12-24,rdo_lane,route,,,,133,2503,,,detailed route stopped after 9 iterations (13441 to 2503 violations); not converging
 14,2026-12-24,daisy_rdo,cts,9.4,0.0,5.0,,,,,on the run 13 lane's tree views; 3623 hold buffers; both corners loaded
 14,2026-12-24,daisy_rdo,final,-140.4,-1659.2,-94.5,0,0,2833.1,19567,pin access clean; 0 router violations; 0 M7 points on reserved tracks; SRAM taps 118 ps early; left-column row 30 late at FF
+14,2026-12-24,daisy_rdo,signoff,-132.0,,-95.0,0,,2833.1,19567,whole run not complete; failed slack clocks electrical equiv rtl; structure fixed by [[allow]]; ir drc lvs not reached

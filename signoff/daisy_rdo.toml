@@ -38,3 +38,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
+
+# Port bits that the interface leaves unused or constant (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the command's bits 7 to 5 are reserved and ignored, and AXI accesses are 32-bit aligned, so the two low address bits are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"

@@ -35,7 +35,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.486% (run 11); top not measured yet | run 11 |
 | Lane whole `signoff` run | SIGNOFF PASS | FAIL: 17 checks pass; grid, lvs, routing, ir, electrical, rtl, record open | run 12, commit 39aef7a |
-| Top whole `signoff` run | SIGNOFF PASS | not run yet | |
+| Top whole `signoff` run | SIGNOFF PASS | not complete: of the checks that finished, slack, clocks, electrical, equiv and rtl fail; ir, drc and lvs not reached | run 14 |
 | Flat setup and hold, both corners and modes | ≥ 0 | not run on routed levels yet (the lane of run 13 is not routed) | `make -f flow/signoff.mk flat-timing` |
 | Reserved M7 tracks | none used by the top | 0 of 3,158 M7 wire points on a reserved track (flow check in `final.tcl`) | `make -f flow/signoff.mk reserved-m7` |
 
