@@ -35,9 +35,14 @@ sdc = ["constraints/daisy_rdo.scan_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted after synthesis"
+reason = "scan flip-flops and chains are inserted after synthesis; each top chain runs through the top's flip-flops before it enters a lane, so the lanes' scan_in pins are rewired to the chains' last top flip-flops"
+
+# Synthesis merges registers whose next state is the same
+[[retimed]]
+registers = ["s_axi_rresp*"]
+reason = "the read and write responses are set by the same cut, reply and core_error terms, so synthesis merges s_axi_rresp[1] into s_axi_bresp[1] and drives both outputs from one flip-flop"
 
 # Port bits that the interface leaves unused or constant (doc/interface.rst)
 [[allow]]

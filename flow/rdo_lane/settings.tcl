@@ -11,7 +11,10 @@ set core_height 40.5
 set core_margin 1.08
 set macro_halo 1.08
 set sram_channel 6.48
-set east_logic_width 17.28
+# Width of the logic strip between the SRAM row and the east pins, in um. At 17.28 the strip held its 529 port
+# registers at 76% cell density, and global route overflowed at its north end, where the buses turn west over the
+# SRAM row; at 25.92 the same netlist routed with no overflow (run 15).
+set east_logic_width 25.92
 
 # Pins
 set west_pins {se_valid se_ready se_data[*] rate_valid rate_value[*]}
