@@ -432,6 +432,8 @@ The lane height is set by the SRAM row. A 33.6 um SRAM with a 1.08 um halo above
 
 The SRAM row at the east end takes about 64 um of that width: four macros of 8.36 um, three pin channels of about 6.5 um between them, the halos, and a column of about 8.6 um for the east-edge registers.
 
+As built, the east-edge column is 25.92 um wide (``east_logic_width`` in ``flow/rdo_lane/settings.tcl``). At 8.64 um it had no room for the hold buffers (run 03), and at 17.28 um its 529 port registers and their buffers stood at 76% cell density and overflowed global routing where the buses turn west over the SRAM row (run 13); at 25.92 um the lane routed with no overflow and no router violation (run 15). The core keeps its width, so the SRAM row sits 8.64 um further west.
+
 Lane cell area, measured: 2,915.8 um2 at synthesis with a 16-entry queue and 3,231.6 um2 with 24 entries; 3,583.5 um2 placed, with the port buffers and repair (runs 00 and 10). The measured outline is given under `RTL freeze`_.
 
 Die

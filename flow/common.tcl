@@ -48,3 +48,30 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
   puts "wrote $build_dir/$stage.odb"
 }
+
+# Give every placed cell its row's orientation, and report how many were turned
+proc fix_row_orientation {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [$row getOrient]
+  }
+  set flipped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" || ![dict exists $rows [lindex [$inst getLocation] 1]]} {
+      continue
+    }
+    set row_orient [dict get $rows [lindex [$inst getLocation] 1]]
+    set orient [$inst getOrient]
+    set fixed [dict get {R0 {R0 R0 MY MY MX R0 R180 MY} MX {R0 MX MY R180 MX MX R180 R180}} $row_orient]
+    set fixed [dict get $fixed $orient]
+    if {$fixed ne $orient} {
+      set location [$inst getLocation]
+      $inst setOrient $fixed
+      $inst setLocation {*}$location
+      incr flipped
+    }
+  }
+  puts "gave $flipped cells their row's orientation"
+  return $flipped
+}

@@ -89,6 +89,7 @@ lane-route: | $(LANE_BUILD)/cts.odb
 	$(call run_stage,rdo_lane,global_route,global_route.tcl)
 	$(call report_timing,rdo_lane,groute)
 	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
+	$(call run_stage,rdo_lane,route_eco,route_eco.tcl)
 
 $(LANE_BUILD)/route.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-route

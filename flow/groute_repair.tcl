@@ -36,28 +36,7 @@ detailed_placement -incremental
 # Give every cell its row's orientation
 # The incremental legalizer leaves a new cell as repair created it (R0), so in a flipped row its supply pins lay
 # on the opposite rails: 14 hold buffers of the lane shorted VDD to VSS in the routed layout.
-set block [ord::get_db_block]
-set rows {}
-foreach row [$block getRows] {
-  dict set rows [[$row getBBox] yMin] [$row getOrient]
-}
-set flipped 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" || ![dict exists $rows [lindex [$inst getLocation] 1]]} {
-    continue
-  }
-  set row_orient [dict get $rows [lindex [$inst getLocation] 1]]
-  set orient [$inst getOrient]
-  set fixed [dict get {R0 {R0 R0 MY MY MX R0 R180 MY} MX {R0 MX MY R180 MX MX R180 R180}} $row_orient]
-  set fixed [dict get $fixed $orient]
-  if {$fixed ne $orient} {
-    set location [$inst getLocation]
-    $inst setOrient $fixed
-    $inst setLocation {*}$location
-    incr flipped
-  }
-}
-puts "gave $flipped cells their row's orientation"
+fix_row_orientation
 check_placement -verbose
 global_connect
 

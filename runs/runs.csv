@@ -21,3 +21,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14,2026-12-24,daisy_rdo,cts,9.4,0.0,5.0,,,,,on the run 13 lane's tree views; 3623 hold buffers; both corners loaded
 14,2026-12-24,daisy_rdo,final,-140.4,-1659.2,-94.5,0,0,2833.1,19567,pin access clean; 0 router violations; 0 M7 points on reserved tracks; SRAM taps 118 ps early; left-column row 30 late at FF
 14,2026-12-24,daisy_rdo,signoff,-132.0,,-95.0,0,,2833.1,19567,whole run not complete; failed slack clocks electrical equiv rtl; structure fixed by [[allow]]; ir drc lvs not reached
+15,2026-12-24,rdo_lane,groute,19.6,0.0,-5.0,0,,,,east strip 25.92 um (commit 2cd97d8); run 13 synthesis reused; single-corner reports
+15,2026-12-24,rdo_lane,final,7.3,0.0,-8.8,0,0,4043.7,27312,detailed route 0 violations in 29 min on 7 threads
+15,2026-12-24,rdo_lane,signoff,7.3,0.0,-8.8,0,0,4043.7,27312,whole signoff run: 19 passed; grid lvs routing ir pass but their pending rows failed; slack (hold FF) clocks (66.4 ps TT) electrical (23 pins) rtl (4 registers) open

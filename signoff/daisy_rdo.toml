@@ -35,9 +35,9 @@ sdc = ["constraints/daisy_rdo.scan_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted after synthesis; each top chain runs through the top's flip-flops before it enters a lane, so the lanes' scan_in pins are rewired to the chains' last top flip-flops"
+reason = "scan flip-flops and chains are inserted after synthesis"
 
 # Synthesis merges registers whose next state is the same
 [[retimed]]

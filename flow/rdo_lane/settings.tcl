@@ -53,3 +53,5 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
 # Timing repair
 set setup_margin 5
 set hold_margin 10
+# Hold margin of the change on the routed database, in ps
+set eco_hold_margin 10

@@ -1,0 +1,115 @@
+# Engineering change on the routed database: slew and hold repair with extracted parasitics
+#
+# The routed lane of run 15 missed hold by 8.8 ps at FF on 6 scan-in pins and left 23 data pins over the 320 ps
+# slew limit at SS, figures that only extraction shows. This stage extracts the routed database, reads the
+# parasitics for each corner, repairs slew and then hold, places only the new and resized cells, and routes every
+# signal net again on the guides of the old global route and of the incremental one.
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage route {SS FF}
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_propagated_clock [all_clocks]
+
+# Extract once and read the parasitics into each corner
+# With several corners loaded, parasitics read without -corner serve one corner only.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $build_dir route_eco.spef]
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+puts [format "extracted: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Note each cell's master and every net's pins before the edits
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+# Repair
+# The same margins as the repair after global route: slew aims 20% under the limits, hold holds eco_hold_margin.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps (parasitics of new nets estimated)" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The cells that the edits added or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "[llength $changed] cells added or resized"
+
+# Place the changed cells; every other cell stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+fix_row_orientation
+check_placement -verbose
+global_connect
+
+# Count the nets that the edits touched
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [lsort $pins]} {
+    incr touched
+  }
+}
+puts "$touched nets changed their pins"
+
+global_route -end_incremental -congestion_report_file $report_dir/route_eco_congestion.rpt
+
+# Route every signal net again on its guides
+# With only the touched nets' wires stripped, the router stopped on a broken net that the edits had not touched
+# (checkConnectivity, run 15), so every signal wire goes and the guides stay.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "stripped the wires of $stripped nets"
+detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir/logs/route_eco_maze.log -verbose 1
+set antennas [check_antennas -report_file $report_dir/route_eco_antennas.rpt]
+puts "antenna violations after the change: $antennas"
+
+save_stage route
