@@ -24,3 +24,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15,2026-12-24,rdo_lane,groute,19.6,0.0,-5.0,0,,,,east strip 25.92 um (commit 2cd97d8); run 13 synthesis reused; single-corner reports
 15,2026-12-24,rdo_lane,final,7.3,0.0,-8.8,0,0,4043.7,27312,detailed route 0 violations in 29 min on 7 threads
 15,2026-12-24,rdo_lane,signoff,7.3,0.0,-8.8,0,0,4043.7,27312,whole signoff run: 19 passed; grid lvs routing ir pass but their pending rows failed; slack (hold FF) clocks (66.4 ps TT) electrical (23 pins) rtl (4 registers) open
+16,2026-12-24,daisy_rdo,signoff,-132.0,,-98.5,0,1,2833.1,19567,run 14 layout streamed with the run 15 lane GDS; 19 passed; ir now passes; 4 shorts and 1 V4 spacing marker at lane pin cutouts; macros (run 13 abstract) fails
+16,2026-12-24,daisy_rdo,flat,-132.0,-1131.6,-98.5,,,,,flat timing over both routed netlists and SPEF (top run 14 with lane run 17); scan_shift met
+17,2026-12-24,rdo_lane,final,14.5,0.0,7.2,0,0,,27493,route_eco.tcl on run 15: 4 resized and 181 buffers; every signal net routed again in 22 min on 8 threads
+18,2026-12-24,rdo_lane,signoff,14.5,0.0,7.2,0,0,4057.9,27493,SIGNOFF OPEN: 25 passed; clocks (66.8 ps at TT on 2 pins) and rtl (4 registers behind merged ones) open; runs/signoff.csv written

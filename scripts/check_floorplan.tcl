@@ -294,11 +294,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  # Walk the wire's encoding: each path, junction and segment reports the layer it runs on
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }

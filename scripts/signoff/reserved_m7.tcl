@@ -18,7 +18,7 @@ proc fail {message} {
 set specification [open $project_root/doc/specification.rst]
 set text [read $specification]
 close $specification
-if {![regexp {reserved when i is a multiple of 3 \(x = ([0-9.]+) \+ ([0-9.]+) k um\)} $text -> spec_first spec_step]} {
+if {![regexp {reserved when i (?:is a multiple of 3|mod 3 is [0-2]) \(x = ([0-9.]+) \+ ([0-9.]+) k um\)} $text -> spec_first spec_step]} {
   puts "FAIL: doc/specification.rst states no reserved M7 track position"
   puts "reserved_m7: check could not run"
   exit 1

@@ -18,9 +18,15 @@ set y [expr {[$die yMax] / 2}]
 
 # Route a 10 um vertical segment of a signal net along it
 set net [$block findNet scan_en]
-set wire [odb::dbWire_create $net]
+# On a routed database the net has its wire already, and the segment is appended to it.
 set encoder [odb::dbWireEncoder]
-$encoder begin $wire
+set wire [$net getWire]
+if {$wire eq "NULL"} {
+  set wire [odb::dbWire_create $net]
+  $encoder begin $wire
+} else {
+  $encoder append $wire
+}
 $encoder newPath $m7 ROUTED
 $encoder addPoint $x $y
 $encoder addPoint $x [expr {$y + 10 * $dbu}]

@@ -8,36 +8,38 @@ The routed lane `rdo_lane` (217.73 x 42.66 um): the element queue and the residu
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench (100% line and branch coverage, mutants 29 of 30 and 20 of 20 at the top) and the constraints are complete. The lane was routed to GDS from the frozen RTL with its own clock taps beyond the SRAM row (run 12): its whole `signoff` run passed slack, clocks, drc, equiv, bench, gatesim and mutants, and failed on 14 hold buffers left in the wrong row orientation, 46 scan-enable pins over the slew limit and register names changed by synthesis, each now fixed in the flow. Rebuilt with those fixes (run 13), the lane did not finish detailed routing: the rows above its SRAM row ran out of room. The top is routed to GDS with no router violation and no wire on a reserved M7 track (run 14), on that lane's post-tree views, and misses setup by 140.4 ps at SS and hold by 94.5 ps at FF at two clock branches. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench (100% line and branch coverage, mutants 29 of 30 and 20 of 20 at the top) and the constraints are complete. The lane is routed to GDS with a wider east strip (run 15: no global-route overflow, no router violation) and a slew and hold repair on its extracted routed database (run 17). Its whole `signoff` run (run 18) is SIGNOFF OPEN: 25 checks pass, slack, drc, lvs, ir and electrical among them, and the only misses are 2 clock pins at 66.8 ps of slew at TT (limit 60 ps) and 4 registers fed by registers that synthesis merged, which the rtl check cannot prove. The top is the routed layout of run 14, laid out on the lane's run 13 abstract and streamed with the routed lane (run 16): it misses setup by 132.0 ps at SS into the neighbor SRAMs and hold by 98.5 ps at FF in one gated branch of the left-column store, has 4 shorts and one V4 spacing marker where its wires reach into the lane's pin cutouts, and passes ir, grid, routing, gatesim, mutants and power. Flat timing over both routed netlists gives the same misses as the top's own run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 943 ps | 943 ps in every SDC | |
-| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +30.0 ps at SS, hold +0.6 ps at FF | run 12, commit 39aef7a |
-| Lane port registers from the mean clock arrival | ≤ 47.2 ps | 18.0 ps at SS (60.5 ps in run 11) | run 12 |
-| Lane clock-pin slew at TT | ≤ 60 ps | 56.8 ps | run 12 |
-| Lane slew limit, routed | ≤ 320 ps | 46 pins over, worst 381 ps (scan enable) | run 12 |
-| Lane routing | no violation | 0 router violations (run 12); 2,503 left when the run 13 route was stopped | runs 12 and 13 |
+| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +14.5 ps at SS, hold +7.2 ps at FF | run 18, commit 6fa7ea1 |
+| Lane port registers from the mean clock arrival | ≤ 47.2 ps | 31.4 ps at SS | run 18 |
+| Lane clock-pin slew at TT | ≤ 60 ps | 66.8 ps on 2 of 4,904 pins | run 18 |
+| Lane slew limit, routed | ≤ 320 ps | no pin over (23 over in run 15, before the route repair) | run 18 |
+| Lane routing | no violation | 0 global-route overflow, 0 router violations, 0 antenna violations | runs 15 and 17 |
 | Top setup and hold after the clock tree | ≥ 0 | setup +9.4 ps at SS, hold +5.0 ps at FF (both corners loaded, placement parasitics) | run 14 |
 | Top routing | no violation | 0 router violations, 0 antenna violations | run 14 |
-| Top setup and hold, routed and extracted (flow) | ≥ 0 | setup -140.4 ps at SS, hold -94.5 ps at FF | run 14 |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup -132.0 ps at SS, hold -98.5 ps at FF | run 16 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
 | Lane cells | about 24,000 | 23,526 at synthesis | run 13 |
 | Top own cells | about 13,000 | 13,988 at synthesis | run 14 |
 | All cells | about 109,000 | 108,092 at synthesis | runs 13 and 14 |
-| Lane utilization | 54% | 54% as floorplanned, 58.5% after tree and repair | run 12, `signoff` placement check |
+| Lane utilization | 54% | 54% as floorplanned, 59.8% routed after the tree, repair and hold buffers | run 17, `make -f flow/signoff.mk floorplan-check` |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
-| SLVT share per level | ≤ 25% | lane 5.5%, top 6.8% placed | `make slvt-share` |
+| SLVT share per level | ≤ 25% | lane 5.3% routed (6.2% placed), top 7.3% routed (8.5% placed) | runs 17 and 14, `make -f flow/signoff.mk slvt-share` |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.486% (run 11); top not measured yet | run 11 |
-| Lane whole `signoff` run | SIGNOFF PASS | FAIL: 17 checks pass; grid, lvs, routing, ir, electrical, rtl, record open | run 12, commit 39aef7a |
-| Top whole `signoff` run | SIGNOFF PASS | not complete: of the checks that finished, slack, clocks, electrical, equiv and rtl fail; ir, drc and lvs not reached | run 14 |
-| Flat setup and hold, both corners and modes | ≥ 0 | not run on routed levels yet (the lane of run 13 is not routed) | `make -f flow/signoff.mk flat-timing` |
-| Reserved M7 tracks | none used by the top | 0 of 3,158 M7 wire points on a reserved track (flow check in `final.tcl`) | `make -f flow/signoff.mk reserved-m7` |
+| Lane budgets in all four places, routed | every part within its budget | 70 misses on the top side, worst printed 639.5 ps against 160 ps (`lane_idle`) | run 16, `make -f flow/signoff.mk lane-budgets` |
+| Scan shift through every chain, routed netlists | no error | 2 lane chains of 2,452 and 8 top chains of 2,914 flip-flops, 65 patterns each, no error | runs 15 and 14, `make -f flow/signoff.mk scan-shift-sim` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.353%; top within its limit (`ir` passed) | runs 18 and 16 |
+| Lane whole `signoff` run | SIGNOFF PASS | OPEN: 25 checks pass; clocks and rtl open, both listed in `signoff/pending`; figures in `runs/signoff.csv` | run 18, commit 6fa7ea1 |
+| Top whole `signoff` run | SIGNOFF PASS | FAIL: 19 checks pass; macros and ir (a pending row with nothing left under it) fail; equiv, rtl, drc, lvs, slack, clocks, electrical, levels and record open | run 16, commit 2cd97d8 |
+| Flat setup and hold, both corners and modes | ≥ 0 | func setup -132.0 ps at SS, hold -98.5 ps at FF; scan_shift met | run 16, `make -f flow/signoff.mk flat-timing` |
+| Reserved M7 tracks | none used by the top | 0 of 12,343 M7 shapes on a reserved track | run 16, `make -f flow/signoff.mk reserved-m7` |
 
 ## Using the repository
 
