@@ -14,10 +14,11 @@ Against run 14, whose GDS merged the run 12 lane:
 * ``ir`` now passes, so its pending row failed: the 9.96% drop of run 14 came from the mismatched lane layout.
 * ``lvs``: 4 shorts, down from 1,156 opens and 2 shorts, among them ``commit_data`` and ``fork_data`` bits and
   ``clknet_0_clk_regs`` to the inside of ``u_lane2``.
-* ``drc`` finished for the first time at the top: one V4 spacing marker (V4.S.1-2-3) at (224.80, 94.93), 0.3 um
-  inside the north-east corner of ``u_lane2``. The lane's pin cutouts (``flow/abstract_pin_cutouts.py``) let
-  the top reach three pitches into the lane beside each pin, and the routed lane does not keep that room free
-  of its own wires; this is the likely cause of the shorts and the marker, and has not been confirmed.
+* ``drc`` finished for the first time at the top: one V4 spacing marker (V4.S.1-2-3) at (224.80, 94.93), in
+  ``u_lane2`` at x = 217.888 um of the lane, which is where the abstract's pin cutouts end (the lane LEF's M4
+  obstruction resumes at 217.888 um). The cutouts (``flow/abstract_pin_cutouts.py``) let the top reach into the
+  lane beside each pin, and the routed lane does not keep that room clear of its own wiring. The shorts are
+  likely the same cause; that has not been confirmed for each of them.
 * ``macros``: the lane LEF written from the routed lane differs from the run 13 abstract in 12 places (the
   threshold-voltage layers' obstructions among them).
 * ``equiv`` and ``rtl`` stopped on a configuration error: ``[[inserted]] ports`` takes the top's ports only, and
