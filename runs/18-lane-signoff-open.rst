@@ -22,6 +22,7 @@ The two open checks:
 * ``rtl``: 4 of 4,960 registers (``u_front.u_bin_emitter.held_b_ctx[8]``, ``held_b_steps[3]``, ``[7]``,
   ``[11]``) differ and 28 SRAM write-data inputs are undecided. The check names 11 RTL registers with no partner
   in the netlist (``u_front.build_run_b_steps[3]``, ``[7]``, ``[11]``, ``build_run_b_ctx[8]``,
-  ``u_residual_template.corner_level[0]``, ``corner_valid[0]``) through which every difference comes. They are
-  listed under ``[[retimed]]``, but the patterns of this run, written with plain brackets, matched nothing
-  (``no register of [[retimed]] reaches these``), since a bracket opens a glob character class.
+  ``u_residual_template.corner_level[0]``, ``corner_valid[0]``) through which every difference comes. The
+  ``[[retimed]]`` entry of this run, written from run 15's list, lacked ``build_run_b_steps[3]`` and
+  ``build_run_b_ctx[8]``, and the check names ``held_b_steps[3]`` and ``held_b_ctx[8]`` as reached by no listed
+  register. The entry now lists all 11 (a version with escaped brackets matched no register and was refused).

@@ -27,8 +27,8 @@ reason = "scan flip-flops and chains are inserted after synthesis"
 
 # Registers that synthesis merged or removed
 [[retimed]]
-registers = ["u_front.build_run_b_steps[[]3]", "u_front.build_run_b_steps[[]7]", "u_front.build_run_b_steps[[]11]", "u_front.build_run_b_ctx[[]8]", "u_front.u_residual_template.corner_level[[]0][[]*]", "u_front.u_residual_template.corner_valid[[]0]"]
-reason = "the synthesized netlist has no flip-flop of these names (the rtl check of run 18 finds these 11 only in the RTL), so synthesis merged them into equal registers or found them constant; what they feed rests on the random runs. The patterns are globs, so each [ is written [[]"
+registers = ["u_front.build_run_b_steps[3]", "u_front.build_run_b_steps[7]", "u_front.build_run_b_steps[11]", "u_front.build_run_b_ctx[8]", "u_front.u_residual_template.corner_level[0]*", "u_front.u_residual_template.corner_valid[0]"]
+reason = "the synthesized netlist has no flip-flop of these names (the rtl check of run 18 finds these 11 only in the RTL), so synthesis merged them into equal registers or found them constant; what they feed rests on the random runs"
 
 # The bench runs the lane where it stands in the top, so the top's SRAMs need their models here too
 [[macro]]
