@@ -28,3 +28,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 16,2026-12-24,daisy_rdo,flat,-132.0,-1131.6,-98.5,,,,,flat timing over both routed netlists and SPEF (top run 14 with lane run 17); scan_shift met
 17,2026-12-24,rdo_lane,final,14.5,0.0,7.2,0,0,,27493,route_eco.tcl on run 15: 4 resized and 181 buffers; every signal net routed again in 22 min on 8 threads
 18,2026-12-24,rdo_lane,signoff,14.5,0.0,7.2,0,0,4057.9,27493,SIGNOFF OPEN: 25 passed; clocks (66.8 ps at TT on 2 pins) and rtl (4 registers behind merged ones) open; runs/signoff.csv written
+20,2026-12-24,rdo_lane,rtl,,,,,,,,rtl check only: passes with all 11 merged registers under [[retimed]]; 50 compare points rest on random cycles; held_b_ctx[8] never toggled
