@@ -8,7 +8,7 @@ The routed lane `rdo_lane` (217.73 x 42.66 um): the element queue and the residu
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench (100% line and branch coverage, mutants 29 of 30 and 20 of 20 at the top) and the constraints are complete. The lane is routed to GDS with a wider east strip (run 15: no global-route overflow, no router violation) and a slew and hold repair on its extracted routed database (run 17). Its whole `signoff` run (run 18) is SIGNOFF OPEN: 25 checks pass, slack, drc, lvs, ir and electrical among them, and the only misses are 2 clock pins at 66.8 ps of slew at TT (limit 60 ps) and 4 registers fed by registers that synthesis merged; with all 11 merged registers listed, the rtl check alone passes (run 20), so clock slew is the lane's one open item. The top is the routed layout of run 14, laid out on the lane's run 13 abstract and streamed with the routed lane (run 16): it misses setup by 132.0 ps at SS into the neighbor SRAMs and hold by 98.5 ps at FF in one gated branch of the left-column store, has 4 shorts and one V4 spacing marker where its wires reach into the lane's pin cutouts, and passes ir, grid, routing, gatesim, mutants and power. Flat timing over both routed netlists gives the same misses as the top's own run. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench (100% line and branch coverage, mutants 29 of 30 and 20 of 20 at the top) and the constraints are complete. The lane is routed to GDS with a wider east strip (run 15: no global-route overflow, no router violation) and a slew and hold repair on its extracted routed database (run 17). Its whole `signoff` run (run 18) is SIGNOFF OPEN: 25 checks pass, slack, drc, lvs, ir and electrical among them, and the only misses are 2 clock pins at 66.8 ps of slew at TT (limit 60 ps) and 4 registers fed by registers that synthesis merged; with all 11 merged registers listed, the rtl check alone passes (run 20), so clock slew is the lane's one open item. The top is the routed layout of run 14, laid out on the lane's run 13 abstract and streamed with the routed lane (run 16): it misses setup by 132.0 ps at SS into the neighbor SRAMs and hold by 98.5 ps at FF in one gated branch of the left-column store, has 4 shorts and one V4 spacing marker, the marker where the lane abstract's pin cutouts end (the shorts' cause is not yet confirmed), and passes ir, grid, routing, gatesim, mutants and power. Flat timing over both routed netlists gives the same misses as the top's own run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
