@@ -31,3 +31,7 @@ set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan ports carry the lane's 10 ps of the hold terms, as in the functional budgets
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was worked as a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. The last column names the test or run that covers the finding; "open" means that it is not covered yet and stands in ``signoff/pending``.
+The plan was reviewed against the requirements before design work began. Each finding below was worked as a concrete failing case, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. The budget re-split of the lane ports was read against the requirements and the floorplan before it was built, which added B1 to B7. The last column names the test or run that covers the finding; "open" means that it is not covered yet and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,38 @@ The plan was reviewed against the requirements before design work began. Each fi
      - medium
      - ``lane_idle`` is high whenever no candidate runs, including after reset and release. Commands block lookup grants, and mode decision holds back a new slice's headers until ``cmd_ready`` rises again.
      - decision model ``decision.m``; bench runs ``test=decisions`` and ``test=latency`` (a command swept over the cycles of a lookup grant, a release and a fork-only command back to back after reset)
+   * - B1
+     - The top's hold share on the east edge rose to 70 ps, but in run 16 six east groups had top hold parts at FF of -31.2 to 19.1 ps. Reaching 70 ps costs the top 117 to 233 ps at SS, more than the 69 ps credited to the lane.
+     - high
+     - Proposed: set the top's hold share of each group to its measured hold part less 5 ps, at most 70 ps, keep 40/40 where that part is below 40 ps, and credit the lane only 2.3 times the share above 40 ps.
+     - open
+   * - B2
+     - The measured parts of ``fork`` (447.0 + 456.1 ps) and ``nbr_rsp`` (528.5 + 371.7 ps) sum to about 900 ps, above 813 ps for any split of the budgets.
+     - high
+     - Proposed: find why the top's parts are about 220 ps above the planned 230 and 290 ps, then move the launch and capture registers or add a top pipeline stage.
+     - open
+   * - B3
+     - ``lane_idle`` leaves 0.5 ps in the lane and 3.5 ps at the top, so the top can add only about 1.5 ps of hold delay at FF on it.
+     - high
+     - Proposed: register ``lane_idle`` on arrival at the top. It is then seen 4 cycles after the grant instead of 3, and the decision rules are checked again with that latency. Failing that, ``lane_idle`` keeps the 40/40 hold split.
+     - open
+   * - B4
+     - The measured parts of ``rst_n`` sum to 852.4 ps and fit only if the lane sheds 69 ps and the top's hold part is already 65.9 ps at FF. ``cu_record`` and ``commit_request`` fit only with top hold parts of at least 52.8 and 33.4 ps.
+     - medium
+     - Proposed: check these groups against the run-16 hold report. For ``rst_n``, add a second synchronous reset register near the lanes, at the cost of one cycle of minimum reset length.
+     - open
+   * - B5
+     - ``se`` needs 50.7 ps more hold at FF, which costs about 117 ps at SS against 36.6 ps of setup left on the path. West-edge paths are charged two port-register terms where they have one.
+     - high
+     - Proposed: derive the west-edge terms on their own (843 ps setup, 50 ps hold, ``-max`` = top budget + 70 ps), and give the top no hold share on ``se``.
+     - open
+   * - B6
+     - The top's repair stops at the lane view's own hold arcs plus its 5 ps hold margin, so a 70 ps top hold share is not built into the top.
+     - medium
+     - Proposed: give the top's repair sessions a hold target at the east lane pins, as extra hold margin on those endpoints or a repair-only minimum delay with a written reason.
+     - open
+   * - B7
+     - In ``scan_shift`` the lane's SDC left 0 ps of the hold terms in the lane, so the top had to carry 80 ps on the scan pins.
+     - medium
+     - The lane's ``scan_shift`` SDC sets ``-min`` to -10 ps on ``scan_in`` and ``scan_out``, as in ``func``.
+     - ``constraints/rdo_lane.scan_shift.sdc``; flat timing in ``scan_shift`` at FF on the rebuilt lane is not yet run

@@ -18,8 +18,41 @@ SETUP_OCV_PS = 40
 HOLD_OCV_PS = 20
 PATH_LIMIT_PS = PERIOD_PS - SETUP_UNCERTAINTY_PS - PORT_REGISTER_PS - SETUP_OCV_PS
 HOLD_TERMS_PS = PORT_REGISTER_PS + HOLD_OCV_PS
-TOP_HOLD_PS = 40
-LANE_HOLD_PS = HOLD_TERMS_PS - TOP_HOLD_PS
+# Hold split: the top carries 70 ps of the 80 on the east edge, where its wires to the lane pins are 100 to
+# 235 um long with repeaters; the west-edge groups keep 40 each, since the top has only its port buffer there.
+TOP_HOLD_PS = {"east": 70, "west": 40}
+
+# Lane parts measured on the routed lane of run 18 (the route-repaired database of run 17, signoff parasitics
+# read back by the flow), slow corner: for each group the largest of (lane budget - setup slack) over its
+# worst 300 paths, and the delay of the hold buffers on that path, in ps. Run 18 used a -40 ps minimum budget on
+# every port, so the lane carried 40 ps of the hold terms.
+MEASURED_LANE_PS = {
+    "se": (332.6, 137.5),
+    "se_ready": (193.1, 0.0),
+    "rate": (166.2, 0.0),
+    "fork": (456.1, 264.0),
+    "commit_request": (370.1, 209.1),
+    "commit_data": (251.8, 0.0),
+    "cmd_done": (327.4, 148.7),
+    "lane_idle": (169.5, 0.0),
+    "bin_costed": (208.8, 47.7),
+    "nbr_req": (306.1, 0.0),
+    "nbr_req_ready": (297.9, 127.9),
+    "nbr_rsp": (371.7, 150.7),
+    "cu_record": (315.1, 0.0),
+    "rst_n": (448.8, 329.1),
+    "scan_input": (404.8, 261.8),
+    "scan_output": (227.6, 0.0),
+}
+# A hold buffer's delay at SS is about 2.3 times its delay at FF (BUFx2_ASAP7_75t_R in run 18: 36 ps against
+# 15 ps), so the 30 ps of minimum delay that the east groups hand to the top free up to 69 ps at SS.
+SS_PER_FF = 2.3
+# Margin over the measured lane part
+LANE_MARGIN_PS = 20
+# lane_idle keeps no margin: its two measured parts (lane 169.5 ps, top 639.5 ps in run 16) sum to 809 ps of
+# the 813, so it stays combinational inside a budget that both parts meet.
+LANE_MARGIN_EXCEPTIONS_PS = {"lane_idle": 0}
+BUDGET_ROUND_PS = 5
 
 # Top-level delay estimates at SS
 DELAY_PER_UM_PS = 0.75
@@ -198,10 +231,17 @@ def build_table():
     for group in GROUPS:
         wire = wire_estimate(group)
         wire_ps = wire["steiner"] * DELAY_PER_UM_PS
-        top_setup = ROUND_PS * math.ceil(top_terms(group, wire_ps) / ROUND_PS)
-        lane_setup = PATH_LIMIT_PS - top_setup
+        side = "west" if group["shape"] == "west" else "east"
+        top_hold = TOP_HOLD_PS[side]
+        lane_hold = HOLD_TERMS_PS - top_hold
+        # The lane's part: measured, less the hold buffers that the top now carries, plus the margin
+        measured, hold_buffers = MEASURED_LANE_PS[group["group"]]
+        freed = min(hold_buffers, (TOP_HOLD_PS[side] - 40) * SS_PER_FF)
+        margin = LANE_MARGIN_EXCEPTIONS_PS.get(group["group"], LANE_MARGIN_PS)
+        lane_setup = BUDGET_ROUND_PS * math.ceil((measured - freed + margin) / BUDGET_ROUND_PS)
+        top_setup = PATH_LIMIT_PS - lane_setup
         lane_max = PERIOD_PS - SETUP_UNCERTAINTY_PS - lane_setup
-        lane_min = TOP_HOLD_PS - HOLD_TERMS_PS
+        lane_min = top_hold - HOLD_TERMS_PS
         rows.append({
             "group": group["group"],
             "direction": group["direction"],
@@ -214,8 +254,8 @@ def build_table():
             "top_setup_ps": top_setup,
             "lane_setup_ps": lane_setup,
             "sum_ps": top_setup + lane_setup,
-            "top_hold_ps": TOP_HOLD_PS,
-            "lane_hold_ps": LANE_HOLD_PS,
+            "top_hold_ps": top_hold,
+            "lane_hold_ps": lane_hold,
             "lane_max_ps": lane_max,
             "lane_min_ps": lane_min,
         })
@@ -224,7 +264,7 @@ def build_table():
 
 def write_constraints(rows, path):
     lines = [
-        "# Lane port budgets, written by scripts/budgets.py from the planned floorplan",
+        "# Lane port budgets, written by scripts/budgets.py from the lane parts measured in run 18",
         "",
     ]
     for row in rows:
@@ -259,7 +299,8 @@ def main():
 
     print(f"path limit {PATH_LIMIT_PS} ps = {PERIOD_PS} - {SETUP_UNCERTAINTY_PS} - "
           f"{PORT_REGISTER_PS} - {SETUP_OCV_PS}")
-    print(f"hold terms {HOLD_TERMS_PS} ps, top {TOP_HOLD_PS} ps, lane {LANE_HOLD_PS} ps")
+    print(f"hold terms {HOLD_TERMS_PS} ps, top {TOP_HOLD_PS['east']} ps on the east edge and "
+          f"{TOP_HOLD_PS['west']} ps on the west edge")
     rows = build_table()
 
     # Print the table
