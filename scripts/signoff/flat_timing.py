@@ -11,6 +11,9 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 RESULT = re.compile(r"^RESULT (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)$")
+UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.$")
+PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers\.$")
+ANNOTATION = re.compile(r"^ANNOTATION listed (\d+) no_net (\d+) on_net (\d+) unknown (\d+)$")
 DEFAULTS = {
     "FLAT_TOP_NETLIST": "build/flow/daisy_rdo/final.v",
     "FLAT_LANE_NETLIST": "build/flow/rdo_lane/final.v",
@@ -19,6 +22,30 @@ DEFAULTS = {
     "FLAT_CLOCKS": "propagated",
     "FLAT_PARASITICS": "extracted",
 }
+
+
+def annotation_failures(text, mode, corner):
+    """Return the parasitic annotation failures of one session's log."""
+    lines = text.splitlines()
+    unannotated = [UNANNOTATED.match(line) for line in lines if UNANNOTATED.match(line)]
+    partial = [PARTIAL.match(line) for line in lines if PARTIAL.match(line)]
+    sorted_drivers = [ANNOTATION.match(line) for line in lines if line.startswith("ANNOTATION")]
+    if len(unannotated) != 1 or len(partial) != 1 or len(sorted_drivers) != 1 or sorted_drivers[0] is None:
+        return [f"parasitic annotation report of {mode} at {corner} is missing or unreadable"]
+    found = int(unannotated[0].group(1))
+    partially = int(partial[0].group(1))
+    listed, no_net, on_net, unknown = (int(value) for value in sorted_drivers[0].groups())
+    if listed != found or no_net + on_net + unknown != found:
+        return [f"parasitic annotation report of {mode} at {corner} counts {found} unannotated drivers "
+                f"but lists {listed}"]
+    print(f"  {mode} {corner}: {found} unannotated drivers, {no_net} of them without a net; "
+          f"{partially} partially unannotated")
+    failures = []
+    if on_net + unknown:
+        failures.append(f"unannotated drivers in {mode} at {corner}: {on_net + unknown} on nets")
+    if partially:
+        failures.append(f"partially unannotated drivers in {mode} at {corner}: {partially}")
+    return failures
 
 
 def main():
@@ -64,9 +91,15 @@ def main():
         process.wait()
         handle.close()
         text = log.read_text()
+        drivers_shown = 0
         for line in text.splitlines():
-            if line.startswith(("FAIL", "note:", "Found", "linked", "Error")):
+            if line.startswith("unannotated driver "):
+                drivers_shown += 1
+                if drivers_shown > 10:
+                    continue
+            if line.startswith(("FAIL", "note:", "linked", "Error", "unannotated driver ")):
                 print(f"  {mode} {corner}: {line}")
+        failures.extend(annotation_failures(text, mode, corner))
         results = [RESULT.match(line) for line in text.splitlines() if line.startswith("RESULT")]
         if process.returncode != 0 or len(results) != 1 or results[0] is None:
             failures.append(f"{mode} at {corner} gave no result (status {process.returncode}), see {log}")

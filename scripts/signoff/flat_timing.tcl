@@ -3,7 +3,40 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # Parasitic annotation
+sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+
+# Sort the unannotated drivers by whether they have a net
+# A driver pin without a net (the output of a clock tree's dummy load, or an unused top input)
+# has no wire to extract, so it is counted apart. Every other driver must be annotated.
+set listed {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend listed $name
+  }
+}
+set counts [dict create no_net 0 on_net 0 unknown 0]
+foreach name $listed {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    dict incr counts unknown
+    puts "unannotated driver not found in the netlist: $name"
+  } elseif {[$pin net] eq "NULL"} {
+    dict incr counts no_net
+  } else {
+    dict incr counts on_net
+    puts "unannotated driver on a net with [llength [sta::net_load_pins [$pin net]]] loads: $name"
+  }
+}
+puts [format "ANNOTATION listed %d no_net %d on_net %d unknown %d" [llength $listed] \
+  [dict get $counts no_net] [dict get $counts on_net] [dict get $counts unknown]]
 
 # Slack
 set setup_slack [sta::worst_slack_cmd max]
