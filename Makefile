@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model cases signoff signoff-lane signoff-top clean
+.PHONY: all test model cases run-b-ctx-proof signoff signoff-lane signoff-top clean
 
 all: test
 
@@ -17,6 +17,10 @@ cases:
 # Check the Murphi models (outside CI)
 model:
 	model/murphi/run.sh
+
+# Prove the lane's run-B context bounds, and reject the LASTY = 250 copy
+run-b-ctx-proof:
+	scripts/run_b_ctx_proof.sh
 
 # Rebuild both levels from synthesis to GDS, then judge them
 signoff:

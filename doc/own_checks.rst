@@ -83,9 +83,11 @@ Flat timing
 
 ``flat_timing.py`` runs ``flat_timing.tcl`` in ``sta`` for each mode (``func``, ``scan_shift``) and corner (SS with the slow cells, FF with the fast ones). Each session reads the top's netlist, links it with the lane's netlist in each of ``u_lane0`` to ``u_lane3`` (never the lane's Liberty view), reads the top's SPEF and the lane's SPEF with ``-path`` for each instance, then the top's SDC for the mode with its 5% derates. The lane's two-port SRAMs have only a typical view, so they get the lane's own 10% derate. Clocks are propagated on a routed layout. The script prints WNS and TNS of setup and hold for each mode and corner and fails on any negative slack. Path reports are written next to the logs.
 
+Each session also runs ``report_parasitic_annotation -report_unannotated``. The check fails when a driver on a net has no parasitics, when any driver is only partially annotated, or when the report cannot be read. Driver pins without a net are counted but pass, because they have no wire to extract. On the routed design these are the outputs of the clock tree's dummy loads (``clkload*/Y``) and the top inputs that nothing reads (such as ``cmd_data[7:5]``).
+
 The inputs are set by ``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_LANE_SPEF`` (``%corner%`` in a SPEF name is replaced by ``ss`` or ``ff``), and ``FLAT_CLOCKS`` (``propagated`` or ``ideal``). Each session takes about a minute on the placed design.
 
-Bad input: ``tests/cases/flat_timing_heavy_top_spef.py`` multiplies every capacitance of the top's SPEF by 20. Setup in ``func`` at SS then fails.
+Bad input: ``tests/cases/flat_timing_heavy_top_spef.py`` multiplies every capacitance of the top's SPEF by 20. Setup in ``func`` at SS then fails. A second bad input, ``tests/cases/flat_timing_net_without_spef.py``, removes the first net with a cell driver and a cell load from the top's SPEF (target ``flat-timing-spef-case``). The script then reports ``FAIL unannotated drivers in func at SS: 1 on nets``.
 
 Lane budgets
 ------------
@@ -116,6 +118,33 @@ Bad input: ``tests/cases/slvt_share_swapped.tcl`` swaps every second logic cell 
 Floorplan and clock slew
 ------------------------
 
-Lane utilization and the channel widths between lanes are checked by ``scripts/check_floorplan.tcl``, which the target ``floorplan-check`` runs on both levels of the chosen stage. Its bad input is ``tests/cases/floorplan_west_pin_on_east_edge.tcl``.
+Lane utilization and the channel widths between lanes are checked by ``scripts/check_floorplan.tcl``, which the target ``floorplan-check`` runs on both levels of the chosen stage. The script also walks every signal and clock wire with the wire decoder and fails when any step of it lies above the level's top routing layer (M6 in the lane, M7 at the top).
+
+Bad inputs: ``tests/cases/floorplan_west_pin_on_east_edge.tcl`` moves the lane port ``se_valid`` to the east edge, and ``make check-floorplan-case`` runs it on the lane at global placement. ``tests/cases/floorplan_lane_wire_on_m7.tcl`` adds a 10 um M7 wire to the lane's ``scan_en`` in the middle of the die, and the script reports ``FAIL: 3 signal wire shapes lie above M6``. The count is of decoder steps (the new path and its two points), not of shapes. The target ``floorplan-check-case`` runs this case on the lane of the chosen stage, and ``make check-floorplan-wire-case`` runs it on the routed lane. ``WIRE_CASE_ODB`` and ``WIRE_CASE_BUILD`` name another database and output folder for the latter.
 
 The constraints set no slew limit on clock paths (``set_max_transition -clock_path``). If one is ever added, the target ``clock-slew-grep`` fails, since such a limit must then be measured at every pin of the clock tree.
+
+Run-B context proof
+-------------------
+
+The synthesized lane netlist has no flip-flop for ``u_front.build_run_b_ctx[8]``, so ``signoff/rdo_lane.toml`` lists it under ``[[retimed]]``, and the rtl check's random runs never change ``u_front.u_bin_emitter.held_b_ctx[8]``, which it feeds. A SymbiYosys proof shows that this is expected. The derive stage sets the run-B context to ``LASTY`` (279) plus an offset of 0, 3, 6, 10 or 20. The emitter loads ``held_b_ctx`` from it and steps it up by at most 1 for each of up to 15 run-B bins, so bit 8 stays 1.
+
+The harness ``tests/formal/run_b_ctx.sv`` connects ``rdo_ctx_derive`` to ``rdo_bin_emitter`` as ``rdo_lane_front`` does and leaves every other input free, including ``take``. It asserts these properties, the first from the first derive load on and the others from the first ``take`` after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Property
+   * - ``derived_range``
+     - run-B context of the derive stage from 279 to 299
+   * - ``held_lower``
+     - ``held_b_ctx`` at least 279
+   * - ``held_upper``
+     - ``held_b_ctx`` plus ``held_b_length`` at most 314
+   * - ``held_bit8``
+     - bit 8 of ``held_b_ctx`` is 1
+
+``tests/formal/run_b_ctx.sby`` proves them by k-induction (``smtbmc yices``, depth 20). Run it with ``make run-b-ctx-proof``, which is also a step of ``make test``. The target runs ``scripts/run_b_ctx_proof.sh``, which writes into ``build/formal_ctx8`` (``FORMAL_WORK``) and takes about 4 seconds for both tasks. The script fails on anything but a proof by k-induction, so a tool error, an undecided proof (UNKNOWN) and a time-out fail. sby stops a task after 120 s, and the script kills it after 300 s (``FORMAL_TIME_LIMIT``).
+
+Bad input: ``tests/cases/run_b_ctx_lasty_250.sh`` writes a copy of ``rtl/lane/rdo_ctx_derive.sv`` with ``LASTY = 9'd250`` into the work folder, and the task ``lasty_250`` runs the same harness on it with ``--keep-going``. Its base case fails ``held_bit8`` at step 2, together with ``derived_range`` and ``held_lower``, and the script fails unless ``held_bit8`` is among the failed assertions.

@@ -32,7 +32,7 @@ CHECK_TIMING_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_PARASITICS="$(CHECK_PARASITICS)" BUDGET_LANE_VIEW=$(CHECK_LANE_VIEW)
 OWN_CHECKS := scan-shift-sim four-state-sim flat-timing lane-budgets reserved-m7 slvt-share floorplan-check clock-slew-grep
-OWN_CASES := scan-shift-sim-case four-state-sim-case flat-timing-case lane-budgets-case reserved-m7-case slvt-share-case
+OWN_CASES := scan-shift-sim-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case slvt-share-case floorplan-check-case
 
 .PHONY: own-checks own-checks-cases check-inputs $(OWN_CHECKS) $(OWN_CASES)
 
@@ -111,6 +111,16 @@ flat-timing-case: check-inputs
 	grep "FAIL setup in func at SS" $(CHECK_BUILD)/tests/flat_timing_case.log
 	echo "flat_timing rejected the slowed top as expected"
 
+flat-timing-spef-case: check-inputs
+	mkdir -p $(CHECK_BUILD)/tests
+	$(CHECK_ROOT)/tests/cases/flat_timing_net_without_spef.py $(subst %corner%,ss,$(CHECK_TOP_SPEF)) $(CHECK_BUILD)/tests/flat_timing_net_without.spef
+	if $(CHECK_TIMING_INPUTS) FLAT_TOP_SPEF=$(CHECK_BUILD)/tests/flat_timing_net_without.spef \
+	    $(CHECK_ROOT)/scripts/signoff/flat_timing.py --modes func --corners SS --work $(CHECK_BUILD)/tests/flat_timing_spef \
+	    > $(CHECK_BUILD)/tests/flat_timing_spef_case.log 2>&1; then \
+	  echo "flat_timing passed a top SPEF without one of its loaded nets"; exit 1; fi
+	grep "FAIL unannotated drivers in func at SS: 1 on nets" $(CHECK_BUILD)/tests/flat_timing_spef_case.log
+	echo "flat_timing rejected the missing net as expected"
+
 # Lane budgets in all four placements
 lane-budgets: check-inputs
 	$(CHECK_TIMING_INPUTS) $(CHECK_ROOT)/scripts/signoff/lane_budgets.py --work $(CHECK_BUILD)/lane_budgets/$(CHECK_STAGE)
@@ -157,6 +167,16 @@ slvt-share-case:
 floorplan-check:
 	cd $(CHECK_ROOT)/flow && FLOW_LEVEL=rdo_lane FLOW_STAGE=$(CHECK_STAGE) openroad -exit -no_init -threads 1 ../scripts/check_floorplan.tcl
 	cd $(CHECK_ROOT)/flow && FLOW_LEVEL=daisy_rdo FLOW_STAGE=$(CHECK_STAGE) openroad -exit -no_init -threads 1 ../scripts/check_floorplan.tcl
+
+floorplan-check-case:
+	mkdir -p $(CHECK_BUILD)/tests
+	CASE_INPUT=$(CHECK_LANE_ODB) CASE_OUTPUT=$(CHECK_BUILD)/tests/floorplan_lane_wire_on_m7.odb \
+	  openroad -exit -no_init -threads 1 $(CHECK_ROOT)/tests/cases/floorplan_lane_wire_on_m7.tcl
+	if FLOW_LEVEL=rdo_lane FLOW_STAGE=$(CHECK_STAGE) CHECK_ODB=$(CHECK_BUILD)/tests/floorplan_lane_wire_on_m7.odb \
+	    openroad -exit -no_init -threads 1 $(CHECK_ROOT)/scripts/check_floorplan.tcl > $(CHECK_BUILD)/tests/floorplan_check_case.log 2>&1; then \
+	  echo "check_floorplan passed a lane with scan_en routed on M7"; exit 1; fi
+	grep "FAIL: 3 signal wire shapes lie above M6" $(CHECK_BUILD)/tests/floorplan_check_case.log
+	echo "check_floorplan rejected the M7 wire as expected"
 
 # No slew limit on clock paths, which would need a measurement of its own
 clock-slew-grep:

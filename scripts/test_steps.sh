@@ -7,6 +7,9 @@ step model python3 -m pytest -q tests/test_model.py
 step budgets python3 scripts/check_budgets.py
 step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints tests/cases/lane_budgets_sum_814.tcl'
 
+# Run-B context bounds of the lane front, and the LASTY = 250 copy failing them
+step run_b_ctx_proof scripts/run_b_ctx_proof.sh
+
 # Function at both levels
 signoff_step lane_function run -j 8 signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants
 signoff_step top_function run -j 8 signoff/daisy_rdo.toml --only lock,design,bench,coverage,mutants

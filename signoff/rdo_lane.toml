@@ -28,7 +28,7 @@ reason = "scan flip-flops and chains are inserted after synthesis"
 # Registers that synthesis merged or removed
 [[retimed]]
 registers = ["u_front.build_run_b_steps[3]", "u_front.build_run_b_steps[7]", "u_front.build_run_b_steps[11]", "u_front.build_run_b_ctx[8]", "u_front.u_residual_template.corner_level[0]*", "u_front.u_residual_template.corner_valid[0]"]
-reason = "the synthesized netlist has no flip-flop of these names (the rtl check of run 18 finds these 11 only in the RTL), so synthesis merged them into equal registers or found them constant; what they feed rests on the random runs"
+reason = "the synthesized netlist has no flip-flop of these names (the rtl check of run 18 finds these 11 only in the RTL), so synthesis merged them into equal registers or found them constant; what they feed rests on the random runs. build_run_b_ctx[8] is 1 from the first derive load on, because the derive stage sets the context to LASTY = 279 plus at most 20, and the k-induction proof tests/formal/run_b_ctx.sby (make run-b-ctx-proof) shows that u_front.u_bin_emitter.held_b_ctx[8], which it feeds, stays 1 from the first element on, so the random runs are expected never to change it"
 
 # The bench runs the lane where it stands in the top, so the top's SRAMs need their models here too
 [[macro]]
