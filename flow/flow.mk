@@ -42,7 +42,8 @@ copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views \
-  top-synth top-floorplan top-place top-cts top-route top-final views flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case
+  top-synth top-floorplan top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
+  check-floorplan-wire-case
 
 # Lane
 # The stock flow's make tracks neither the settings nor the views that synthesis reads, so it starts afresh.
@@ -156,6 +157,7 @@ top-route: | $(TOP_BUILD)/cts.odb
 	$(call run_stage,daisy_rdo,global_route,global_route.tcl)
 	$(call report_timing,daisy_rdo,groute)
 	$(call run_stage,daisy_rdo,detail_route,detail_route.tcl)
+	$(call run_stage,daisy_rdo,route_eco,route_eco.tcl)
 
 $(TOP_BUILD)/route.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
@@ -172,16 +174,66 @@ $(TOP_BUILD)/final.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
 
 # Hand-off views of both levels
+# Every view must come from the final databases of one run, so each is checked to be newer than what it was
+# made from, and the lane's views to have been written from its final database, not from the tree.
 HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func scan_shift
+newer_than = [ -f $(1) ] && [ -f $(2) ] && [ $(1) -nt $(2) ] || \
+  { echo "views: $(1) is missing or older than $(2), so they are not from one run"; exit 1; }
 views: | $(LANE_BUILD)/views/rdo_lane.lef $(TOP_BUILD)/final.odb
-	$(call run_stage,daisy_rdo,views_ss,views.tcl,FLOW_CORNER=SS)
-	$(call run_stage,daisy_rdo,views_ff,views.tcl,FLOW_CORNER=FF)
-	for level in rdo_lane daisy_rdo; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(FLOW_BUILD)/$$level/final.gds $(FLOW_BUILD)/$$level/final.v $(FLOW_BUILD)/$$level/spef/*.spef \
-	    $(FLOW_BUILD)/$$level/views/* $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF)/$$level/ && \
-	  echo "collected $$level views in $(HANDOFF)/$$level"; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  grep -q "rdo_lane_$$corner.lib from final.odb" $(LANE_BUILD)/logs/views_$$corner.log || \
+	    { echo "views: the lane's $$corner timing view was not written from final.odb"; exit 1; }; \
+	  $(call newer_than,$(LANE_BUILD)/views/rdo_lane_$$corner.lib,$(LANE_BUILD)/final.odb); \
+	  $(call newer_than,$(LANE_BUILD)/spef/rdo_lane_$$corner.spef,$(LANE_BUILD)/final.odb); \
+	  $(call newer_than,$(TOP_BUILD)/spef/daisy_rdo_$$corner.spef,$(TOP_BUILD)/final.odb); \
 	done
+	$(call newer_than,$(LANE_BUILD)/final.gds,$(LANE_BUILD)/final.def)
+	$(call newer_than,$(TOP_BUILD)/final.odb,$(LANE_BUILD)/views/rdo_lane.lef)
+	$(call newer_than,$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.def)
+	$(call newer_than,$(TOP_BUILD)/final.gds,$(LANE_BUILD)/final.gds)
+	$(call run_stage,daisy_rdo,views_ss,views.tcl,FLOW_CORNER=SS)
+	$(call run_stage,daisy_rdo,views_tt,views.tcl,FLOW_CORNER=TT)
+	$(call run_stage,daisy_rdo,views_ff,views.tcl,FLOW_CORNER=FF)
+	for level in rdo_lane daisy_rdo; do for mode in $(HANDOFF_MODES); do \
+	  $(call run_stage,$$level,handoff_sdc_$$mode,handoff_sdc.tcl,FLOW_MODE=$$mode) || exit 1; \
+	done; done
+	rm -rf $(HANDOFF)
+	for level in rdo_lane daisy_rdo; do \
+	  built=$(FLOW_BUILD)/$$level && target=$(HANDOFF)/$$level && mkdir -p $$target && \
+	  cp $$built/final.gds $$target/$$level.gds && \
+	  cp $$built/final.v $$target/$$level.v && \
+	  cp $$built/views/$$level.lef $$target/ && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $$built/views/$${level}_$$corner.lib $$built/spef/$${level}_$$corner.spef $$target/ || exit 1; \
+	  done && \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp $$built/views/$$level.$$mode.sdc $$target/ || exit 1; \
+	  done && \
+	  (cd $$target && sha256sum * > SHA256SUMS) && \
+	  echo "collected $$(ls $$target | wc -l) files of $$level in $$target" || exit 1; \
+	done
+
+# Pin plan of both levels from the final databases
+PIN_PLAN_TOP ?= $(TOP_BUILD)/final.odb
+PIN_PLAN_LANE ?= $(LANE_BUILD)/final.odb
+pin-plan:
+	PIN_PLAN_TOP=$(PIN_PLAN_TOP) PIN_PLAN_LANE=$(PIN_PLAN_LANE) \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/pin_plan.tcl
+
+# The pin plan must refuse a lane with one pin renamed out of every group and one pin without a shape
+pin-plan-case:
+	mkdir -p $(FLOW_BUILD)/tests
+	CASE_INPUT=$(PIN_PLAN_LANE) CASE_OUTPUT=$(FLOW_BUILD)/tests/pin_plan_lane_pins_broken.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/tests/cases/pin_plan_lane_pins_broken.tcl
+	if PIN_PLAN_TOP=$(PIN_PLAN_TOP) PIN_PLAN_LANE=$(FLOW_BUILD)/tests/pin_plan_lane_pins_broken.odb \
+	    PIN_PLAN_OUTPUT=$(FLOW_BUILD)/tests/pin_plan_case.csv \
+	    openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/pin_plan.tcl > $(FLOW_BUILD)/tests/pin_plan_case.log 2>&1; then \
+	  echo "pin_plan passed a lane with a pin out of every group and a pin without a shape"; exit 1; fi
+	grep "FAIL: lane pin lane_spare belongs to no port group" $(FLOW_BUILD)/tests/pin_plan_case.log
+	grep "FAIL: lane pin cmd_done has no shape" $(FLOW_BUILD)/tests/pin_plan_case.log
+	echo "pin_plan rejected both pins as expected"
 
 # Both levels from synthesis to GDS
 flow:
@@ -212,6 +264,19 @@ check-floorplan-case: | $(LANE_BUILD)/global_place.odb
 	  echo "check_floorplan passed a lane with se_valid on the east edge"; exit 1; fi
 	grep "FAIL: port se_valid is on the east edge, not the west edge" $(FLOW_BUILD)/tests/check_floorplan_case.log
 	echo "check_floorplan rejected the moved port as expected"
+
+# The floorplan check must fail on a routed lane with a signal wire on M7
+WIRE_CASE_ODB ?= $(LANE_BUILD)/final.odb
+WIRE_CASE_BUILD ?= $(FLOW_BUILD)/tests
+check-floorplan-wire-case: | $(WIRE_CASE_ODB)
+	mkdir -p $(WIRE_CASE_BUILD)
+	CASE_INPUT=$(WIRE_CASE_ODB) CASE_OUTPUT=$(WIRE_CASE_BUILD)/floorplan_lane_wire_on_m7.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/tests/cases/floorplan_lane_wire_on_m7.tcl
+	if FLOW_LEVEL=rdo_lane FLOW_STAGE=final CHECK_ODB=$(WIRE_CASE_BUILD)/floorplan_lane_wire_on_m7.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_DIR)/../scripts/check_floorplan.tcl > $(WIRE_CASE_BUILD)/check_floorplan_wire_case.log 2>&1; then \
+	  echo "check_floorplan passed a lane with scan_en routed on M7"; exit 1; fi
+	grep "FAIL: 3 signal wire shapes lie above M6" $(WIRE_CASE_BUILD)/check_floorplan_wire_case.log
+	echo "check_floorplan rejected the M7 wire as expected"
 
 # Layout pictures for the run records
 layout-images: | $(LANE_BUILD)/final.odb $(TOP_BUILD)/final.odb
