@@ -75,3 +75,83 @@ proc fix_row_orientation {} {
   puts "gave $flipped cells their row's orientation"
   return $flipped
 }
+
+# Keep the abstract's pin cutouts clear of the block's own wiring
+# flow/abstract_pin_cutouts.py cuts each signal pin out of its layer's obstruction, three track pitches past the
+# pin in x and two to each side in y, and the top routes into that room. Here the same rectangles become routing
+# blockages on the pin's layer, except for a corridor along the pin's own track (the pin's height plus one
+# spacing each side), so that the block reaches each pin straight along its track and no other net of the block
+# runs where the top's wires end. The pitches are those of abstract_pin_cutouts.py.
+proc keep_pin_cutouts_clear {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitches {M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  set die [$block getDieArea]
+  set cuts {}
+  set corridors {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set pitch [expr {round([dict get $pitches $layer] * $dbu)}]
+        set spacing [expr {$pitch - [[$box getTechLayer] getWidth]}]
+        set x1 [expr {max([$box xMin] - 3 * $pitch, [$die xMin])}]
+        set x2 [expr {min([$box xMax] + 3 * $pitch, [$die xMax])}]
+        dict lappend cuts $layer [list $x1 [expr {[$box yMin] - 2 * $pitch}] $x2 [expr {[$box yMax] + 2 * $pitch}]]
+        dict lappend corridors $layer [list $x1 [expr {[$box yMin] - $spacing}] $x2 [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+  set count 0
+  dict for {layer rects} $cuts {
+    # Each cutout less every corridor of its layer
+    set pieces $rects
+    foreach corridor [dict get $corridors $layer] {
+      lassign $corridor cx1 cy1 cx2 cy2
+      set next {}
+      foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+          lappend next $piece
+          continue
+        }
+        if {$cy1 > $y1} { lappend next [list $x1 $y1 $x2 $cy1] }
+        if {$cy2 < $y2} { lappend next [list $x1 $cy2 $x2 $y2] }
+        set top [expr {max($y1, $cy1)}]
+        set bottom [expr {min($y2, $cy2)}]
+        if {$cx1 > $x1} { lappend next [list $x1 $top $cx1 $bottom] }
+        if {$cx2 < $x2} { lappend next [list $cx2 $top $x2 $bottom] }
+      }
+      set pieces $next
+    }
+    set tech_layer [$tech findLayer $layer]
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+      incr count
+    }
+    puts "pin cutouts on $layer: [llength $rects] pins, [llength $pieces] routing blockages"
+  }
+  return $count
+}
+
+# Hold repair with the kit's delay cells
+# The platform's *xp* bars the HB*xp67 delay cells, so hold repair strung BUFx2 cells: up to seven on one port
+# input of the lane (run 18). They are allowed for hold repair only, in the regular-Vt flavor, where the
+# settings ask for it, and barred again afterwards so that no other repair picks them.
+proc repair_hold {args} {
+  global hold_delay_cells
+  set cells {}
+  if {[info exists hold_delay_cells]} {
+    set cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}

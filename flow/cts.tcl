@@ -1,6 +1,7 @@
 # Clock tree and post-tree repair
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_balance.tcl
 load_stage place {SS FF}
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
@@ -187,78 +188,11 @@ if {[info exists east_clock_taps] && $east_clock_taps > 0} {
   }
 }
 
-# The timer's pin for a database pin, whose instance name may hold brackets
-proc sta_pin {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  }
-  return $pin
-}
-
-# Collect the flip-flop clock pins below a gated clock net, through the tree's buffers only
-proc branch_register_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pins {*}[branch_register_pins $output]
-      }
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
-      lappend pins [sta_pin $iterm]
-    }
-  }
-  return $pins
-}
-
-# Average the slow-corner clock arrival over pins, in ps
-proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set corners [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]]
-    foreach corner_times $corners {
-      if {[dict exists $corner_times SS]} {
-        set total [expr {$total + [dict get $corner_times SS]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count ? $total / $count * 1e12 : 0.0}]
-}
-
-# Read the slow-corner insertion delay of a hardened block from its timing view, in ps
-proc block_insertion_delay {lib_file} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay
-  return $delay
-}
-
 # Find the branches that the tree builder left off the registers' mean arrival
 # It balances gated branches and hardened blocks coarsely, so each branch root is moved by a chain of buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set total 0.0
-set count 0
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  dict for {pin corners} $pins {
-    if {[dict exists $corners SS]} {
-      set total [expr {$total + [dict get $corners SS]}]
-      incr count
-    }
-  }
-}
-set register_mean [expr {$total / $count * 1e12}]
+set register_mean [register_mean_arrival]
 set branches {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -279,39 +213,7 @@ foreach entry $sram_taps {
 puts [format "register mean arrival %.1f ps at SS, %d branches" $register_mean [llength $branches]]
 
 # Delay each early branch root by buffers, measuring every branch before each round of insertion
-set delay_cell BUFx2_ASAP7_75t_L
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set delays {}
-  foreach branch $branches {
-    lassign $branch root registers insertion
-    set root_pin [get_pins $root]
-    if {$registers eq "lane"} {
-      set arrival [expr {[mean_arrival [list $root_pin]] + $insertion}]
-    } else {
-      set arrival [mean_arrival $registers]
-    }
-    set shift [expr {$register_mean - $arrival}]
-    set count [expr {int($shift / 22.0)}]
-    if {$round == 0 || $count > 0} {
-      puts [format "round %d, branch %s: arrival %.1f ps, %.1f ps early, %d buffers" \
-        $round $root $arrival $shift [expr {max($count, 0)}]]
-    }
-    if {$count > 0} {
-      lappend delays $root $count
-    }
-  }
-  if {![llength $delays]} {
-    break
-  }
-  foreach {root count} $delays {
-    for {set index 0} {$index < $count} {incr index} {
-      set root_pin [get_pins $root]
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
-        -buffer_name clock_delay -net_name clock_delay_net
-    }
-  }
-}
+balance_branches $branches $register_mean 3 {estimate_parasitics -placement}
 
 # Legalize the tree buffers
 set_placement_padding -global -left 1 -right 1
@@ -331,7 +233,7 @@ puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_sl
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and connect the new cells

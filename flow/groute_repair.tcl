@@ -10,6 +10,11 @@ foreach {layer adjustment} $routing_adjustments {
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
+# Keep the abstract's pin cutouts clear, where the settings ask for it
+if {[info exists pin_cutout_keepout] && $pin_cutout_keepout} {
+  keep_pin_cutouts_clear
+}
+
 # Route
 pin_access
 # The route here only gives the repair its parasitics, so it may end with some overflow. With 50 iterations the
@@ -23,7 +28,7 @@ puts [format "after global route: setup WNS %.1f ps, hold WNS %.1f ps" [sta::wor
 # aims 20% under the limits.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize and connect the new cells

@@ -6,8 +6,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
+# Where the settings give a length, long nets get repeaters here, ahead of the tree, rather than from the last
+# repair after routing.
 buffer_ports -inputs -outputs
-repair_design
+if {[info exists repeater_distance]} {
+  repair_design -max_wire_length $repeater_distance
+} else {
+  repair_design
+}
 
 # Legalize
 set_placement_padding -global -left 1 -right 1

@@ -45,7 +45,7 @@ foreach net [$block getNets] {
 # The same margins as the repair after global route: slew aims 20% under the limits, hold holds eco_hold_margin.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps (parasitics of new nets estimated)" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # The cells that the edits added or resized

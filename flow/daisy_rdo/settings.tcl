@@ -38,9 +38,16 @@ set scan_chains 8
 
 # Placement
 set place_density 0.60
+# Longest wire between repeaters, in um: the fork, commit and neighbor buses run 110 to 235 um (doc/budgets.rst),
+# and in run 16 they left 116 pins over the 320 ps slew limit at SS after routing.
+set repeater_distance 80
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
+# Flip-flops per leaf and leaf diameter in um, as in the lane: the tree builder's own clusters left 3 clock pins at
+# 60.9 ps of slew at TT (run 16, limit 60 ps).
+set cts_cluster_size 10
+set cts_cluster_diameter 18
 # An SRAM clock pin farther than this from every leaf, in um, gets a tap of its own
 set sram_tap_distance 20
 
@@ -48,5 +55,11 @@ set sram_tap_distance 20
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Timing repair
+# Delay cells that hold repair may use (flow/common.tcl, repair_hold)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 5
+# Change on the routed database (flow/route_eco.tcl): hold margin in ps, and the clock branches balanced again on
+# the extracted clock
+set eco_hold_margin 10
+set eco_clock_balance 1

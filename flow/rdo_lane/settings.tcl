@@ -26,6 +26,9 @@ set pin_sides [list west $west_pins east $east_pins]
 set pin_inset 1.5
 
 # Routing
+# Routing blockages keep the abstract's pin cutouts free of the lane's own wires (flow/common.tcl,
+# keep_pin_cutouts_clear): the top's 4 shorts and its V4 spacing marker in run 16 stood where the cutouts end.
+set pin_cutout_keepout 1
 set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
@@ -41,8 +44,10 @@ set place_density 0.64
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
 # Flip-flops per leaf and leaf diameter in um
-set cts_cluster_size 12
-set cts_cluster_diameter 25
+# At 12 and 25 um a leaf of 14 sinks, 27 um across the SRAM row, reached 66.8 ps of clock-pin slew at TT (run 18,
+# limit 60 ps); 10 and 18 um keep every leaf's load and wire below that.
+set cts_cluster_size 10
+set cts_cluster_diameter 18
 # Clock taps of their own for the leaves east of the SRAM row
 set east_clock_taps 2
 
@@ -51,6 +56,8 @@ set east_clock_taps 2
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
 
 # Timing repair
+# Delay cells that hold repair may use (flow/common.tcl, repair_hold)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 10
 # Hold margin of the change on the routed database, in ps
