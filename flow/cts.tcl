@@ -102,8 +102,15 @@ foreach entry $sram_clocks {
   if {[info exists sram_tap_distance] && $best_distance > $sram_tap_distance * [$block getDbUnitsPerMicron]} {
     # A far leaf carries the wire to the SRAM and is slowed with all its flip-flops: at the top, a leaf 101 um
     # away clocked a neighbor SRAM 170 ps after the registers' mean at the fast corner. Such a pin gets a buffer
-    # of its own beside it, fed from the tree's root net and delayed to the mean by the balancing below.
-    set root_net [tree_root_net $best]
+    # of its own beside it, fed from the net above that leaf and delayed to the mean by the balancing below.
+    # Fed from the tree's root, the top's taps needed 15 delay buffers each (333 ps) on the placement estimate and
+    # were 118 ps early once routed (run 16), so they take the leaf buffer's own input, one level above the registers.
+    set leaf_driver [$best getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      set root_net [[[$leaf_driver getInst] findITerm A] getNet]
+    } else {
+      set root_net [tree_root_net $best]
+    }
     set name clock_sram_tap_[llength $sram_taps]
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
     set tap_net [odb::dbNet_create $block $name]
@@ -172,17 +179,22 @@ if {[info exists east_clock_taps] && $east_clock_taps > 0} {
     puts "east tap $tap feeds [llength $group] leaves"
   }
   # Remove tree buffers left without loads, up the tree
-  set parents [lsort -unique $parents]
+  # The nets go by name, since a parent net can lose its last load and go in the same round as its child, and the
+  # timer deletes the cells so that it keeps no pin of them (odb alone left one to crash repair_design).
+  set parents [lsort -unique [lmap net $parents {$net getName}]]
   while {[llength $parents]} {
     set next {}
-    foreach net $parents {
-      if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
-        set driver [[lindex [$net getITerms] 0] getInst]
-        lappend next [[$driver findITerm A] getNet]
-        puts "removed [$driver getName], left without loads"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
+    foreach name $parents {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1 || ![[lindex [$net getITerms] 0] isOutputSignal]} {
+        continue
       }
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set driver_name [$driver getName]
+      lappend next [[[$driver findITerm A] getNet] getName]
+      puts "removed $driver_name, left without loads"
+      delete_instance [get_cells $driver_name]
+      delete_net [get_nets $name]
     }
     set parents [lsort -unique $next]
   }
@@ -220,26 +232,4 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Read the SDC again, so that port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -digits 1
-puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# Repair setup and hold at both corners
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold -hold_margin $hold_margin -max_buffer_percent 40
-puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# Legalize and connect the new cells
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-save_stage cts
+save_stage cts_tree

@@ -79,6 +79,7 @@ $(LANE_BUILD)/place.odb:
 
 lane-cts: | $(LANE_BUILD)/place.odb
 	$(call run_stage,rdo_lane,cts,cts.tcl)
+	$(call run_stage,rdo_lane,cts_repair,cts_repair.tcl)
 	$(call run_stage,rdo_lane,cts_cells,cell_report.tcl,FLOW_STAGE=cts)
 	$(call report_timing,rdo_lane,cts)
 
@@ -146,6 +147,7 @@ $(TOP_BUILD)/place.odb:
 
 top-cts: | $(TOP_BUILD)/place.odb
 	$(call run_stage,daisy_rdo,cts,cts.tcl)
+	$(call run_stage,daisy_rdo,cts_repair,cts_repair.tcl)
 	$(call run_stage,daisy_rdo,cts_cells,cell_report.tcl,FLOW_STAGE=cts)
 	$(call report_timing,daisy_rdo,cts)
 

@@ -2,7 +2,7 @@
 #
 # The routed lane of run 15 missed hold by 8.8 ps at FF on 6 scan-in pins and left 23 data pins over the 320 ps
 # slew limit at SS, figures that only extraction shows. This stage extracts the routed database, reads the
-# parasitics for each corner, repairs slew and then hold, places only the new and resized cells, and routes every
+# parasitics for each corner, repairs slew, setup and hold, places only the new and resized cells, and routes every
 # signal net again on the guides of the old global route and of the incremental one.
 
 source [file join [file dirname [info script]] common.tcl]
@@ -27,6 +27,39 @@ foreach corner {SS FF} {
 file delete $spef
 puts [format "extracted: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Balance the clock branches on the routed clock, where the settings ask for it
+# The tree's branches were balanced on the placement estimate, which at the top left the SRAM taps 118 ps ahead of
+# the registers once routed (run 16). Each early branch root gets delay buffers from the extracted arrivals, in
+# one round, since an estimate for the new nets would replace the extracted parasitics of every net.
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  source $flow_dir/clock_balance.tcl
+  set register_mean [register_mean_arrival]
+  set branches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists lane_master] && $master eq $lane_master} {
+      set insertion [block_insertion_delay [string map {%corner% ss} [lindex $macro_libs end]]]
+      lappend branches [list [$inst getName]/clk lane $insertion]
+    } elseif {[string match ICG* $master]} {
+      lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]
+    } elseif {$master in $sram_masters} {
+      foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clock_sram_tap_* [[$driver getInst] getName]]} {
+          lappend branches [list [[$driver getInst] getName]/A [list [sta_pin $iterm]] 0.0]
+        } else {
+          lappend branches [list [get_full_name [sta_pin $iterm]] [list [sta_pin $iterm]] 0.0]
+        }
+      }
+    }
+  }
+  set branches [lsort -unique -index 0 $branches]
+  puts [format "register mean arrival %.1f ps at SS as routed, %d branches" $register_mean [llength $branches]]
+  set inserted [balance_branches $branches $register_mean 1 {}]
+  puts "inserted $inserted clock delay buffers"
+}
+
 # Note each cell's master and every net's pins before the edits
 set masters {}
 foreach inst [$block getInsts] {
@@ -42,9 +75,10 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The same margins as the repair after global route: slew aims 20% under the limits, hold holds eco_hold_margin.
+# Slew aims 20% under the limits, setup is repaired to zero on the extracted paths, and hold holds eco_hold_margin.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2
 repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps (parasitics of new nets estimated)" [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -39,8 +39,9 @@ set scan_chains 8
 # Placement
 set place_density 0.60
 # Longest wire between repeaters, in um: the fork, commit and neighbor buses run 110 to 235 um (doc/budgets.rst),
-# and in run 16 they left 116 pins over the 320 ps slew limit at SS after routing.
-set repeater_distance 80
+# and in run 16 they left 116 pins over the 320 ps slew limit at SS after routing. The resizer gives 151 um as the
+# spacing below which repeaters add delay.
+set repeater_distance 150
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L

@@ -1,0 +1,27 @@
+# Timing repair after the clock tree
+
+# Repair runs in a session of its own, on the saved tree, since repair_design crashed in the tree's session once the
+# leaves were made smaller (a timer pin without its instance, run 21).
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage cts_tree {SS FF}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
+puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Legalize and connect the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts
