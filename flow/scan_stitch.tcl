@@ -22,6 +22,64 @@ proc order_chain {insts first_direction} {
   return $order
 }
 
+# Position of a point on the tree builder's sink-clustering curve
+# TritonCTS sorts the sinks of a clock net by this position over their bounding box and cuts the sorted list
+# into leaf clusters. The recursion stops at 12 levels, a 4096th of the box.
+proc curve_position {x y {depth 12}} {
+  if {$depth == 0} {
+    return 0.0
+  }
+  if {$x >= 1.0 && $y >= 1.0} {
+    return 0.5
+  }
+  set quadrant [dict get {00 0 01 1 11 2 10 3} [expr {min(int(2.0 * $x), 1)}][expr {min(int(2.0 * $y), 1)}]]
+  set position [curve_position [expr {2.0 * abs($x - 0.5)}] [expr {2.0 * abs($y - 0.5)}] [expr {$depth - 1}]]
+  if {$quadrant % 2} {
+    set position [expr {1.0 - $position}]
+  }
+  set position [expr {($quadrant + $position) / 4.0 + 7.0 / 8.0}]
+  return [expr {$position - floor($position)}]
+}
+
+# Sort {item x y ...} entries along the curve over their bounding box
+proc order_on_curve {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - $x_min}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - $y_min}]
+  set keyed {}
+  foreach point $points {
+    lassign $point item x y
+    set x [expr {$x_span ? ($x - $x_min) / double($x_span) : 0.0}]
+    set y [expr {$y_span ? ($y - $y_min) / double($y_span) : 0.0}]
+    lappend keyed [list [curve_position $x $y] $point]
+  }
+  return [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+}
+
+# Cell centers as {inst x y} entries
+proc cell_points {insts} {
+  set points {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# Mean position of {item x y} entries
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 # Thread a chain from a net through the cells, returning the net of the last output
 proc thread_chain {block first_net cells} {
   set net $first_net
@@ -72,23 +130,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Split the scan cells into horizontal slices, one a chain, north first
-set placed {}
-foreach inst $scan_cells {
-  lappend placed [list $inst [lindex [$inst getLocation] 1]]
-}
-set placed [lsort -integer -decreasing -index 1 $placed]
-set per_chain [expr {int(ceil([llength $placed] / double($scan_chains)))}]
-set slices {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set slice {}
-  foreach entry [lrange $placed [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
-    lappend slice [lindex $entry 0]
-  }
-  lappend slices $slice
-}
-
 if {$level eq "rdo_lane"} {
+  # Split the scan cells into horizontal slices, one a chain, north first
+  set placed {}
+  foreach inst $scan_cells {
+    lappend placed [list $inst [lindex [$inst getLocation] 1]]
+  }
+  set placed [lsort -integer -decreasing -index 1 $placed]
+  set per_chain [expr {int(ceil([llength $placed] / double($scan_chains)))}]
+  set slices {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set slice {}
+    foreach entry [lrange $placed [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+      lappend slice [lindex $entry 0]
+    }
+    lappend slices $slice
+  }
+
   # Stitch each lane chain from scan_in at the east edge, west along the slice and back east to scan_out
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set cells [order_chain [lindex $slices $chain] west]
@@ -102,28 +160,120 @@ if {$level eq "rdo_lane"} {
     puts "chain $chain: [llength $cells] cells"
   }
 } else {
-  # Split each top chain's share around the lane chain that it passes through.
-  # The first half runs from scan_in into the lane and the second half from the lane back to scan_out,
-  # so that both ports and both lane pins meet a top register instead of a path across the die.
+  # Each top chain keeps the RTL's path from scan_in[k] into its lane, so that every lane scan_in pin keeps
+  # the port as its driver, and the top's cells follow the lane's scan_out on the way to scan_out[k].
+  # The top's cells are taken in the tree builder's sink order, one clock net at a time, so that neighbors
+  # along a chain mostly share a clock leaf. On the run 16 tree no shift path inside one leaf took a hold
+  # buffer, against about one buffer for each path between leaves.
+
+  # Group the top's cells by clock net
+  set groups {}
+  foreach inst $scan_cells {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  # Order each group along the curve over its own bounding box, then the groups along the curve over all cells
+  set ordered_groups {}
+  foreach {clock insts} $groups {
+    set ordered [order_on_curve [cell_points $insts]]
+    lassign [centroid $ordered] x y
+    lappend ordered_groups [list $clock $x $y $ordered]
+  }
+  set sequence {}
+  foreach group [order_on_curve $ordered_groups] {
+    set points [lindex $group 3]
+    # Enter each group from the end nearer the previous cell
+    if {[llength $sequence]} {
+      lassign [lrange [lindex $sequence end] 1 2] x y
+      lassign [lrange [lindex $points 0] 1 2] head_x head_y
+      lassign [lrange [lindex $points end] 1 2] tail_x tail_y
+      if {abs($tail_x - $x) + abs($tail_y - $y) < abs($head_x - $x) + abs($head_y - $y)} {
+        set points [lreverse $points]
+      }
+    }
+    lappend sequence {*}$points
+  }
+
+  # Cut the sequence into one run a chain
+  set per_chain [expr {int(ceil([llength $sequence] / double($scan_chains)))}]
+  set runs {}
+  for {set run 0} {$run < $scan_chains} {incr run} {
+    lappend runs [lrange $sequence [expr {$run * $per_chain}] [expr {($run + 1) * $per_chain - 1}]]
+  }
+
+  # Cost of each run on each chain, from the lane's scan_out pin to the run and from the run to scan_out[k]
+  set costs {}
+  set reversed {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane [$block findInst "u_lane[expr {$chain / 2}]"]
-    set lane_input [$lane findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set cells [order_chain [lindex $slices $chain] east]
-    set half [expr {[llength $cells] / 2}]
-    set before [lrange $cells 0 [expr {$half - 1}]]
-    set after [lreverse [lrange $cells $half end]]
+    lassign [[$lane findITerm "scan_out\[[expr {$chain % 2}]\]"] getAvgXY] -> pin_x pin_y
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set run 0} {$run < $scan_chains} {incr run} {
+      lassign [lrange [lindex $runs $run 0] 1 2] head_x head_y
+      lassign [lrange [lindex $runs $run end] 1 2] tail_x tail_y
+      set forward [expr {abs($head_x - $pin_x) + abs($head_y - $pin_y) + abs($tail_x - $port_x) + abs($tail_y - $port_y)}]
+      set backward [expr {abs($tail_x - $pin_x) + abs($tail_y - $pin_y) + abs($head_x - $port_x) + abs($head_y - $port_y)}]
+      dict set costs $chain $run [expr {min($forward, $backward)}]
+      dict set reversed $chain $run [expr {$backward < $forward}]
+    }
+  }
 
-    set first [$lane_input getNet]
-    $lane_input disconnect
-    set last [thread_chain $block $first $before]
-    $lane_input connect $last
+  # Give each chain a run, with the least total wire to the lanes and ports
+  set best [dict create 0 {0 {}}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set next {}
+    dict for {used entry} $best {
+      lassign $entry total assignment
+      for {set run 0} {$run < $scan_chains} {incr run} {
+        if {$used & (1 << $run)} {
+          continue
+        }
+        set mask [expr {$used | (1 << $run)}]
+        set cost [expr {$total + [dict get $costs $chain $run]}]
+        if {![dict exists $next $mask] || $cost < [lindex [dict get $next $mask] 0]} {
+          dict set next $mask [list $cost [concat $assignment $run]]
+        }
+      }
+    }
+    set best $next
+  }
+  set assignment [lindex [dict get $best [expr {(1 << $scan_chains) - 1}]] 1]
+
+  # Thread each chain from the lane's scan_out through its run to scan_out[k]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane [$block findInst "u_lane[expr {$chain / 2}]"]
+    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set run [lindex $assignment $chain]
+    set cells [lmap entry [lindex $runs $run] {lindex $entry 0}]
+    if {[dict get $reversed $chain $run]} {
+      set cells [lreverse $cells]
+    }
 
     set port_net [$lane_output getNet]
     $lane_output disconnect
     set lane_net [odb::dbNet_create $block "[$lane getName]_scan_out_$chain"]
     $lane_output connect $lane_net
-    set last [thread_chain $block $lane_net $after]
+    set last [thread_chain $block $lane_net $cells]
+
+    # Remove the wire buffers that placement put between the lane and the port
+    # They follow the lane's path to the port, which the chain no longer takes, and placement repair buffers
+    # the run's last cell to the port afresh.
+    set removed 0
+    while {[llength [$port_net getBTerms]] == 0 && [llength [$port_net getITerms]] == 1} {
+      set buffer [[lindex [$port_net getITerms] 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set next [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $port_net
+      set port_net $next
+      incr removed
+    }
+
+    # Move scan_out[k] onto the run's last cell
     foreach iterm [$port_net getITerms] {
       $iterm disconnect
       $iterm connect $last
@@ -133,7 +283,8 @@ if {$level eq "rdo_lane"} {
       $bterm connect $last
     }
     odb::dbNet_destroy $port_net
-    puts "chain $chain: [llength $before] top cells, [$lane getName], [llength $after] top cells"
+    set clocks [llength [lsort -unique [lmap inst $cells {[[$inst findITerm CLK] getNet] getName}]]]
+    puts "chain $chain: scan_in\[$chain\], [$lane getName] chain [expr {$chain % 2}], [llength $cells] top cells on $clocks clock nets, $removed wire buffers removed"
   }
 }
 

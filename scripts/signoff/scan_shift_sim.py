@@ -252,7 +252,8 @@ def main():
     netlist = pathlib.Path(args.netlist or os.environ.get("SCAN_NETLIST") or ROOT / f"build/flow/{level}/final.v")
     lane_netlist = pathlib.Path(args.lane_netlist or os.environ.get("SCAN_LANE_NETLIST")
                                 or ROOT / "build/flow/rdo_lane/final.v")
-    work = pathlib.Path(args.work or ROOT / f"build/checks/scan_shift/{level}")
+    # Resolve the folder, since the simulator runs inside it
+    work = pathlib.Path(args.work or ROOT / f"build/checks/scan_shift/{level}").resolve()
     work.mkdir(parents=True, exist_ok=True)
     start = time.time()
 
