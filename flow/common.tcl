@@ -80,7 +80,7 @@ proc fix_row_orientation {} {
 # flow/abstract_pin_cutouts.py cuts each signal pin out of its layer's obstruction, three track pitches past the
 # pin in x and two to each side in y, and the top routes into that room. Here the same rectangles become routing
 # blockages on the pin's layer, except for a corridor along the pin's own track (the pin's height plus one
-# spacing each side), so that the block reaches each pin straight along its track and no other net of the block
+# pitch each side), so that the block reaches each pin straight along its track and no other net of the block
 # runs where the top's wires end. The pitches are those of abstract_pin_cutouts.py.
 proc keep_pin_cutouts_clear {} {
   set block [ord::get_db_block]
@@ -98,7 +98,9 @@ proc keep_pin_cutouts_clear {} {
       foreach box [$bpin getBoxes] {
         set layer [[$box getTechLayer] getName]
         set pitch [expr {round([dict get $pitches $layer] * $dbu)}]
-        set spacing [expr {$pitch - [[$box getTechLayer] getWidth]}]
+        # One pitch of clearance: at the minimum spacing the pins themselves broke the wide-run spacing rule
+        # against the blockages (1,409 M4 spacing markers that the router could not clear, run 21).
+        set spacing $pitch
         set x1 [expr {max([$box xMin] - 3 * $pitch, [$die xMin])}]
         set x2 [expr {min([$box xMax] + 3 * $pitch, [$die xMax])}]
         dict lappend cuts $layer [list $x1 [expr {[$box yMin] - 2 * $pitch}] $x2 [expr {[$box yMax] + 2 * $pitch}]]

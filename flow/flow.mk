@@ -286,3 +286,5 @@ layout-images: | $(LANE_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	  klayout -zz -rd gds=$(FLOW_BUILD)/$$level/final.gds -rd png=$(FLOW_ROOT)/runs/$$level.png -rd width=900 \
 	    -r $(FLOW_DIR)/layout_image.py || exit 1; \
 	done
+	klayout -zz -rd gds=$(FLOW_BUILD)/daisy_rdo/final.gds -rd png=$(FLOW_ROOT)/runs/daisy_rdo_small.png -rd width=600 \
+	  -r $(FLOW_DIR)/layout_image.py
