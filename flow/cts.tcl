@@ -209,7 +209,11 @@ set branches {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[info exists lane_master] && $master eq $lane_master} {
+    # Allow for the routed clock wire to the block, which the placement estimate understates
     set insertion [block_insertion_delay [string map {%corner% ss} [lindex $macro_libs end]]]
+    if {[info exists block_clock_allowance]} {
+      set insertion [expr {$insertion + $block_clock_allowance}]
+    }
     lappend branches [list [$inst getName]/clk lane $insertion]
   } elseif {[string match ICG* $master]} {
     lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]

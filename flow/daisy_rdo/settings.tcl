@@ -49,6 +49,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # 60.9 ps of slew at TT (run 16, limit 60 ps).
 set cts_cluster_size 10
 set cts_cluster_diameter 18
+# Clock arrival added to each lane's at the tree's balancing, in ps: the lanes' clock pins came out 19 to 69 ps
+# (43 ps on average) later against the registers' mean once routed than on the placement estimate (run 22)
+set block_clock_allowance 40
 # An SRAM clock pin farther than this from every leaf, in um, gets a tap of its own
 set sram_tap_distance 20
 
