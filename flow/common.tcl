@@ -98,8 +98,7 @@ proc keep_pin_cutouts_clear {} {
       foreach box [$bpin getBoxes] {
         set layer [[$box getTechLayer] getName]
         set pitch [expr {round([dict get $pitches $layer] * $dbu)}]
-        # One pitch of clearance: at the minimum spacing the pins themselves broke the wide-run spacing rule
-        # against the blockages (1,409 M4 spacing markers that the router could not clear, run 21).
+        # One pitch of clearance, so that the neighbour tracks are blocked and the pin keeps its spacing
         set spacing $pitch
         set x1 [expr {max([$box xMin] - 3 * $pitch, [$die xMin])}]
         set x2 [expr {min([$box xMax] + 3 * $pitch, [$die xMax])}]

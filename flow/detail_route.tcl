@@ -8,15 +8,17 @@ if {![grt::have_routes]} {
 }
 
 # Route with the guides from global routing
+# The router gives up after droute_end_iter iterations where the settings give it
+set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$iterations
 
 # Check antennas and repair them with jumpers
 # The kit has no diode cell, so a violation, if any, can only be cut by a layer change.
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 if {$antennas} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log -verbose 1 {*}$iterations
   set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 }
 puts "antenna violations after detailed route: $antennas"

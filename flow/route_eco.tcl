@@ -142,7 +142,9 @@ foreach net [$block getNets] {
   }
 }
 puts "stripped the wires of $stripped nets"
-detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir/logs/route_eco_maze.log -verbose 1
+set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
+detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir/logs/route_eco_maze.log -verbose 1 \
+  {*}$iterations
 set antennas [check_antennas -report_file $report_dir/route_eco_antennas.rpt]
 puts "antenna violations after the change: $antennas"
 

@@ -29,6 +29,10 @@ set pin_inset 1.5
 # Routing blockages keep the abstract's pin cutouts free of the lane's own wires (flow/common.tcl,
 # keep_pin_cutouts_clear): the top's 4 shorts and its V4 spacing marker in run 16 stood where the cutouts end.
 set pin_cutout_keepout 1
+# The router cannot clear the spacing that it reads between each pin and its blockages, which counts them as
+# wide metal (0.072 um on M4): 416 such markers, and no others, stayed from the fifth iteration on (run 21).
+# Those blockages are not drawn, so the router stops after 12 iterations rather than 64.
+set droute_end_iter 12
 set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
