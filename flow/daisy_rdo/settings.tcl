@@ -63,7 +63,8 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 5
-# Change on the routed database (flow/route_eco.tcl): hold margin in ps, and the clock branches balanced again on
-# the extracted clock
+# Change on the routed database (flow/route_eco.tcl): hold margin in ps, and whether the clock branches are
+# balanced again on the extracted clock. In run 22 that put 2 delay buffers on the SRAM taps (26 ps early as
+# routed), and legalization left both off the site grid, so it stays off.
 set eco_hold_margin 10
-set eco_clock_balance 1
+set eco_clock_balance 0
