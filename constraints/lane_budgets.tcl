@@ -1,16 +1,16 @@
 # Lane port budgets, written by scripts/budgets.py from the lane parts measured in run 18
 
 # se
-set_input_delay {*}$outside -max 558 [get_ports {se_valid se_data[*]}]
-set_input_delay {*}$outside -min -40 [get_ports {se_valid se_data[*]}]
+set_input_delay {*}$outside -max 583 [get_ports {se_valid se_data[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {se_valid se_data[*]}]
 
 # se_ready
-set_output_delay {*}$outside -max 698 [get_ports {se_ready}]
-set_output_delay {*}$outside -min -40 [get_ports {se_ready}]
+set_output_delay {*}$outside -max 628 [get_ports {se_ready}]
+set_output_delay {*}$outside -min -30 [get_ports {se_ready}]
 
 # rate
-set_output_delay {*}$outside -max 723 [get_ports {rate_valid rate_value[*]}]
-set_output_delay {*}$outside -min -40 [get_ports {rate_valid rate_value[*]}]
+set_output_delay {*}$outside -max 708 [get_ports {rate_valid rate_value[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {rate_valid rate_value[*]}]
 
 # fork
 set_input_delay {*}$outside -max 503 [get_ports {fork_valid fork_addr[*] fork_data[*]}]

@@ -19,8 +19,9 @@ HOLD_OCV_PS = 20
 PATH_LIMIT_PS = PERIOD_PS - SETUP_UNCERTAINTY_PS - PORT_REGISTER_PS - SETUP_OCV_PS
 HOLD_TERMS_PS = PORT_REGISTER_PS + HOLD_OCV_PS
 # Hold split: the top carries 70 ps of the 80 on the east edge, where its wires to the lane pins are 100 to
-# 235 um long with repeaters; the west-edge groups keep 40 each, since the top has only its port buffer there.
-TOP_HOLD_PS = {"east": 70, "west": 40}
+# 235 um long with repeaters. On the west edge it carries 50 in its port buffer column, since the lane's rate
+# outputs could not take their 40 at FF inside their setup budget (run 21).
+TOP_HOLD_PS = {"east": 70, "west": 50}
 
 # Lane parts measured on the routed lane of run 18 (the route-repaired database of run 17, signoff parasitics
 # read back by the flow), slow corner: for each group the largest of (lane budget - setup slack) over its
@@ -44,6 +45,10 @@ MEASURED_LANE_PS = {
     "scan_input": (404.8, 261.8),
     "scan_output": (227.6, 0.0),
 }
+# Top parts of the west-edge groups measured in run 16 (largest over the four lanes, SS), in ps. With the lane's
+# rate outputs at 190 ps, hold repair could not add the 7.4 ps that they missed at FF without breaking setup
+# (run 21), so these groups take half the room that both measured parts leave.
+MEASURED_TOP_PS = {"se": 443.8, "se_ready": 443.6, "rate": 576.6}
 # A hold buffer's delay at SS is about 2.3 times its delay at FF (BUFx2_ASAP7_75t_R in run 18: 36 ps against
 # 15 ps), so the 30 ps of minimum delay that the east groups hand to the top free up to 69 ps at SS.
 SS_PER_FF = 2.3
@@ -238,6 +243,9 @@ def build_table():
         measured, hold_buffers = MEASURED_LANE_PS[group["group"]]
         freed = min(hold_buffers, (TOP_HOLD_PS[side] - 40) * SS_PER_FF)
         margin = LANE_MARGIN_EXCEPTIONS_PS.get(group["group"], LANE_MARGIN_PS)
+        if side == "west":
+            # The west-edge groups split the room over both measured parts evenly
+            margin = max(margin, (PATH_LIMIT_PS - measured - MEASURED_TOP_PS[group["group"]]) / 2)
         lane_setup = BUDGET_ROUND_PS * math.ceil((measured - freed + margin) / BUDGET_ROUND_PS)
         top_setup = PATH_LIMIT_PS - lane_setup
         lane_max = PERIOD_PS - SETUP_UNCERTAINTY_PS - lane_setup
