@@ -49,11 +49,11 @@ The top's share is the minimum delay that it guarantees at FF from its launch re
      - -10
    * - west
      - ``se``, ``se_ready``, ``rate``
-     - 40
-     - 40
-     - -40
+     - 50
+     - 30
+     - -30
 
-On the east edge the top carries most of the 80 ps. Its wires to the lane pins are about 110 to 236 um long and have repeaters, so they already supply much of the minimum delay. A hold buffer that the top adds on a broadcast group also serves all four lanes, whereas a hold buffer in the lane is built four times. On the west edge the top has only its port buffer between the die port and the lane pin, so the split stays even. Where the top's share falls short there, as on the ``se`` inputs, whose external minimum input delay is 0, the top adds hold buffers on its side.
+On the east edge the top carries most of the 80 ps. Its wires to the lane pins are about 110 to 236 um long and have repeaters, so they already supply much of the minimum delay. A hold buffer that the top adds on a broadcast group also serves all four lanes, whereas a hold buffer in the lane is built four times. On the west edge the top has only its port buffer between the die port and the lane pin, and it carries 50 ps there. With 40 ps in the lane, the lane's ``rate`` outputs of run 21 missed hold by 7.4 ps at FF, and repair could not add that delay inside their setup budget. Where the top's share falls short, as on the ``se`` inputs, whose external minimum input delay is 0, the top adds hold buffers in its port buffer column.
 
 In ``scan_shift`` the lane's SDC (``constraints/rdo_lane.scan_shift.sdc``) sets ``-min`` to -10 ps on ``scan_in`` and ``scan_out``, as in the functional budgets, and to 0 on every other port. Its ``-max`` values are the tester budgets of 3 ns.
 
@@ -62,11 +62,11 @@ Lane budgets
 
 The lane's part of a group was measured at SS on the routed lane of run 18 (the route-repaired database of run 17 with the sign-off parasitics). For each group it is the largest value of the lane budget less the setup slack over the group's 300 worst paths. Run 18 was built with -40 ps on every port, so where a path has hold buffers, part of its measured delay served the 40 ps of hold that the lane then carried.
 
-On the east edge the lane now carries 10 ps, and the 30 ps handed to the top free some of those hold buffers. A hold buffer is about 2.3 times slower at SS than at FF (``BUFx2_ASAP7_75t_R`` in run 18, 36 ps against 15 ps), so 30 ps at FF free at most 69 ps at SS. The freed delay of a group is the smaller of 69 ps and the hold-buffer delay measured on its path. The west-edge groups free nothing, because their split did not change. The lane's budget is
+On the east edge the lane now carries 10 ps, and the 30 ps handed to the top free some of those hold buffers. A hold buffer is about 2.3 times slower at SS than at FF (``BUFx2_ASAP7_75t_R`` in run 18, 36 ps against 15 ps), so 30 ps at FF free at most 69 ps at SS. The freed delay of a group is the smaller of 69 ps and the hold-buffer delay measured on its path. On the west edge the lane hands 10 ps to the top, which frees at most 23 ps at SS. The lane's budget is
 
    lane budget = measured part - freed delay + 20 ps,
 
-rounded up to the next 5 ps, and the top's budget is 813 ps less the lane's.
+rounded up to the next 5 ps, and the top's budget is 813 ps less the lane's. The west-edge groups take the larger of 20 ps and half the room that the lane's part and the top's part of run 16 leave of the 813 ps, so that both levels keep the same margin there.
 
 ``lane_idle`` keeps no margin. Its two measured parts, 169.5 ps in the lane (run 18) and 639.5 ps at the top (run 16), sum to 809 of the 813 ps. It therefore stays combinational inside a budget that both parts meet, with no margin left on either side (0.5 ps in the lane and 3.5 ps at the top).
 
@@ -86,25 +86,25 @@ rounded up to the next 5 ps, and the top's budget is 813 ps less the lane's.
      - in
      - 332.6
      - 137.5
-     - 0.0
-     - 355
-     - 458
+     - 23.0
+     - 330
+     - 483
    * - ``se_ready``
      - ``se_ready``
      - out
      - 193.1
      - 0.0
      - 0.0
-     - 215
-     - 598
+     - 285
+     - 528
    * - ``rate``
      - ``rate_valid``, ``rate_value``
      - out
      - 166.2
      - 0.0
      - 0.0
-     - 190
-     - 623
+     - 205
+     - 608
    * - ``fork``
      - ``fork_valid``, ``fork_addr``, ``fork_data``
      - in
@@ -231,20 +231,20 @@ The top's parts below were measured at SS on the routed top of run 16, taking th
    * - ``se``
      - 440
      - 443.8
-     - 458
-     - 14.2
+     - 483
+     - 39.2
      - 776.4
    * - ``se_ready``
      - 500
      - 443.6
-     - 598
-     - 154.4
+     - 528
+     - 84.4
      - 636.7
    * - ``rate``
      - 500
      - 576.6
-     - 623
-     - 46.4
+     - 608
+     - 31.4
      - 742.8
    * - ``fork``
      - 230
@@ -528,4 +528,4 @@ prints one failure for each of ``fork_addr``, ``fork_data`` and ``fork_valid`` a
 Not covered yet
 ---------------
 
-The lane of run 21 has not yet been measured against these budgets, and the top has not been rebuilt for them. The top's parts of run 16 were built for a 40 ps hold share. The hold buffers that the top adds to carry its share (70 ps on the east edge, 40 ps on the west) cost setup out of the Left column above, at about 2.3 ps at SS for each ps at FF, and ``lane_idle``, ``rst_n`` and ``se`` have less than 15 ps left. ``fork`` and ``nbr_rsp`` fail as described above. ``doc/design_review.rst`` lists the open findings on this split as B1 to B6.
+The lane of run 21 has not yet been measured against these budgets, and the top has not been rebuilt for them. The top's parts of run 16 were built for a 40 ps hold share. The hold buffers that the top adds to carry its share (70 ps on the east edge, 50 ps on the west) cost setup out of the Left column above, at about 2.3 ps at SS for each ps at FF, and ``lane_idle`` and ``rst_n`` have less than 15 ps left. ``fork`` and ``nbr_rsp`` fail as described above. ``doc/design_review.rst`` lists the open findings on this split as B1 to B6.
