@@ -4,6 +4,17 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage route
 set block [ord::get_db_block]
 
+# Remove the pin-cutout blockages, which guided the router only and are not drawn
+# The router reads them as wide metal against the pins they stand beside, 416 spacing markers in all (run 21).
+if {[info exists pin_cutout_keepout] && $pin_cutout_keepout} {
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  puts "removed $removed routing blockages of the pin cutouts"
+}
+
 # Fill every gap in the rows
 # Decap cells carry M1 shapes that can break spacing to routed wires, so only plain fillers go in.
 # Each gap takes a filler of its neighbours' threshold voltage, so every flavor is offered.

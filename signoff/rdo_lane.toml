@@ -40,172 +40,172 @@ name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.sv"]
 
 # Lane port budgets in func, as constraints/lane_budgets.tcl sets them from constraints/lane_budgets.csv
-# The -40 ps minimum carries the clock terms of the hold budget (doc/budgets.rst).
+# The minimum carries the lane's share of the hold terms: 10 ps on the east edge, 30 ps on the west (doc/budgets.rst).
 [[timing.port]]
 name = "se_valid"
 modes = ["func"]
-input_ns = [-0.040, 0.540]
+input_ns = [-0.030, 0.583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "se_data*"
 modes = ["func"]
-input_ns = [-0.040, 0.540]
+input_ns = [-0.030, 0.583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "se_ready"
 modes = ["func"]
-output_ns = [-0.040, 0.600]
+output_ns = [-0.030, 0.628]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rate_valid"
 modes = ["func"]
-output_ns = [-0.040, 0.600]
+output_ns = [-0.030, 0.708]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rate_value*"
 modes = ["func"]
-output_ns = [-0.040, 0.600]
+output_ns = [-0.030, 0.708]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "fork_valid"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.503]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "fork_addr*"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.503]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "fork_data*"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.503]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "commit_valid"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "commit_addr*"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "commit_data*"
 modes = ["func"]
-output_ns = [-0.040, 0.310]
+output_ns = [-0.010, 0.638]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "cmd_done"
 modes = ["func"]
-input_ns = [-0.040, 0.350]
+input_ns = [-0.010, 0.633]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "lane_idle"
 modes = ["func"]
-output_ns = [-0.040, 0.260]
+output_ns = [-0.010, 0.743]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "bin_costed"
 modes = ["func"]
-output_ns = [-0.040, 0.260]
+output_ns = [-0.010, 0.728]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "nbr_req_valid"
 modes = ["func"]
-output_ns = [-0.040, 0.340]
+output_ns = [-0.010, 0.583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "nbr_req_data*"
 modes = ["func"]
-output_ns = [-0.040, 0.340]
+output_ns = [-0.010, 0.583]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "nbr_req_ready"
 modes = ["func"]
-input_ns = [-0.040, 0.330]
+input_ns = [-0.010, 0.663]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "nbr_rsp_valid"
 modes = ["func"]
-input_ns = [-0.040, 0.390]
+input_ns = [-0.010, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "nbr_rsp_data*"
 modes = ["func"]
-input_ns = [-0.040, 0.390]
+input_ns = [-0.010, 0.588]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "cu_record*"
 modes = ["func"]
-output_ns = [-0.040, 0.340]
+output_ns = [-0.010, 0.573]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.040, 0.380]
+input_ns = [-0.010, 0.513]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [-0.040, 0.390]
+input_ns = [-0.010, 0.553]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.040, 0.390]
+input_ns = [-0.010, 0.553]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.040, 0.360]
+output_ns = [-0.010, 0.663]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
