@@ -29,3 +29,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,2026-12-24,rdo_lane,final,14.5,0.0,7.2,0,0,,27493,route_eco.tcl on run 15: 4 resized and 181 buffers; every signal net routed again in 22 min on 8 threads
 18,2026-12-24,rdo_lane,signoff,14.5,0.0,7.2,0,0,4057.9,27493,SIGNOFF OPEN: 25 passed; clocks (66.8 ps at TT on 2 pins) and rtl (4 registers behind merged ones) open; runs/signoff.csv written
 20,2026-12-24,rdo_lane,rtl,,,,,,,,rtl check only: passes with all 11 merged registers under [[retimed]]; 50 compare points rest on random cycles; held_b_ctx[8] never toggled
+21,2026-12-24,rdo_lane,final,10.6,0.0,-1.1,0,416,3993.3,25725,re-split budgets; delay cells for hold (1567 hold cells against 3518); leaves of 10 within 18 um; pin-cutout blockages (the 416 router markers are pin-to-blockage spacing only; blockages removed in the final database)
+22,2026-12-24,daisy_rdo,route,-126.8,,-15.4,0,0,,,trial of the new top stages on the run 18 lane views: 2355 hold buffers after the tree; clock branches within -50 and +26 ps as routed; the route change's clock rebalancing left 2 buffers off the site grid
+23,2026-12-24,daisy_rdo,route,-107.5,,-17.9,0,0,2604.2,15690,top on the run 21 lane views: chains start with the lanes; 525 hold buffers after the tree (3623 in run 14); after the route change's repair setup -68.2 and hold +10.0 with new nets estimated; not finished
