@@ -55,6 +55,6 @@ Figures, against run 18:
      - 0 and 0
 
 The ``rtl`` check passes in a whole run with all 11 merged registers listed. The remaining hold miss is a scan
-neighbour pair of the ``rate`` output registers. The route change could not mend it (``RSZ-0064``), because the
-path's launch register also drives the ``rate_value[21]`` output, whose setup budget binds; a delay cell on the
-scan input alone would, and is the next change.
+neighbour pair of the ``rate`` output registers. The route change could not mend it (``RSZ-0064``); why the
+repair added no buffer there was not traced. A delay cell on that scan input, by a scripted change on the routed
+database, is the next step.
