@@ -41,5 +41,13 @@ an exception with a proof; neither has been written yet.
 
 With the routed database extracted (``route_eco.log``), setup was -107.5 ps at SS and hold -17.9 ps at FF. The
 change's repair reached setup -68.2 ps and hold +10.0 ps with its new nets estimated, so about 68 ps of setup
-stay open on those two kinds of path. The change's detailed route was still running when this record was written,
-and the top's ``signoff`` run is not part of it.
+stay open on those two kinds of path. The change added or resized 384 cells and routed again with
+0 violations and 0 antenna violations. The flow's final reports, extracted, one corner a session::
+
+                      run 23                        run 16 (signoff)
+   setup at SS        -68.1 ps (TNS -124.4 ps)      -132.0 ps
+   hold at FF         -11.3 ps (one endpoint)        -98.5 ps
+   cells              16,186
+   cell area          2,669.7 um2
+
+No ``signoff`` run has judged this top yet, nor flat timing over both levels.

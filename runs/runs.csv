@@ -31,6 +31,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,2026-12-24,rdo_lane,rtl,,,,,,,,rtl check only: passes with all 11 merged registers under [[retimed]]; 50 compare points rest on random cycles; held_b_ctx[8] never toggled
 21,2026-12-24,rdo_lane,final,10.6,0.0,-1.1,0,416,3993.3,25725,re-split budgets; delay cells for hold (1567 hold cells against 3518); leaves of 10 within 18 um; pin-cutout blockages (the 416 router markers are pin-to-blockage spacing only; blockages removed in the final database)
 22,2026-12-24,daisy_rdo,route,-126.8,,-15.4,0,0,,,trial of the new top stages on the run 18 lane views: 2355 hold buffers after the tree; clock branches within -50 and +26 ps as routed; the route change's clock rebalancing left 2 buffers off the site grid
-23,2026-12-24,daisy_rdo,route,-107.5,,-17.9,0,0,2604.2,15690,top on the run 21 lane views: chains start with the lanes; 525 hold buffers after the tree (3623 in run 14); after the route change's repair setup -68.2 and hold +10.0 with new nets estimated; not finished
+23,2026-12-24,daisy_rdo,final,-68.1,-124.4,-11.3,0,0,2669.7,16186,top on the run 21 lane views: chains start with the lanes; 525 hold buffers after the tree (3623 in run 14); extracted before the route change -107.5 and -17.9; flow reports after it; no signoff run yet
 24,2026-12-24,rdo_lane,signoff,16.6,0.0,-1.1,0,0,3993.3,25725,SIGNOFF FAIL: 24 passed; routing (416 markers against the pin-cutout blockages) and sdc (old budgets in signoff/rdo_lane.toml) failed on the project's side; slack open (one scan path)
 25,2026-12-24,rdo_lane,signoff,16.6,0.0,-1.1,0,0,3993.3,25725,SIGNOFF OPEN: 26 passed; blockages removed from the final database and the toml budgets updated; slack (hold -1.1 ps at FF on one scan path) open and listed; clock slew 55.1 ps; runs/signoff.csv written

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 
 The lane was rebuilt in run 21 on re-split port budgets (`doc/budgets.rst`), with hold repair on the kit's delay cells, smaller clock leaves and routing blockages over its abstract's pin cutouts. Its hold cells fell from 3,518 to 1,567 and its clock-pin slew now passes. Its whole `signoff` run (run 25) is SIGNOFF OPEN with 26 checks passing. The one timing miss is a 1.1 ps hold miss at FF on one scan path, and utilization (59.1%) stays outside the floorplan check's band.
 
-The top was rebuilt on the run 21 lane views in run 23, with the top's chains ordered so that every lane keeps its RTL scan driver, its own flip-flops ordered by clock leaf (525 hold buffers after the tree, against 3,623 in run 14), SRAM taps fed one level above their leaf and repeaters at placement. Run 23 had not finished routing when this was written, so no `signoff` run judges the rebuilt top yet. The top figures below are from run 16 unless a row says otherwise. Every open item stands in `signoff/pending` with its figure.
+The top was rebuilt on the run 21 lane views in run 23, with the top's chains ordered so that every lane keeps its RTL scan driver, its own flip-flops ordered by clock leaf (525 hold buffers after the tree, against 3,623 in run 14), SRAM taps fed one level above their leaf and repeaters at placement. Run 23 routed with no violation and its flow reports give setup -68.1 ps at SS and hold -11.3 ps at FF (run 16: -132.0 and -98.5), but no `signoff` run judges the rebuilt top yet. The top figures below are from run 16 unless a row says otherwise. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -30,6 +30,7 @@ The top was rebuilt on the run 21 lane views in run 23, with the top's chains or
 | Lane whole `signoff` run | SIGNOFF PASS | OPEN: 26 checks pass; slack open (1.1 ps hold at FF), listed in `signoff/pending`; figures in `runs/signoff.csv` | run 25 |
 | Top hold buffers after the tree | as few as the chains allow | 525 (3,623 in run 14) | run 23 |
 | Top setup and hold after the tree | ≥ 0 | setup -123.0 ps at SS (`scan_in` port to the lane in `func`), hold +10.9 ps at FF (placement parasitics) | run 23 |
+| Top setup and hold, routed and extracted (flow reports) | ≥ 0 | setup -68.1 ps at SS, hold -11.3 ps at FF (one endpoint) | run 23 |
 | Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup -132.0 ps at SS, hold -98.5 ps at FF | run 16 |
 | Top whole `signoff` run | SIGNOFF PASS | FAIL: 19 checks pass (not run on the rebuilt top) | run 16, commit 2cd97d8 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
