@@ -46,7 +46,7 @@ stay open on those two kinds of path. The change added or resized 384 cells and 
 
                       run 23                        run 16 (signoff)
    setup at SS        -68.1 ps (TNS -124.4 ps)      -132.0 ps
-   hold at FF         -11.3 ps (one endpoint)        -98.5 ps
+   hold at FF         -11.3 ps (one endpoint)        -98.5 ps   (rst_n to u_axi_slave.request, axi_clk)
    cells              16,186
    cell area          2,669.7 um2
 
