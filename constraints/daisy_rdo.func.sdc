@@ -70,5 +70,11 @@ foreach port [all_inputs -no_clocks] {
 set core_outputs [get_ports * -filter "direction == output && name !~ s_axi_*"]
 set_input_delay {*}$outside -max 380 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
+
+# Scan inputs in func
+# scan_en is held low here, so scan_in reaches only the scan inputs that the multiplexers do not select, and the
+# shift paths are timed in scan_shift. Setup from scan_in is false; its hold check stays. The shift simulation
+# (scripts/signoff/scan_shift_sim.py) fails when a scan_in port reaches anything but a scan input.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 420 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs

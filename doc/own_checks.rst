@@ -53,6 +53,8 @@ Scan shift
 
 ``scan_shift_sim.py`` traces every chain in the scan-stitched netlist, from ``scan_out[k]`` back through buffers, inverters and the ``SI`` to ``QN`` connections of the scan flip-flops to ``scan_in[k]``. At the top it passes through the lane instance, whose chain lengths come from the lane netlist. Chain order and length are therefore read from the netlist and never typed in. The trace also fails when a chain net has two drivers, and when the ``SE`` pin of a scan flip-flop is not driven from ``scan_en`` through buffers.
 
+The same pass proves the top's one timing exception, the setup false path from the ``scan_in`` ports in ``func``. It walks forward from every ``scan_in`` port through buffers and inverters and fails when a load is anything but a scan flip-flop's ``SI`` or a lane's ``scan_in``, and when a lane's ``scan_en`` pin is not driven from the ``scan_en`` port through buffers. The lane's own ``scan_in`` ports get the same walk. With ``scan_en`` held at 0, a ``scan_in`` port then changes no register.
+
 The script then simulates the level in Icarus with ``scan_en`` held at 1 and every other input at a known value. It shifts a random pattern through all chains at once, for the longest chain's length plus 64 cycles, and compares ``scan_out`` with the pattern delayed by the chain's length. ``SDFHx*`` has only ``QN``, so a chain with an odd number of flip-flops and inverters inverts the pattern, and the expected value allows for it. The cell models are the kit's RVT models, copied at run time into LVT and SLVT twins. Their flip-flop outputs get 10 ps of delay, so that a flip-flop behind a deeper branch of the zero-delay clock tree still samples its neighbor's old value. SRAMs use the models in ``rtl/models/``.
 
 .. code-block:: sh
@@ -64,6 +66,8 @@ The script then simulates the level in Icarus with ``scan_en`` held at 1 and eve
 ``--trace-only`` checks the chains' structure without simulating. The lane simulation takes about 4 minutes and the top 15 to 30.
 
 Bad input: ``tests/cases/scan_shift_sim_se_tied_low.py`` ties the ``SE`` pin of one lane scan flip-flop to 0. The script reports ``SE is driven from 1'b0, not from scan_en`` and fails.
+
+Bad input: ``tests/cases/scan_in_feeds_logic.py`` moves one input of a lane NAND2 gate onto ``scan_in[0]``. The script reports ``scan_in[0] reaches ... not only scan inputs`` and fails (``make -f flow/signoff.mk scan-in-fanout-case``).
 
 Four-state reset
 ----------------

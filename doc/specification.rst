@@ -69,6 +69,8 @@ Clocks and modes
 
 Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in ``scan_shift``. Every clock has 30 ps of setup uncertainty and 10 ps of hold uncertainty.
 
+The top's ``func`` constraints carry one timing exception. Setup from the ``scan_in`` ports is a false path, because with ``scan_en`` at 0 every scan flip-flop takes its functional input and ``scan_in`` changes no register. The hold check from those ports stays. The scan shift simulation (``scripts/signoff/scan_shift_sim.py``) walks forward from every ``scan_in`` port of both levels through buffers and inverters and fails when it reaches anything but a scan flip-flop's ``SI`` or a lane's ``scan_in``, or when a scan flip-flop's ``SE`` or a lane's ``scan_en`` is driven from anything but the ``scan_en`` port through buffers. The shift paths themselves are timed in ``scan_shift``. Without the exception the ``scan_in`` ports carried the 380 ps input delay of every core input in ``func`` and missed setup by 38.5 ps at the lanes' ``scan_in`` pins (run 26).
+
 The divider (``rdo_clock_divider``) contains an enable register and the clock-gate wrapper ``rdo_clock_gate``. The enable register follows ``axi_phase`` in every core cycle and has no reset, so ``axi_clk`` rises on the same core edges as the fabric's AXI clock from the first cycles after power-up and keeps running through both resets. The AXI domain is a generated clock of the core clock. Paths between the two domains are timed as synchronous paths of at most 943 ps and need no synchronizer.
 
 Resets

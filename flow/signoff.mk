@@ -32,7 +32,7 @@ CHECK_TIMING_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_PARASITICS="$(CHECK_PARASITICS)" BUDGET_LANE_VIEW=$(CHECK_LANE_VIEW)
 OWN_CHECKS := scan-shift-sim four-state-sim flat-timing lane-budgets reserved-m7 slvt-share floorplan-check clock-slew-grep
-OWN_CASES := scan-shift-sim-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case slvt-share-case floorplan-check-case
+OWN_CASES := scan-shift-sim-case scan-in-fanout-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case slvt-share-case floorplan-check-case
 
 .PHONY: own-checks own-checks-cases check-inputs $(OWN_CHECKS) $(OWN_CASES)
 
@@ -82,6 +82,17 @@ scan-shift-sim-case: check-inputs
 	  echo "scan_shift_sim passed a lane with a scan flop's SE tied low"; exit 1; fi
 	grep "SE is driven from 1'b0, not from scan_en" $(CHECK_BUILD)/tests/scan_shift_sim_case.log
 	echo "scan_shift_sim rejected the tied enable as expected"
+
+# The scan_in fan-out walk must refuse a lane whose scan_in[0] also drives a logic gate
+scan-in-fanout-case: check-inputs
+	mkdir -p $(CHECK_BUILD)/tests
+	$(CHECK_ROOT)/tests/cases/scan_in_feeds_logic.py $(CHECK_LANE_NETLIST) $(CHECK_BUILD)/tests/scan_in_feeds_logic.v
+	if $(CHECK_ROOT)/scripts/signoff/scan_shift_sim.py --level rdo_lane --trace-only \
+	    --netlist $(CHECK_BUILD)/tests/scan_in_feeds_logic.v --work $(CHECK_BUILD)/tests/scan_in_fanout \
+	    > $(CHECK_BUILD)/tests/scan_in_fanout_case.log 2>&1; then \
+	  echo "scan_shift_sim passed a lane whose scan_in drives a logic gate"; exit 1; fi
+	grep "scan_in\[0\] reaches .* not only scan inputs" $(CHECK_BUILD)/tests/scan_in_fanout_case.log
+	echo "scan_shift_sim rejected the scan_in fan-out as expected"
 
 # Four-state reset check of the top RTL
 four-state-sim:

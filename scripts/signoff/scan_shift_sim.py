@@ -169,6 +169,87 @@ def trace_chains(module, chains, outputs, lane_chains):
     return results, conflicts
 
 
+def check_scan_in_fanout(module, chains, outputs, lane_chains):
+    # The func constraints take the scan_in ports out of setup timing, because with scan_en low they reach only
+    # scan inputs that the multiplexers do not select. Walk forward from each scan_in through buffers and
+    # inverters: every load must be a scan flop's SI or a lane's scan_in, and every lane's scan_en must come
+    # from scan_en through buffers.
+    groups = {}
+    for target in module.aliases:
+        net = target
+        seen = set()
+        while net in module.aliases and net not in seen:
+            seen.add(net)
+            net = module.aliases[net]
+        groups.setdefault(net, set()).add(target)
+    loads = {}
+    drivers = {}
+    for master, name, pins in module.instances:
+        for pin, nets in pins.items():
+            if master in lane_chains:
+                direction = lane_chains[master]["module"].ports.get(pin)
+                bits = port_bits(lane_chains[master]["module"], pin)
+                if len(bits) != len(nets):
+                    raise CheckError(f"{name}.{pin}: {len(nets)} nets for {len(bits)} bits")
+            elif master in outputs:
+                direction = "output" if pin in outputs[master] else "input"
+                bits = [pin] * len(nets)
+            else:
+                raise CheckError(f"instance {name} of {master} has no model")
+            for bit, net in zip(bits, nets):
+                if direction == "output":
+                    drivers.setdefault(net, []).append((master, name, bit, pins))
+                else:
+                    loads.setdefault(net, []).append((master, name, bit, pins))
+
+    def members(net):
+        root = net
+        seen = set()
+        while root in module.aliases and root not in seen:
+            seen.add(root)
+            root = module.aliases[root]
+        return {root} | groups.get(root, set())
+
+    conflicts = []
+    reached = 0
+    for chain in range(chains):
+        pending = [f"scan_in[{chain}]"]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for member in members(net):
+                visited.add(member)
+                if member in module.ports and module.ports[member] == "output":
+                    conflicts.append(f"scan_in[{chain}] reaches the output {member}")
+                for master, name, pin, pins in loads.get(member, []):
+                    reached += 1
+                    if master.startswith("SDFH") and pin == "SI":
+                        continue
+                    if master in lane_chains and pin.startswith("scan_in["):
+                        continue
+                    if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                        pending += pins["Y"]
+                        continue
+                    conflicts.append(f"scan_in[{chain}] reaches {name}/{pin} ({master}), not only scan inputs")
+    for master, name, pins in module.instances:
+        if master not in lane_chains:
+            continue
+        net = pins["scan_en"][0]
+        while True:
+            root = min(members(net), key=lambda member: member != "scan_en")
+            if root == "scan_en":
+                break
+            cells = [driver for member in members(net) for driver in drivers.get(member, [])]
+            if len(cells) != 1 or not re.match(r"(BUF|HB)", cells[0][0]):
+                conflicts.append(f"{name}: scan_en is driven from {net}, not from the scan_en port")
+                break
+            net = cells[0][3]["A"][0]
+    return reached, conflicts
+
+
 def write_bench(path, module, chains, shift_cycles, seed):
     # Drive every input to a known value, hold scan_en high and compare each scan_out with the delayed scan_in
     lines = ["`timescale 1ns/10ps", "module scan_shift_bench;"]
@@ -275,6 +356,9 @@ def main():
         lane = lane_modules["rdo_lane"]
         chains, lane_conflicts = trace_chains(lane, CHAINS["rdo_lane"], outputs, {})
         conflicts += [f"rdo_lane {conflict}" for conflict in lane_conflicts]
+        lane_loads, lane_fanout = check_scan_in_fanout(lane, CHAINS["rdo_lane"], outputs, {})
+        conflicts += [f"rdo_lane {conflict}" for conflict in lane_fanout]
+        print(f"lane scan_in fan-out: {lane_loads} loads, {len(lane_fanout)} outside the scan inputs")
         lane_chains["rdo_lane"] = {"module": lane, "chains": chains}
         for chain in chains:
             print(f"lane chain {chain['chain']}: {chain['length']} flops, inverted {chain['inversions']}")
@@ -291,6 +375,9 @@ def main():
     flops = sum(1 for master, _, _ in module.instances if master.startswith("SDFH"))
     chains, level_conflicts = trace_chains(module, CHAINS[level], outputs, lane_chains)
     conflicts += level_conflicts
+    fanout_loads, fanout_conflicts = check_scan_in_fanout(module, CHAINS[level], outputs, lane_chains)
+    conflicts += fanout_conflicts
+    print(f"{level} scan_in fan-out: {fanout_loads} loads, {len(fanout_conflicts)} outside the scan inputs")
     for conflict in conflicts:
         print(f"FAIL {conflict}")
     traced = 0
