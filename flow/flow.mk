@@ -19,6 +19,11 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
   FLOW_LEVEL=$(1) $(4) openroad -exit -no_init -threads $(FLOW_THREADS) \
   -log $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_DIR)/$(3)
 
+# Hold change on the routed database: setup guard at SS, scan_shift hold at FF, then the change at FF in func
+hold_eco = $(call run_stage,$(1),hold_eco_ss,hold_eco.tcl,FLOW_CORNER=SS FLOW_MODE=func) && \
+  $(call run_stage,$(1),hold_eco_shift,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=scan_shift) && \
+  $(call run_stage,$(1),hold_eco,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=func)
+
 report_timing = for mode in func scan_shift; do for corner in SS FF; do \
   $(call run_stage,$(1),$(2)_timing_$${mode}_$${corner},timing_report.tcl,FLOW_STAGE=$(2) FLOW_MODE=$$mode FLOW_CORNER=$$corner) || exit 1; \
   done; done
@@ -92,11 +97,12 @@ lane-route: | $(LANE_BUILD)/cts.odb
 	$(call report_timing,rdo_lane,groute)
 	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
 	$(call run_stage,rdo_lane,route_eco,route_eco.tcl)
+	$(call hold_eco,rdo_lane)
 
-$(LANE_BUILD)/route.odb:
+$(LANE_BUILD)/route_hold.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-route
 
-lane-final: | $(LANE_BUILD)/route.odb
+lane-final: | $(LANE_BUILD)/route_hold.odb
 	$(call run_stage,rdo_lane,final,final.tcl)
 	$(call run_stage,rdo_lane,rename_nets,rename_nets.tcl)
 	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)
@@ -160,11 +166,12 @@ top-route: | $(TOP_BUILD)/cts.odb
 	$(call report_timing,daisy_rdo,groute)
 	$(call run_stage,daisy_rdo,detail_route,detail_route.tcl)
 	$(call run_stage,daisy_rdo,route_eco,route_eco.tcl)
+	$(call hold_eco,daisy_rdo)
 
-$(TOP_BUILD)/route.odb:
+$(TOP_BUILD)/route_hold.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
 
-top-final: | $(TOP_BUILD)/route.odb
+top-final: | $(TOP_BUILD)/route_hold.odb
 	$(call run_stage,daisy_rdo,final,final.tcl)
 	$(call run_stage,daisy_rdo,rename_nets,rename_nets.tcl)
 	$(call run_stage,daisy_rdo,final_cells,cell_report.tcl,FLOW_STAGE=final)

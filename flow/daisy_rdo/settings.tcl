@@ -68,3 +68,8 @@ set hold_margin 5
 # routed), and legalization left both off the site grid, so it stays off.
 set eco_hold_margin 10
 set eco_clock_balance 0
+
+# Hold change with every clock as defined, one corner a session (flow/hold_eco.tcl): hold target at FF in ps, and
+# the setup slack at SS in ps above which an endpoint is not listed
+set eco_hold_target 3
+set eco_setup_guard 150

@@ -66,3 +66,9 @@ set setup_margin 5
 set hold_margin 10
 # Hold margin of the change on the routed database, in ps
 set eco_hold_margin 10
+
+# Hold change with every clock as defined, one corner a session (flow/hold_eco.tcl): hold target at FF in ps, kept
+# above zero because hold inside the lane reads 4 to 6 ps worse in flat timing than alone, and the setup slack at SS
+# in ps above which an endpoint is not listed
+set eco_hold_target 6
+set eco_setup_guard 150

@@ -1,0 +1,199 @@
+# Hold change on the routed database
+#
+# The route change repairs hold with both corners loaded, where the AXI registers are timed by core_clk, and its
+# repair leaves single endpoints that it cannot mend (RSZ-0064): 1.1 ps at FF on one scan input of the lane (run 24)
+# and 11.3 ps at FF from rst_n into the AXI slave at the top (run 23). This change runs one corner a session, with
+# every clock as sign-off defines it. The SS session lists the endpoints with little setup slack. The FF session
+# puts one delay cell in front of each endpoint short of the hold target whose setup slack can carry the cell,
+# places the new cells and routes the touched nets again.
+
+source [file join [file dirname [info script]] common.tcl]
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+set ::clock_tree_built 1
+load_stage route $corner $mode
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_propagated_clock [all_clocks]
+
+# Extract the routed database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $build_dir hold_eco_[string tolower $corner].spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
+
+# Setup slack at SS of every endpoint that a delay cell could break
+set guard_file $build_dir/hold_eco_setup_ss.txt
+if {$corner eq "SS"} {
+  set stream [open $guard_file w]
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_guard -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    puts $stream "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]"
+    incr listed
+  }
+  close $stream
+  puts "wrote $listed endpoints under $eco_setup_guard ps of setup slack to $guard_file"
+  exit
+}
+# Hold slack at FF in scan_shift of every endpoint under the target
+set shift_file $build_dir/hold_eco_shift_ff.txt
+if {$mode eq "scan_shift"} {
+  set stream [open $shift_file w]
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    puts $stream "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]"
+    incr listed
+  }
+  close $stream
+  puts "wrote $listed endpoints under $eco_hold_target ps of hold slack in scan_shift to $shift_file"
+  exit
+}
+if {![file exists $guard_file]} {
+  error "hold_eco: $guard_file is missing, run the SS session first"
+}
+set setup_slack {}
+set stream [open $guard_file]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "hold_eco: unreadable line '$line' in $guard_file"
+  }
+  dict set setup_slack [lindex $line 0] [lindex $line 1]
+}
+close $stream
+
+set shift_slack {}
+if {![file exists $shift_file]} {
+  error "hold_eco: $shift_file is missing, run the scan_shift session first"
+}
+set stream [open $shift_file]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "hold_eco: unreadable line '$line' in $shift_file"
+  }
+  dict set shift_slack [lindex $line 0] [lindex $line 1]
+}
+close $stream
+
+# Delay cells by their delay at FF under a light load
+# The SS delay is up to 2.3 times as long, so an endpoint needs that much setup slack and 5 ps more.
+set delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28 HB4xp67_ASAP7_75t_R 36}
+
+# Choose a cell for every endpoint under the target in either mode
+set hold_slack $shift_slack
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+    dict set hold_slack $name $slack
+  }
+}
+set edits {}
+set left {}
+dict for {name slack} $hold_slack {
+  set need [expr {$eco_hold_target - $slack + 2}]
+  set chosen ""
+  foreach {cell delay} $delay_cells {
+    if {$delay >= $need} {
+      set chosen $cell
+      break
+    }
+  }
+  set room [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $eco_setup_guard}]
+  set pin [sta::find_pin $name]
+  if {$chosen eq ""} {
+    lappend left "$name: hold slack $slack ps needs more than one delay cell"
+  } elseif {$pin eq "NULL" || $pin eq ""} {
+    lappend left "$name: output port, left to the route change"
+  } elseif {$room < 2.3 * $delay + 5} {
+    lappend left "$name: hold slack $slack ps, setup slack $room ps at SS cannot carry $chosen"
+  } else {
+    lappend edits [list $name $pin $chosen $slack $room]
+  }
+}
+foreach line $left {
+  puts "left: $line"
+}
+
+# Put each cell next to its load pin
+global_route -start_incremental
+set count 0
+foreach edit $edits {
+  lassign $edit name pin cell slack room
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "hold_eco: pin $name has no shape"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  incr count
+  unset_dont_use [get_lib_cells $cell]
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+  set_dont_use [get_lib_cells $cell]
+  puts [format "hold_eco_%d: %s before %s (hold %.1f ps at FF, setup %.1f ps at SS)" $count $cell $name $slack $room]
+}
+puts "$count delay cells, [llength $left] endpoints left"
+if {$count == 0} {
+  global_route -end_incremental
+  save_stage route_hold
+  exit
+}
+
+# Place the new cells; every other cell stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+fix_row_orientation
+check_placement -verbose
+global_connect
+
+# Route every signal net again on its guides
+# With only the touched nets' wires stripped, the router's first pass found close to a million markers against
+# the wires it kept (run 27), so every signal wire goes, as in the route change, and the guides stay.
+global_route -end_incremental -congestion_report_file $report_dir/hold_eco_congestion.rpt
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "stripped the wires of $stripped nets"
+set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
+detailed_route -output_drc $report_dir/hold_eco_drc.rpt -output_maze $build_dir/logs/hold_eco_maze.log -verbose 1 \
+  {*}$iterations
+set antennas [check_antennas -report_file $report_dir/hold_eco_antennas.rpt]
+puts "antenna violations after the change: $antennas"
+
+save_stage route_hold
