@@ -138,12 +138,12 @@ The encoder core reserves every third M7 track over the whole block for its fram
 
 The phase must match the encoder core's fabric grid once the block is placed. You must place the block with its M7 tracks on the encoder core's M7 grid, at an x offset that is a multiple of 0.064 um. At a multiple of 0.192 um the reserved phase stays 2. At any other offset, or if the fabric reserves another phase, ``m7_reserved_phase`` (and the specification's statement of it) must change and the top must be rebuilt.
 
-The top's M7 track grid leaves out the reserved tracks, and it uses no horizontal M7. Its M7 power straps are 0.032 um wide on the first two tracks of a group of three, every 4.608 um. The lanes have no M7. ``flow/final.tcl`` stops the flow when a signal wire lies on a reserved track, and ``make -f flow/signoff.mk reserved-m7`` checks every M7 shape of the final database: (from the final run).
+The top's M7 track grid leaves out the reserved tracks, and it uses no horizontal M7. Its M7 power straps are 0.032 um wide on the first two tracks of a group of three (VSS on the first, VDD on the second), every 4.608 um over the whole die and every 0.576 um over the lanes. ``flow/daisy_rdo/pdn.tcl`` stops when a power strap lies off the free tracks. The lanes have no M7. ``flow/final.tcl`` stops the flow when a signal wire lies on a reserved track, and ``make -f flow/signoff.mk reserved-m7`` checks every M7 shape of the final database: (from the final run).
 
 Power
 -----
 
-The lanes have M1 and M2 rails, M5 and M6 straps and their supply pins on M6. The top has the same grid in its own area and M8 and M9 straps over the whole die, which connect to the lane pins through M7. The block's supply pins are the M9 straps.
+The lanes have M1 and M2 rails, M5 and M6 straps and their supply pins on M6. The top has the same grid in its own area and M8 and M9 straps over the whole die, which connect to the lane pins through M7. The block's supply pins are the M9 straps, 32 for each net.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ The lanes have M1 and M2 rails, M5 and M6 straps and their supply pins on M6. Th
      - Width (um)
      - VSS to VDD spacing (um)
      - Pitch (um)
-     - Centers in run 14 (um)
+     - Centers (um)
    * - M8
      - horizontal
-     - 1.6
      - 0.8
-     - 20.0
-     - VSS y = 5.08 + 20 k, VDD y = 7.48 + 20 k
+     - 0.45
+     - 2.5
+     - VSS y = 2.08 + 2.5 k, VDD y = 3.33 + 2.5 k
    * - M9
      - vertical
      - 1.6
      - 0.8
-     - 20.0
-     - VSS x = 5.08 + 20 k, VDD x = 7.48 + 20 k
+     - 10.0
+     - VSS x = 5.08 + 10 k, VDD x = 7.48 + 10 k
 
-The straps are built by ``flow/daisy_rdo/pdn.tcl`` at an offset of 4.0 um from the core edge. The encoder core must feed VDD and VSS on the M9 straps. The specification plans its feed points on a 40 um grid (VDD at x = 18.4 + 40 i um, VSS at x = 38.4 + 40 i um, y = 19.0 + 40 j um). Note that these x positions do not lie on the M9 straps of run 14, so you must move each feed point onto the nearest strap of its net.
+The straps are built by ``flow/daisy_rdo/pdn.tcl`` (M8 at an offset of 1.0 um and M9 at 4.0 um from the core edge). Each lane draws about 70 mA, which reaches its M6 pins through M7, so M8 repeats every 2.5 um and M7 is dense over the lanes. With M8 and M9 every 20 um the drop was 10.1% (run 26). The encoder core must feed VDD and VSS on the M9 straps. The specification plans its feed points on a 40 um grid (VDD at x = 18.4 + 40 i um, VSS at x = 38.4 + 40 i um, y = 19.0 + 40 j um). Note that these x positions do not lie on the M9 straps, so you must move each feed point onto the nearest strap of its net.
 
-The static IR-drop limit of 3% of the supply is split between the levels, because a lane cell sees the top's drop at the lane's M6 pins plus the lane's own drop.
+The static IR-drop limit of 3% of the supply is split between the levels, because a lane cell sees the top's drop at the lane's M6 pins plus the lane's own drop. The ``ir`` check feeds the top over all of its M9 pins and takes each lane's current in at the centres of the lane's M6 pin shapes, which is harsher than the lane's real, spread-out load.
 
 .. list-table::
    :header-rows: 1

@@ -253,11 +253,13 @@ Every SRAM sits behind a wrapper (``rdo_sram_2p_128x64``, ``rdo_sram_1p_128x64``
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle of 316.8 x 198.0 um. Mode decision abuts the west edge, where all lane streams, rates and the commit command land, and AXI4-Lite enters on the south edge. The four lanes are stacked along the west edge, lane 0 at the north, behind a column of the top's port buffers 5 um wide. The lanes are separated by plain channels 12 um wide, and the commit command crosses to the east in the middle channel between lanes 1 and 2.
+The die is a 1.6:1 rectangle of 321.84 x 200.88 um (316.8 x 198.0 um in the first estimate, see `RTL freeze`_). Mode decision abuts the west edge, where all lane streams, rates and the commit command land, and AXI4-Lite enters on the south edge. The four lanes are stacked along the west edge, lane 0 at the north, behind a column of the top's port buffers 5 um wide. The lanes are separated by plain channels 12 um wide, and the commit command crosses to the east in the middle channel between lanes 1 and 2.
 
-Each lane is a strip with its pipeline running west to east. The element queue is at the west edge, the binarizer and the template in the middle, and the four SRAMs stand in one row at the east end with the update logic beside their pins. The fork and commit registers are at the east edge. Lanes 2 and 3 are mirrored about the x axis, so that the bus pins of every lane face the middle of the die.
+Each lane is a strip with its pipeline running west to east. The element queue is at the west edge, the binarizer and the template in the middle, and the four SRAMs stand in one row at the east end with the update logic beside their pins. The fork and commit registers are at the east edge. All four lanes are placed R0, so one abstract and one pin order serve every placement.
 
 East of the lanes is the top's strip, 109.5 um wide. Its west side, facing the lane east edges, holds the fork and commit bus registers and the command unit around mid-height. The master table SRAMs stand just east of them at mid-height, so that the four lanes are about equally far. The two 2048x39 SRAMs stand at the east edge with their pins facing west, 6 um apart so that the pins of the eastern one can be reached. The neighbor arbiter, the left-column store and the neighbor registers fill a band between them and the master table, with the request and response registers at mid-height. The AXI slave, the divider and the reset registers sit at the south end beside their pins.
+
+The table gives the floorplan as built by ``flow/daisy_rdo/floorplan.tcl`` (read from the floorplan database of run 28).
 
 .. list-table::
    :header-rows: 1
@@ -267,43 +269,31 @@ East of the lanes is the top's strip, 109.5 um wide. Its west side, facing the l
      - Size (um)
      - Orientation
    * - ``u_lane0``
-     - (5.0, 157.5)
-     - 202.3 x 40.5
+     - (6.912, 156.672)
+     - 218.16 x 42.66
      - R0
    * - ``u_lane1``
-     - (5.0, 105.0)
-     - 202.3 x 40.5
+     - (6.912, 104.832)
+     - 218.16 x 42.66
      - R0
    * - ``u_lane2``
-     - (5.0, 52.5)
-     - 202.3 x 40.5
-     - MX
+     - (6.912, 52.992)
+     - 218.16 x 42.66
+     - R0
    * - ``u_lane3``
-     - (5.0, 0.0)
-     - 202.3 x 40.5
-     - MX
-   * - master table SRAMs
-     - (233.3, 76.9) and (233.3, 99.5)
+     - (6.912, 1.152)
+     - 218.16 x 42.66
+     - R0
+   * - master table SRAMs (``u_master_table``, upper and lower)
+     - (241.488, 77.76) and (241.488, 101.52)
      - 16.72 x 21.6 each
      - R0
-   * - neighbor SRAMs
-     - (270.1, 15.7) and (296.5, 15.7)
+   * - neighbor SRAMs (``u_nbr_store``, chroma and luma)
+     - (268.704, 32.4) and (300.24, 32.4)
      - 20.33 x 166.6 each
      - R0
-   * - bus registers and command unit
-     - (209.3, 79.0)
-     - 22 x 40
-     -
-   * - neighbor store logic and left column
-     - (252.0, 20.0)
-     - 16 x 158
-     -
-   * - AXI slave, divider and reset registers
-     - (209.3, 0.0)
-     - 40 x 40
-     -
 
-These positions are the first estimate. They are replaced by the floorplan that the scripts derive from the first synthesis.
+The first estimate placed the lanes at 202.3 x 40.5 um, mirrored lanes 2 and 3 about the x axis and put the neighbor SRAMs at y = 15.7 um. The lanes grew with their east-edge column (see `Lane area`_), and the mirroring was dropped so that a single abstract serves all four placements.
 
 As built (``flow/daisy_rdo/floorplan.tcl`` and ``flow/rdo_lane/floorplan.tcl``), the four lanes are all placed R0, without mirroring, 9.18 um apart. Each lane's pin columns keep 1.5 um clear at both ends of its core edge, and its ``clk`` pin stands in the middle of the east edge; the first lane floorplan put ``clk`` at the north-east corner, where the top's pin access found no access point (run 09). The port groups keep the order of the pin table below, spread evenly over the rest of the edge.
 
@@ -312,7 +302,7 @@ Pins
 
 On the die's west edge, the ports of each lane (``seN_*`` and ``rateN_*``) stand opposite that lane's pins, so each crosses the port buffer column in a straight line. ``cmd_valid``, ``cmd_ready`` and ``cmd_data`` stand at the middle channel. The south edge holds ``clk``, ``rst_n``, ``axi_phase``, ``s_axi_aresetn``, the AXI4-Lite slave and the scan ports.
 
-The lane pins are grouped as below. Offsets are measured in the lane's own frame from its south edge, which is the edge that faces the middle of the die once lanes 2 and 3 are mirrored. East-edge pins use the horizontal layers M4 and M6.
+The lane pins are grouped as below. Offsets are measured in the lane's own frame from its south edge. East-edge pins use the horizontal layers M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +393,8 @@ The top's analysis is fed at the encoder core's M9 feed points, not over every M
      - 19.0 + 40 j, j = 0 to 4
 
 The top's M9 straps must pass through these x positions. A mesh fed at points 50 um apart was estimated at about 2.7% (``doc/design_review.rst``, R8). The drop of a uniformly loaded mesh grows with the square of the feed pitch, so 40 um gives about 1.7%, an estimate until the ``ir`` check measures it.
+
+As built, M8 repeats every 2.5 um and M9 every 10 um, and M7 straps stand every 0.576 um over the lanes (``flow/daisy_rdo/pdn.tcl``). Each lane draws about 70 mA at the bench workload, and it reaches the lane's M6 pins only through M7, whose minimum-width straps have 12.5 ohm/um. With M8 and M9 every 20 um and M7 every 4.608 um the ``ir`` check read 10.1% (run 26). The ``ir`` check feeds the block over all of its M9 pins, not at the feed points above, and none of the feed points' x positions lies on an M9 strap of its net. Both are open integration items (``doc/integration.rst``).
 
 Clock
 -----

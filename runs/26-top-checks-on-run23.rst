@@ -16,6 +16,9 @@ Every item that ``signoff/pending`` held open for the top from runs 14 and 16 pa
    * - Check
      - Run 26
      - Run 16
+   * - ``drc``
+     - passes
+     - 1 V4 spacing marker at a pin cutout of ``u_lane2``
    * - ``lvs``
      - 0 shorts, 0 of 17,490 nets open
      - 4 shorts into ``u_lane2`` where the abstract's cutouts end
@@ -87,5 +90,7 @@ that every M7 strap lies on a free track (3,362 straps).
 Not judged here
 ---------------
 
-``drc`` ran on this layout beside the checks; its verdict is recorded with run 28. ``bench``, ``coverage``,
-``mutants`` and the structure checks were left out, since neither the RTL nor the bench changed.
+``drc`` ran on this layout beside the checks (4,461 s at ``-j 3``) and passed: the V4 spacing marker of run 16
+at the end of a pin cutout in ``u_lane2`` is gone, and the 87,627 markers in the 17 rules that stock blocks break
+too are not judged. ``bench``, ``coverage``, ``mutants`` and the structure checks were left out, since neither
+the RTL nor the bench changed.

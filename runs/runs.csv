@@ -34,3 +34,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23,2026-12-24,daisy_rdo,final,-68.1,-124.4,-11.3,0,0,2669.7,16186,top on the run 21 lane views: chains start with the lanes; 525 hold buffers after the tree (3623 in run 14); extracted before the route change -107.5 and -17.9; flow reports after it; no signoff run yet
 24,2026-12-24,rdo_lane,signoff,16.6,0.0,-1.1,0,0,3993.3,25725,SIGNOFF FAIL: 24 passed; routing (416 markers against the pin-cutout blockages) and sdc (old budgets in signoff/rdo_lane.toml) failed on the project's side; slack open (one scan path)
 25,2026-12-24,rdo_lane,signoff,16.6,0.0,-1.1,0,0,3993.3,25725,SIGNOFF OPEN: 26 passed; blockages removed from the final database and the toml budgets updated; slack (hold -1.1 ps at FF on one scan path) open and listed; clock slew 55.1 ps; runs/signoff.csv written
+26,2026-12-25,daisy_rdo,signoff,-38.5,,-0.2,0,0,2669.7,16186,checks without bench and mutants on the run 23 top: lvs (0 shorts) macros equiv rtl electrical clocks drc pass; setup from scan_in in func (now a proved false path); ir 10.1% with the lanes' power in their views
+27,2026-12-25,rdo_lane,signoff,18.1,0.0,5.1,0,0,3993.4,25727,SIGNOFF PASS: hold change on the routed database put 2 delay cells (scan input of rate_value[22] and one port register) and rerouted; 27 checks pass
