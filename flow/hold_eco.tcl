@@ -42,6 +42,25 @@ if {$corner eq "SS"} {
   }
   close $stream
   puts "wrote $listed endpoints under $eco_setup_guard ps of setup slack to $guard_file"
+
+  # Delay cells on every path that misses setup, from the endpoint back
+  set stream [open $build_dir/hold_eco_setup_cells_ss.txt w]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set cells {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![$pin is_driver]} {
+        continue
+      }
+      set cell [$inst liberty_cell]
+      if {$cell ne "NULL" && [string match HB* [$cell name]]} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    puts $stream "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells"
+    puts "setup miss [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] ps, delay cells: $cells"
+  }
+  close $stream
   exit
 }
 # Hold slack at FF in scan_shift of every endpoint under the target
@@ -56,6 +75,11 @@ if {$mode eq "scan_shift"} {
   }
   close $stream
   puts "wrote $listed endpoints under $eco_hold_target ps of hold slack in scan_shift to $shift_file"
+  set stream [open $build_dir/hold_eco_shift_cells_ff.txt w]
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*"] {
+    puts $stream "[get_full_name $inst] [get_property [get_pins -of_objects $inst -filter {direction == output}] slack_min]"
+  }
+  close $stream
   exit
 }
 if {![file exists $guard_file]} {
@@ -120,7 +144,7 @@ dict for {name slack} $hold_slack {
   if {$chosen eq ""} {
     lappend left "$name: hold slack $slack ps needs more than one delay cell"
   } elseif {$pin eq "NULL" || $pin eq ""} {
-    lappend left "$name: output port, left to the route change"
+    lappend left "$name: no such pin"
   } elseif {$room < 2.3 * $delay + 5} {
     lappend left "$name: hold slack $slack ps, setup slack $room ps at SS cannot carry $chosen"
   } else {
@@ -131,13 +155,87 @@ foreach line $left {
   puts "left: $line"
 }
 
-# Put each cell next to its load pin
+# Give back setup where a delay cell of the route change overshoots
+# The route change repairs hold with the new nets estimated, and a delay cell behind a merge of two paths can
+# then cost the other path its setup once routed (u_commit_path.write_data[70], -41.9 ps at SS in run 28). Each
+# delay cell on a failing setup path is swapped for a smaller one as far as its hold slack at FF in both modes
+# allows, until the path's estimated gain at SS covers the miss.
 global_route -start_incremental
+set shift_cell_slack {}
+set stream [open $build_dir/hold_eco_shift_cells_ff.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {[llength $line] == 2 && [string is double [lindex $line 1]]} {
+    dict set shift_cell_slack [lindex $line 0] [lindex $line 1]
+  } elseif {$line ne ""} {
+    error "hold_eco: unreadable line '$line' in hold_eco_shift_cells_ff.txt"
+  }
+}
+close $stream
+set delay_of [dict create {*}$delay_cells]
+set swapped {}
+set stream [open $build_dir/hold_eco_setup_cells_ss.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  set endpoint [lindex $line 0]
+  set deficit [expr {2 - [lindex $line 1]}]
+  foreach name [lrange $line 2 end] {
+    if {$deficit <= 0} {
+      break
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $swapped} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $delay_of $master]} {
+      continue
+    }
+    set slack [get_property [get_pins -of_objects [get_cells $name] -filter {direction == output}] slack_min]
+    if {[dict exists $shift_cell_slack $name]} {
+      set slack [expr {min($slack, [dict get $shift_cell_slack $name])}]
+    }
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+      set saved [expr {[dict get $delay_of $master] - $delay}]
+      if {$saved > 0 && $slack - $saved >= $eco_hold_target} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "setup: $name ($master) on the path to $endpoint keeps its size, hold slack $slack ps at FF"
+      continue
+    }
+    replace_cell [get_cells $name] [get_lib_cells $chosen]
+    lappend swapped $name
+    set deficit [expr {$deficit - 2.3 * $saved}]
+    puts [format "setup: %s %s -> %s on the path to %s (hold slack %.1f ps at FF)" $name $master $chosen $endpoint $slack]
+  }
+  if {$deficit > 0} {
+    puts [format "setup: %s still short by an estimated %.1f ps" $endpoint $deficit]
+  }
+}
+close $stream
+
+# Put each cell next to its load pin
 set count 0
 foreach edit $edits {
   lassign $edit name pin cell slack room
+  # An output port takes the cell between its driver and the port, next to the port
   set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "hold_eco: $name is neither a cell pin nor a port"
+    }
+    set box [$bterm getBBox]
+    lassign [list [expr {[$box xMin] + [$box xMax] >= 0}] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]] found x y
+  }
   if {!$found} {
     error "hold_eco: pin $name has no shape"
   }
@@ -150,8 +248,8 @@ foreach edit $edits {
   set_dont_use [get_lib_cells $cell]
   puts [format "hold_eco_%d: %s before %s (hold %.1f ps at FF, setup %.1f ps at SS)" $count $cell $name $slack $room]
 }
-puts "$count delay cells, [llength $left] endpoints left"
-if {$count == 0} {
+puts "$count delay cells, [llength $left] endpoints left, [llength $swapped] delay cells made smaller"
+if {$count == 0 && [llength $swapped] == 0} {
   global_route -end_incremental
   save_stage route_hold
   exit
@@ -160,7 +258,7 @@ if {$count == 0} {
 # Place the new cells; every other cell stays where it is
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match hold_eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match hold_eco_* [$inst getName]] && [$inst getName] ni $swapped && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
