@@ -31,6 +31,43 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
+# Run a group of steps beside the main sequence, with counts of its own
+background_groups=()
+background() {
+  local name=$1
+  shift
+  rm -f "build/tests/$name.counts"
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]}" >"build/tests/$name.counts"
+  ) >"build/tests/$name.out" 2>&1 &
+  background_groups+=("$!:$name")
+}
+
+# Wait for every background group and add its counts
+# A group that leaves no counts behind counts as one failed step.
+collect() {
+  local entry name group_passed group_failed group_failures
+  for entry in "${background_groups[@]}"; do
+    name=${entry#*:}
+    wait "${entry%%:*}"
+    cat "build/tests/$name.out"
+    if [ ! -s "build/tests/$name.counts" ]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name stopped without its counts"
+      continue
+    fi
+    read -r group_passed group_failed group_failures <"build/tests/$name.counts"
+    passed=$((passed + group_passed))
+    failed=$((failed + group_failed))
+    failures+=($group_failures)
+  done
+}
+
 source scripts/test_steps.sh
 
 echo

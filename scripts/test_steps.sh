@@ -10,9 +10,15 @@ step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints 
 # Run-B context bounds of the lane front, and the LASTY = 250 copy failing them
 step run_b_ctx_proof scripts/run_b_ctx_proof.sh
 
-# Function at both levels
-signoff_step lane_function run -j 8 signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants
-signoff_step top_function run -j 8 signoff/daisy_rdo.toml --only lock,design,bench,coverage,mutants
+# Function at both levels, beside the flow steps below
+# These checks read only the RTL, the bench and design.json, and write to folders of their own.
+function_checks() {
+  signoff_step lane_function run -j 6 signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_lane_function
+  signoff_step top_function run -j 6 signoff/daisy_rdo.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_top_function
+}
+background function function_checks
 
 # Lane flow through global placement
 step lane_flow make ci-flow FLOW_THREADS=8
@@ -25,3 +31,6 @@ step lane_floorplan_bad_case make check-floorplan-case FLOW_THREADS=8
 step lane_place make lane-place FLOW_THREADS=8
 step top_synth make top-synth FLOW_THREADS=8 LANE_VIEW_STAGE=place
 signoff_step top_early run signoff/daisy_rdo.toml --early build/flow/daisy_rdo/synth.v
+
+# Results of the function checks
+collect

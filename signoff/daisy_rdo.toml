@@ -39,6 +39,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
 
+# Scan inputs in func, where setup from them is a false path (constraints/daisy_rdo.func.sdc)
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so scan_in reaches only scan inputs that the multiplexers do not select and changes no register; scripts/signoff/scan_shift_sim.py fails when a scan_in port reaches anything else or a scan enable is driven from anything but scan_en"
+
 # Synthesis merges registers whose next state is the same
 [[retimed]]
 registers = ["s_axi_rresp*"]
