@@ -89,16 +89,16 @@ The block is a 1.6:1 rectangle. Mode decision abuts its west edge and the AXI4-L
      - 321.84 x 200.88
    * - ``u_lane0``
      - (6.912, 156.672)
-     - lane outline (from the final run)
+     - 218.16 x 42.66
    * - ``u_lane1``
      - (6.912, 104.832)
-     - lane outline (from the final run)
+     - 218.16 x 42.66
    * - ``u_lane2``
      - (6.912, 52.992)
-     - lane outline (from the final run)
+     - 218.16 x 42.66
    * - ``u_lane3``
      - (6.912, 1.152)
-     - lane outline (from the final run)
+     - 218.16 x 42.66
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +179,13 @@ The static IR-drop limit of 3% of the supply is split between the levels, becaus
      - Measured
    * - top (M9 feed to lane pins and top cells)
      - 2.5%
-     - (from the final run)
+     - 1.447% on VDD, 1.224% on VSS (run 29)
    * - lane (M6 pins to its cells)
      - 0.5%
-     - (from the final run)
+     - 0.468% on VDD, 0.363% on VSS (run 27)
    * - sum
      - 3.0%
-     - (from the final run)
+     - 1.915% on VDD
 
 Clocks
 ------

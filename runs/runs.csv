@@ -36,3 +36,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 25,2026-12-24,rdo_lane,signoff,16.6,0.0,-1.1,0,0,3993.3,25725,SIGNOFF OPEN: 26 passed; blockages removed from the final database and the toml budgets updated; slack (hold -1.1 ps at FF on one scan path) open and listed; clock slew 55.1 ps; runs/signoff.csv written
 26,2026-12-25,daisy_rdo,signoff,-38.5,,-0.2,0,0,2669.7,16186,checks without bench and mutants on the run 23 top: lvs (0 shorts) macros equiv rtl electrical clocks drc pass; setup from scan_in in func (now a proved false path); ir 10.1% with the lanes' power in their views
 27,2026-12-25,rdo_lane,signoff,18.1,0.0,5.1,0,0,3993.4,25727,SIGNOFF PASS: hold change on the routed database put 2 delay cells (scan input of rate_value[22] and one port register) and rerouted; 27 checks pass
+28,2026-12-25,daisy_rdo,final,5.9,0.0,1.4,0,0,2698.8,16455,top rebuilt from synthesis on the run 27 lane: M8 every 2.5 um M9 every 10 um M7 over the lanes; scan_in setup false path; hold change (57 output delay cells and one HB4 made HB1); hold is the scan_shift figure at FF (func +4.6)
+29,2026-12-25,daisy_rdo,signoff,5.9,0.0,-1.3,0,71,2698.8,16455,SIGNOFF FAIL: 24 passed (ir levels lvs equiv rtl among them); crossings (scan_in entry added after) slack (hold -1.3 ps scan_shift FF) clocks (port skew 70.8 ps) electrical (one pin 340 ps) drc (71 V7.M7.EN.1); flat timing and lane budgets fail

@@ -4,48 +4,49 @@ daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical la
 
 ![daisy_rdo layout](runs/daisy_rdo_small.png)
 
-The top `daisy_rdo` as routed in run 16 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, M4 to M7 in blue, orange, green and purple. `runs/rdo_lane.png` is the lane of run 21.
+The top `daisy_rdo` as routed in run 28 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, M4 to M7 in blue, orange, green and purple; the fine mesh over everything is the M7 and M8 power grid. `runs/rdo_lane.png` is the lane of run 27.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench and the constraints are complete.
 
-The lane was rebuilt in run 21 on re-split port budgets (`doc/budgets.rst`), with hold repair on the kit's delay cells, smaller clock leaves and routing blockages over its abstract's pin cutouts. Its hold cells fell from 3,518 to 1,567 and its clock-pin slew now passes. Its whole `signoff` run (run 25) is SIGNOFF OPEN with 26 checks passing. The one timing miss is a 1.1 ps hold miss at FF on one scan path, and utilization (59.1%) stays outside the floorplan check's band.
+The lane is signed off: its whole `signoff` run (run 27) gives **SIGNOFF PASS** with 27 checks passing, after a scripted hold change on the routed database put two delay cells in (`flow/hold_eco.tcl`). Its utilization (59.1%) stays outside the floorplan check's band.
 
-The top was rebuilt on the run 21 lane views in run 23, with the top's chains ordered so that every lane keeps its RTL scan driver, its own flip-flops ordered by clock leaf (525 hold buffers after the tree, against 3,623 in run 14), SRAM taps fed one level above their leaf and repeaters at placement. Run 23 routed with no violation and its flow reports give setup -68.1 ps at SS and hold -11.3 ps at FF (run 16: -132.0 and -98.5), but no `signoff` run judges the rebuilt top yet. The top figures below are from run 16 unless a row says otherwise. Every open item stands in `signoff/pending` with its figure.
+The top was rebuilt in run 28 on the lane of run 27, with a denser power grid (the lanes' current had raised the static drop to 10.1% in run 26), a proved setup false path from the `scan_in` ports in `func`, and the hold change. Its first whole `signoff` run (run 29) is **SIGNOFF FAIL**: 24 checks pass, among them `ir`, `lvs`, `equiv`, `rtl`, `levels` and `macros`. `crossings` (the `scan_in` entry was added after the run and passes alone), `slack` (1.3 ps of hold in `scan_shift`), `clocks` (port register skew 70.8 ps, clock-pin slew 72.8 ps), `electrical` (one pin at 340 ps) and `drc` (71 V7 enclosure markers from the new grid) fail. Flat timing and the lane budget check fail too. Every open item stands in `signoff/pending` with its figure, and no release has been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 943 ps | 943 ps in every SDC | |
-| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +16.6 ps at SS, hold -1.1 ps at FF on one scan path (listed); func hold +3.2 ps at TT, +12.5 ps at SS | run 25 |
-| Lane port registers from the mean clock arrival | ≤ 47.2 ps | 19.6 ps at SS (flow report) | run 21 |
-| Lane clock-pin slew at TT | ≤ 60 ps | 55.1 ps worst (66.8 ps in run 18) | run 25 |
-| Lane routing | no violation | 0 router violations, 0 DRC violations | run 25 |
-| Lane cells, routed | about 24,000 | 25,725 (27,493 in run 17) | run 21 |
-| Lane hold cells | as few as the budgets allow | 1,567, 1,560 of them delay cells (3,518 in run 17) | run 21 |
-| Lane utilization | 54% | 54% as floorplanned, 59.1% routed (59.8% in run 17) | run 21, `scripts/check_floorplan.tcl` |
-| Lane power | | 49.5 mW at the bench workload (35.3 mW of it SRAM) | run 25 |
-| Lane whole `signoff` run | SIGNOFF PASS | OPEN: 26 checks pass; slack open (1.1 ps hold at FF), listed in `signoff/pending`; figures in `runs/signoff.csv` | run 25 |
-| Top hold buffers after the tree | as few as the chains allow | 525 (3,623 in run 14) | run 23 |
-| Top setup and hold after the tree | ≥ 0 | setup -123.0 ps at SS (`scan_in` port to the lane in `func`), hold +10.9 ps at FF (placement parasitics) | run 23 |
-| Top setup and hold, routed and extracted (flow reports) | ≥ 0 | setup -68.1 ps at SS, hold -11.3 ps at FF (one endpoint) | run 23 |
-| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup -132.0 ps at SS, hold -98.5 ps at FF | run 16 |
-| Top whole `signoff` run | SIGNOFF PASS | FAIL: 19 checks pass (not run on the rebuilt top) | run 16, commit 2cd97d8 |
+| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +18.1 ps at SS, hold +5.1 ps at FF | run 27 |
+| Lane port registers from the mean clock arrival | ≤ 47.2 ps | passes (`clocks`) | run 27 |
+| Lane clock-pin slew at TT | ≤ 60 ps | passes (55.1 ps in run 25) | run 27 |
+| Lane routing | no violation | 0 router violations, 0 DRC violations | run 27 |
+| Lane cells, routed | about 24,000 | 25,727 (27,493 in run 17) | run 27 |
+| Lane hold cells | as few as the budgets allow | 1,571, 1,562 of them delay cells (3,518 in run 17) | run 27 |
+| Lane utilization | 54% | 54% as floorplanned, 59.1% routed (59.8% in run 17) | run 27, `scripts/check_floorplan.tcl` |
+| Lane power | | 49.5 mW at the bench workload (35.3 mW of it SRAM) | run 27 |
+| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks; figures in `runs/signoff.csv` | run 27, commit 48e7408 |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +5.9 ps at SS; hold -1.3 ps at FF in `scan_shift` (3 endpoints), met in `func` | run 29 |
+| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 70.8 ps (6 of 23 over), 72.8 ps on 5 pins (25.1 and 42.1 ps in run 26) | run 29 |
+| Top slew and capacitance | within Liberty's limits | one pin at 340.5 ps against 320 ps | run 29 |
+| Top DRC and LVS | none beyond a stock block's | 71 V7.M7.EN.1 markers; LVS clean | run 29 |
+| Top whole `signoff` run | SIGNOFF PASS | FAIL: 24 checks pass; crossings, drc, slack, clocks, electrical fail | run 29, commit 426d915 |
+| Top hold buffers after the tree | as few as the chains allow | 30 (525 in run 23, 3,623 in run 14) | run 28 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
 | All cells | about 109,000 | 108,092 at synthesis | runs 13 and 14 |
 | Die area | ≤ 64,652 um2 | 321.84 x 200.88 um (64,651 um2) | floorplan |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
-| SLVT share per level | ≤ 25% | lane 5.7%, top 7.3% routed | runs 21 and 14 |
+| SLVT share per level | ≤ 25% | lane 5.7%, top 8.4% routed | runs 27 and 28 |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
-| Lane budgets in all four places, routed | every part within its budget | not measured on the rebuilt levels; `fork` and `nbr_rsp` cannot meet them from the parts of run 16 (`doc/budgets.rst`) | run 16 |
-| Scan shift through every chain | no error | 8 chains of 2,914 flip-flops with the new order on the run 16 placement, no error | `scripts/signoff/scan_shift_sim.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.467%; top within its limit | runs 25 and 16 |
-| Flat setup and hold, both corners and modes | ≥ 0 | func setup -132.0 ps at SS, hold -98.5 ps at FF | run 16, `make -f flow/signoff.mk flat-timing` |
-| Reserved M7 tracks | none used by the top | 0 of 12,343 M7 shapes on a reserved track | run 16, `make -f flow/signoff.mk reserved-m7` |
+| Lane budgets in all four places, routed | every part within its budget | setup over only at `lane_idle` (652.2 against 643 ps) and `cu_record` (548.0 against 473 ps); the top's hold parts short of its share on most groups | run 29 |
+| Scan shift through every chain | no error | 8 chains of 2,914 flip-flops and the lane's 2, no error | run 29, `scripts/signoff/scan_shift_sim.py` |
+| Static IR drop | 0.5% lane, 2.5% top | lane passes; top passes (10.1% on the old grid in run 26) | runs 27 and 29 |
+| Flat setup and hold, both corners and modes | ≥ 0 | func setup -80.5 ps at SS, hold -30.9 ps at SS and -13.5 ps at FF, in the AXI slave | run 29, `make -f flow/signoff.mk flat-timing` |
+| Reserved M7 tracks | none used by the top | no M7 shape on a reserved track | run 29, `make -f flow/signoff.mk reserved-m7` |
 
 ## Using the repository
 
