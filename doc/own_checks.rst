@@ -101,7 +101,7 @@ Lane budgets
 * The top with the lane's timing view (``build/flow/rdo_lane/views/rdo_lane_ss.lib`` and ``_ff.lib``) gives the top's part at each of the four instances. For a lane input it is the arrival at the lane pin from the launch clock, and for a lane output it is the time from the lane pin to the capture clock (period less setup uncertainty less the required time at the pin). Both count from the mean clock arrival.
 * The lane alone with its own constraints gives the lane's part, which is its budget less the slack on the port.
 
-Setup parts are measured at SS and must not exceed the group's budget in ``constraints/lane_budgets.csv``. Hold parts are measured at FF and must reach the group's hold budget in the same table (on the east edge 70 ps for the top and 10 ps for the lane, on the west edge 50 and 30 ps). The script prints the worst part of each group in each placement and lists every group that misses. A lane pin that the mode holds constant is left out with a note, and so is a lane output that nothing reads at the top. Any other pin without a timed path fails, as does an output driven by a constant.
+Setup parts are measured at SS and must not exceed the group's budget in ``constraints/lane_budgets.csv``. Hold parts are measured at FF and must reach the group's hold budget in the same table (on the east edge 70 ps for the top and 10 ps for the lane, on the west edge 50 and 30 ps). The script prints the worst part of each group in each placement and lists every group that misses. A lane pin that the mode holds constant is left out with a note, and so is a lane output that nothing reads at the top. The lanes' ``scan_in`` pins have no setup part at the top, since setup from the ``scan_in`` ports is a false path in ``func``, and are left out with a note too. Any other pin without a timed path fails, as does an output driven by a constant.
 
 Bad input: ``tests/cases/lane_budgets_fork_top_100.csv`` is the budget table with the fork group's top budget cut to 100 ps. The check of the sums still passes, and the measured fork paths fail.
 

@@ -82,9 +82,9 @@ flat timing reads them worse was not traced. The worst hold paths are between AX
 Lane budgets on the routed top: the setup parts exceed their budgets only at ``lane_idle`` of ``u_lane0``
 (652.2 ps against 643 ps) and ``cu_record`` (up to 548.0 ps against 473 ps). The top's hold parts fall short of
 its 70 ps (east) and 50 ps (west) shares on most groups, down to -27.8 ps at ``nbr_req_valid`` of ``u_lane1``: the
-hold repair meets hold slack with the lane's views, not the split. The script also counts the lanes' ``scan_in``
-pins as failures, since the false path leaves them no timed setup path; it should note them as it notes pins that
-a mode holds constant, which is not done yet.
+hold repair meets hold slack with the lane's views, not the split. The script also counted the lanes' ``scan_in``
+pins as failures, since the false path leaves them no timed setup path. It now notes them as it notes pins that a
+mode holds constant; run again on this layout it reports 49 misses, every one a budget miss.
 
 Not done
 --------

@@ -146,6 +146,13 @@ foreach instance $instances {
     # The slack property brings the required times at the pin up to date.
     get_property $pin slack_$side
     set path [sta::vertex_worst_slack_path $vertex $side]
+    # Setup from the top's scan_in ports is a false path in func, so the lanes' scan_in pins have no setup part
+    if {($path eq "NULL" || [$path slack] > 1e20) && $view eq "top" && $side eq "max" && [string match scan_in* $name]} {
+      if {$instance eq "u_lane0"} {
+        puts "note: $name has no setup path, since setup from the top's scan_in ports is a false path in func"
+      }
+      continue
+    }
     if {$path eq "NULL" || [$path slack] > 1e20} {
       incr unconstrained
       puts "FAIL: no timed path through [expr {$instance eq "" ? "" : "$instance/"}]$name ([expr {$path eq "NULL" ? "none" : [$path slack]}])"
