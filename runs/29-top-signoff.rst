@@ -33,16 +33,20 @@ The flow's own extraction read +1.4 ps there, so the top's hold target of 3 ps l
 
 ``clocks``: six of the 23 core port registers sit more than 47.2 ps from the mean, the command unit's
 ``command[0]`` 70.8 ps late at SS, and five clock pins of the left-column store's row 15 have 72.8 ps of slew at
-TT. The run 23 tree passed both (25.1 ps, 42.1 ps), so the tree rebuilt in run 28 is the cause. Which leaf
-changed was not traced.
+TT. The run 23 tree passed both (25.1 ps, 42.1 ps), so the tree rebuilt in run 28 is the cause. The leaf buffer of
+``command[0]`` (``clkbuf_leaf_0_clk_regs``) adds 93.1 ps at SS behind a branch buffer that drives 9 loads and
+34.3 fF. Why the tree came out so was not traced.
 
 ``drc``, 2,520 s::
 
    fail rule/V7.M7.EN.1: 71 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (224.72, 53.01)
      in daisy_rdo, (217.81, 148.63) in daisy_rdo, (222.42, 148.63) in daisy_rdo and 68 more
 
-The markers lie near the lanes' east edges, where the denser grid of run 28 connects its M7 straps over the
-lanes to M8. The run 23 layout had none.
+The two markers read from the database are V7 vias at M7 strap ends: pdngen cuts the M7 straps at the lanes'
+grids (at a lane's edge, or 1.1 um beyond it for the straps of the whole die) and still puts a V7 where such an
+end lies under an M8 strap, which is now every 2.5 um. The run 23 layout had none. ``flow/daisy_rdo/pdn.tcl`` now
+extends every such end 11 nm past its cut; on the placed grid that moved 474 ends (the deck ran on 139 of 693
+windows, so 71 is a sample), and the drop estimate stays at 1.46%. No layout has been built with it yet.
 
 Own checks
 ----------

@@ -71,6 +71,58 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# Extend every M7 strap end that stops inside one of its V7 vias
+# pdngen cuts the M7 straps at the lanes' grids and still puts a V7 where such an end lies under an M8 strap, and
+# the deck wants 11 nm of M7 beyond the cut (V7.M7.EN.1, 71 markers in run 29).
+set v7_enclosure [expr {round(0.011 * $dbu)}]
+set extended 0
+foreach net {VDD VSS} {
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M7"} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M7"} {
+        lappend straps $box
+      }
+    }
+  }
+  foreach strap $straps {
+    set low [$strap yMin]
+    set high [$strap yMax]
+    foreach via $vias {
+      if {[$via xMax] < [$strap xMin] || [$via xMin] > [$strap xMax] || [$via yMax] < $low || [$via yMin] > $high} {
+        continue
+      }
+      set definition [$via getTechVia]
+      if {$definition eq "NULL"} {
+        set definition [$via getBlockVia]
+      }
+      set origin_y [lindex [$via getViaXY] 1]
+      foreach cut [$definition getBoxes] {
+        if {[[$cut getTechLayer] getName] ne "V7"} {
+          continue
+        }
+        set low [expr {min($low, $origin_y + [$cut yMin] - $v7_enclosure)}]
+        set high [expr {max($high, $origin_y + [$cut yMax] + $v7_enclosure)}]
+      }
+    }
+    if {$low != [$strap yMin] || $high != [$strap yMax]} {
+      odb::dbSBox_create [$strap getSWire] [$strap getTechLayer] [$strap xMin] $low [$strap xMax] $high STRIPE
+      odb::dbSBox_destroy $strap
+      incr extended
+    }
+  }
+}
+puts "extended $extended M7 strap ends over their V7 vias"
+
 # Check that every M7 strap of the grid lies on a free track
 set off_track 0
 set straps 0
