@@ -70,6 +70,7 @@ set eco_hold_margin 10
 set eco_clock_balance 0
 
 # Hold change with every clock as defined, one corner a session (flow/hold_eco.tcl): hold target at FF in ps, and
-# the setup slack at SS in ps above which an endpoint is not listed
-set eco_hold_target 3
+# the setup slack at SS in ps above which an endpoint is not listed. At 3 ps, sign-off read -1.3 ps where the
+# change's own extraction read +1.4 ps (run 29).
+set eco_hold_target 6
 set eco_setup_guard 150
