@@ -156,3 +156,68 @@ proc repair_hold {args} {
     set_dont_use $cells
   }
 }
+
+# Put a buffer beside each hardened block's output pin whose net has a load over target ps of slew
+# The design's slew limit is tightened to the target while the violators are listed, then set back to the kit's.
+proc buffer_block_outputs {target buffer_cell} {
+  if {[info commands sta_pin] eq ""} {
+    source $::flow_dir/clock_balance.tcl
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    # The database keeps the brackets of flattened names escaped
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    }
+    if {$db_net eq "NULL"} {
+      error "buffer_block_outputs: no database net for [get_full_name $net]"
+    }
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set nets [$db_net getName] [list $net $driver]
+  }
+  set count 0
+  dict for {name entry} $nets {
+    lassign $entry net driver
+    set db_net [$block findNet $name]
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta_pin $iterm]
+      }
+    }
+    # Beside the pin, on the side away from the block's centre
+    set pin_box [$driver getBBox]
+    set block_box [[$driver getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set centre [expr {([$block_box xMin] + [$block_box xMax]) / 2.0 / $dbu}]
+    set x [expr {$x > $centre ? $x + 1.0 : $x - 1.0}]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name block_output_buffer -net_name block_output_net
+    puts "buffered $name beside [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    incr count
+  }
+  return $count
+}

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clock_balance.tcl
+source $flow_dir/clock_leaves.tcl
 load_stage place {SS FF}
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
@@ -33,6 +34,9 @@ if {[info exists cts_cluster_size]} {
 }
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $clock_buffer -root_buf $clock_buffer {*}$cluster_options
+if {[info exists cts_leaf_max_span]} {
+  split_wide_leaves $cts_leaf_max_span
+}
 
 # Find the nets below a net that clock flip-flops, through the tree's buffers only
 proc leaf_nets {net} {
@@ -206,6 +210,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [register_mean_arrival]
 set branches {}
+set port_taps {}
+if {[info exists clock_port_tap_threshold]} {
+  set port_taps [port_register_taps $clock_port_tap_levels $cts_leaf_max_span $register_mean $clock_port_tap_threshold \
+    $clock_port_tap_skip_gates]
+}
+foreach entry $port_taps {
+  lassign $entry inst iterms
+  lappend branches [list [$inst getName]/A [lmap iterm $iterms {sta_pin $iterm}] 0.0]
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[info exists lane_master] && $master eq $lane_master} {

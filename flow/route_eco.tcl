@@ -78,6 +78,13 @@ foreach net [$block getNets] {
 # Slew aims 20% under the limits, setup is repaired to zero on the extracted paths, and hold holds eco_hold_margin.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+# A load behind a hardened block's output pin that stays over the slew target gets a buffer beside that pin
+# repair_design left u_lane2/commit_data[55], a weak lane output on 31.8 fF of routed wire, at 338.5 ps on
+# _13889_/A2 at SS (limit 320 ps) from the route to sign-off (run 29).
+if {[info exists block_output_slew_target]} {
+  set buffered [buffer_block_outputs $block_output_slew_target $block_output_buffer]
+  puts "buffered $buffered block output nets over $block_output_slew_target ps"
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2
 repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps (parasitics of new nets estimated)" [sta::worst_slack -max] [sta::worst_slack -min]]

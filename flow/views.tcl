@@ -28,6 +28,39 @@ file mkdir $view_dir
 set view_name ${level}_[string tolower $corner]
 write_timing_model -library_name $view_name -cell_name $level $view_dir/$view_name.lib
 puts "wrote $view_dir/$view_name.lib from $stage.odb"
+
+# Give each data input of the view a slew limit
+# The model's setup and hold arcs are single values, taken with the SDC's driver at the port, so they hold only for
+# sharp input edges. One top inverter drove a fork bit into all four lanes (69.7 fF) and reached a lane's first
+# delay cell with 548 ps of slew at SS, which made that cell 291 ps slow: flat timing read -80.5 ps where sign-off,
+# on these views, read a pass (run 29). With the limit in the view the top's repair and sign-off both hold it.
+if {[info exists view_input_max_transition]} {
+  set stream [open $view_dir/$view_name.lib]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set out {}
+  set limited 0
+  set pending ""
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{\s*$} $line -> indent name]} {
+      set pending [expr {$name in $view_clock_pins ? "" : $indent}]
+    } elseif {$pending ne "" && [regexp {^\s*direction\s*:\s*input\s*;\s*$} $line]} {
+      lappend out "$pending  max_transition : $view_input_max_transition;"
+      incr limited
+      set pending ""
+    } else {
+      set pending ""
+    }
+  }
+  if {$limited == 0} {
+    error "views: no input pin found in $view_dir/$view_name.lib to give a slew limit"
+  }
+  set stream [open $view_dir/$view_name.lib w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  puts "gave $limited input pins of $view_name a slew limit of $view_input_max_transition ps"
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "wrote $view_dir/$level.lef from $stage.odb"

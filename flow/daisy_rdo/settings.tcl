@@ -49,6 +49,18 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # 60.9 ps of slew at TT (run 16, limit 60 ps).
 set cts_cluster_size 10
 set cts_cluster_diameter 18
+# Largest half perimeter of a leaf's registers in um, above which the leaf is split (flow/clock_leaves.tcl): the
+# tree builder's gated trees ignore the cluster diameter, and a 43 um gated leaf gave 72.8 ps of clock-pin slew at
+# TT and a 40 um main leaf 93 ps of leaf delay at SS (run 29).
+set cts_leaf_max_span 24
+# Port registers whose estimated arrival at SS lies more than this many ps from the registers' mean go on taps of
+# their own, fed this many tree levels above their leaves and delayed to the mean: six command-unit registers were
+# up to 70.8 ps late against the 47.2 ps that the specification allows (run 29).
+set clock_port_tap_threshold 20
+set clock_port_tap_levels 2
+# The AXI registers behind the clock divider's gate are held to their own clock's mean (3.8 ps apart in run 29),
+# not to the core registers', so they keep their tree.
+set clock_port_tap_skip_gates {u_clock_divider.u_gate.u_icg}
 # Clock arrival added to each lane's at the tree's balancing, in ps: the lanes' clock pins came out 19 to 69 ps
 # (43 ps on average) later against the registers' mean once routed than on the placement estimate (run 22)
 set block_clock_allowance 40
@@ -66,6 +78,10 @@ set hold_margin 5
 # Change on the routed database (flow/route_eco.tcl): hold margin in ps, and whether the clock branches are
 # balanced again on the extracted clock. In run 22 that put 2 delay buffers on the SRAM taps (26 ps early as
 # routed), and legalization left both off the site grid, so it stays off.
+# Slew target at SS in ps, and the buffer, for nets behind the lanes' outputs that the route change's repair leaves
+# over it (flow/common.tcl, buffer_block_outputs)
+set block_output_slew_target 256
+set block_output_buffer BUFx4f_ASAP7_75t_R
 set eco_hold_margin 10
 set eco_clock_balance 0
 

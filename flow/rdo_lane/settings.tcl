@@ -1,6 +1,11 @@
 # rdo_lane physical settings
 
 # Views
+# Slew limit on the timing views' data inputs, in ps (flow/views.tcl): the views' setup and hold values are
+# single numbers taken with a BUFx2 at each port, and the lane's first cells behind its ports are delay cells,
+# whose delay grows with the input slew.
+set view_input_max_transition 100
+set view_clock_pins {clk}
 set sram_masters {fakeregfile_128x64}
 set sram_clock_pins {wclk rclk}
 set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
