@@ -23,15 +23,18 @@ run-b-ctx-proof:
 	scripts/run_b_ctx_proof.sh
 
 # Rebuild both levels from synthesis to GDS, then judge them
+# The two sign-off runs and the own checks run side by side on pinned core counts (4 + 8 + 4 of the 15).
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 signoff:
 	$(MAKE) flow
-	$(MAKE) -k signoff-lane signoff-top own-checks
+	$(MAKE) -k -j 3 signoff-lane signoff-top own-checks
 
 signoff-lane:
-	signoff run signoff/rdo_lane.toml
+	signoff run signoff/rdo_lane.toml -j $(SIGNOFF_LANE_JOBS)
 
 signoff-top:
-	signoff run signoff/daisy_rdo.toml
+	signoff run signoff/daisy_rdo.toml -j $(SIGNOFF_TOP_JOBS)
 
 -include flow/flow.mk
 -include flow/signoff.mk
