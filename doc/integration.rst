@@ -58,6 +58,8 @@ The target first checks that the views come from the final databases of one run.
 
 The kit has one set of extraction rules, so the three SPEF files of a level carry the same parasitics and differ only in name. The cell delays of each corner come from the kit's libraries for that corner (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C).
 
+The lane's timing views give each input one setup and one hold value, taken with a BUFx2 at the port, so ``flow/views.tcl`` adds a slew limit of 100 ps to every data input of the lane's Liberty files (the clock pin keeps none). The top's repair meets that limit at every lane pin and sign-off's ``electrical`` check holds it; a design that places the lane elsewhere must keep it too.
+
 Every SRAM in the design has only a typical timing view, which serves every corner with a doubled derate (10% instead of 5%). The lane's Liberty views, the top's Liberty views and every slack of paths into or out of an SRAM are therefore estimates.
 
 The port delays of the source SDCs are set against the register nearest the level's mean clock arrival. The written SDCs resolve that into ``-reference_pin`` on one register clock pin of the hand-off netlist, chosen at SS, so you must read them with that netlist. The lane's functional SDC carries the lane port budgets of ``constraints/lane_budgets.csv``, derived in ``doc/budgets.rst``.

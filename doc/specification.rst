@@ -403,6 +403,8 @@ The top builds one tree from ``clk`` on the south edge to its own flip-flops, th
 
 In the lane, the tree builder keeps its buffers off the SRAM row, so the registers east of it (the fork, commit, neighbor and ``cu_record`` registers) first hung on taps west of the row by 70 um wires and were clocked up to 60.5 ps after the mean (run 11). ``flow/cts.tcl`` now moves the leaf buffers east of the SRAM row onto two taps of their own in that strip, fed from the root buffer's net, and delays the taps by buffers until their registers sit at the mean.
 
+At the top, the tree builder's trees behind the store rows' clock gates ignore the cluster diameter, and some of its main leaves came out wide too: in run 29 a leaf whose registers spread over 40 um added 93 ps at SS behind its branch buffer and left six command-unit port registers up to 70.8 ps after the mean, and a gated leaf over 43 um gave 72.8 ps of clock-pin slew at TT. ``flow/clock_leaves.tcl`` now splits every leaf whose registers span more than 24 um (half perimeter) into parts, each with its own copy of the leaf buffer at its centre, and puts each port register that the placement estimate finds more than 20 ps from the mean on a tap of its own, fed two tree levels above its leaf and delayed to the mean by the same balancing as the gated branches. The AXI registers behind the divider's gate keep their tree, since they are held to their own clock's mean.
+
 Each level's sign-off lets the registers on port paths sit up to 30 ps from that level's mean clock arrival, and the clock-pin slew must stay within 60 ps at the typical corner.
 
 Budgets
@@ -411,6 +413,8 @@ Budgets
 Every top-level path starts and ends at a register, and every path between the levels has a register on each side. One set of lane port budgets serves all four placements. For each path the lane's budget and the top's budget sum to at most 813 ps, and the hold budgets carry the matching clock terms at FF. The budgets come from the planned top-level wire lengths, estimated as rectilinear Steiner minimal trees over the pin plan for the worst of the four lanes. ``doc/budgets.rst`` derives every figure and gives the table. ``scripts/budgets.py`` writes ``constraints/lane_budgets.tcl``, which the lane's functional SDC sources, and ``constraints/lane_budgets.csv`` for the top. ``scripts/check_budgets.py`` fails when a path's two budgets sum above 813 ps or a lane port has no budget.
 
 Flat timing over both levels remains the final judge of every path between the levels.
+
+The lane's timing views give each input one setup and one hold value, taken with a BUFx2 driving the port, and a lane's first cells behind its east ports are delay cells, whose delay grows with the input slew. In run 29 one top inverter drove a fork bit into all four lanes (69.7 fF), the bit reached a lane's first delay cell with 548 ps of slew at SS, and flat timing read -80.5 ps on a path that sign-off passed. The views therefore give every data input a slew limit of 100 ps (``view_input_max_transition`` in ``flow/rdo_lane/settings.tcl``, written by ``flow/views.tcl``), which the top's repair meets and sign-off's ``electrical`` check holds.
 
 Sizes and margins
 -----------------
