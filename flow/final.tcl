@@ -1,7 +1,7 @@
 # Fill, final database and netlist
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage route_hold
+load_stage route_setup
 set block [ord::get_db_block]
 
 # Remove the pin-cutout blockages, which guided the router only and are not drawn

@@ -19,10 +19,12 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
   FLOW_LEVEL=$(1) $(4) openroad -exit -no_init -threads $(FLOW_THREADS) \
   -log $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_DIR)/$(3)
 
-# Hold change on the routed database: setup guard at SS, scan_shift hold at FF, then the change at FF in func
+# Hold change on the routed database: setup guard at SS, scan_shift hold at FF, then the change at FF in func;
+# then the setup change at SS (threshold-voltage swaps, no rerouting)
 hold_eco = $(call run_stage,$(1),hold_eco_ss,hold_eco.tcl,FLOW_CORNER=SS FLOW_MODE=func) && \
   $(call run_stage,$(1),hold_eco_shift,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=scan_shift) && \
-  $(call run_stage,$(1),hold_eco,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=func)
+  $(call run_stage,$(1),hold_eco,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=func) && \
+  $(call run_stage,$(1),setup_eco,setup_eco.tcl)
 
 report_timing = for mode in func scan_shift; do for corner in SS FF; do \
   $(call run_stage,$(1),$(2)_timing_$${mode}_$${corner},timing_report.tcl,FLOW_STAGE=$(2) FLOW_MODE=$$mode FLOW_CORNER=$$corner) || exit 1; \
@@ -99,10 +101,10 @@ lane-route: | $(LANE_BUILD)/cts.odb
 	$(call run_stage,rdo_lane,route_eco,route_eco.tcl)
 	$(call hold_eco,rdo_lane)
 
-$(LANE_BUILD)/route_hold.odb:
+$(LANE_BUILD)/route_setup.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-route
 
-lane-final: | $(LANE_BUILD)/route_hold.odb
+lane-final: | $(LANE_BUILD)/route_setup.odb
 	$(call run_stage,rdo_lane,final,final.tcl)
 	$(call run_stage,rdo_lane,rename_nets,rename_nets.tcl)
 	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)
@@ -168,10 +170,10 @@ top-route: | $(TOP_BUILD)/cts.odb
 	$(call run_stage,daisy_rdo,route_eco,route_eco.tcl)
 	$(call hold_eco,daisy_rdo)
 
-$(TOP_BUILD)/route_hold.odb:
+$(TOP_BUILD)/route_setup.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
 
-top-final: | $(TOP_BUILD)/route_hold.odb
+top-final: | $(TOP_BUILD)/route_setup.odb
 	$(call run_stage,daisy_rdo,final,final.tcl)
 	$(call run_stage,daisy_rdo,rename_nets,rename_nets.tcl)
 	$(call run_stage,daisy_rdo,final_cells,cell_report.tcl,FLOW_STAGE=final)

@@ -90,3 +90,5 @@ set eco_clock_balance 0
 # change's own extraction read +1.4 ps (run 29).
 set eco_hold_target 6
 set eco_setup_guard 150
+# Setup slack at SS in ps that the setup change (flow/setup_eco.tcl) swaps cells to reach
+set eco_setup_target 3

@@ -1,0 +1,87 @@
+# Setup change on the routed database: threshold-voltage swaps on the paths that miss setup at SS
+#
+# The hold change routes every signal net again, and the route change's repair, made with its new nets estimated,
+# can come out short once routed: at the top of run 30 the hold change's extraction read -12.2 ps at SS and
+# -5.0 ps on a second endpoint, and shrinking delay cells left that one short by an estimated 7.0 ps. The kit's
+# LVT, RVT and SLVT cells share one footprint and one set of pins, so this change swaps cells on the failing
+# paths to their SLVT twin without moving or rerouting anything, and the stream then takes the new masters.
+# It runs at SS in func with every clock as sign-off defines it; the final reports give hold at FF afterwards.
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage route_hold SS func
+set_case_analysis 0 [get_ports scan_en]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $build_dir setup_eco_ss.spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+puts [format "extracted at SS in func: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
+
+# The SLVT twin of a cell, or "" where the cell is a delay cell, a register, a clock-tree cell, already SLVT,
+# or has no usable twin (the platform bars the *xp* and *x1p* sizes)
+proc slvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    return ""
+  }
+  if {[string match HB* $master] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] ||
+      [string match {*x1p*} $master] || [string match {*xp*} $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+set target [expr {[info exists eco_setup_target] ? $eco_setup_target : 0.0}]
+set swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  set this_round 0
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![$pin is_driver]} {
+        continue
+      }
+      set db_inst [$block findInst [get_full_name $inst]]
+      if {$db_inst eq "NULL"} {
+        set db_inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $inst]]]
+      }
+      if {$db_inst eq "NULL"} {
+        continue
+      }
+      set twin [slvt_twin $db_inst]
+      if {$twin eq ""} {
+        continue
+      }
+      puts "round $round: [$db_inst getName] [[$db_inst getMaster] getName] -> [$twin getName] on the path to\
+        [get_full_name [get_property $path_end endpoint]] ([format %.1f [get_property $path_end slack]] ps)"
+      $db_inst swapMaster $twin
+      incr this_round
+    }
+  }
+  incr swapped $this_round
+  puts [format "round %d: %d cells swapped, setup WNS %.1f ps" $round $this_round [sta::worst_slack -max]]
+  if {$this_round == 0} {
+    break
+  }
+}
+set left [llength [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 -endpoint_path_count 1]]
+puts [format "setup change: %d cells swapped to SLVT, setup WNS %.1f ps, %d endpoints under %.1f ps" $swapped \
+  [sta::worst_slack -max] $left $target]
+save_stage route_setup
