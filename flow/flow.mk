@@ -24,6 +24,7 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 hold_eco = $(call run_stage,$(1),hold_eco_ss,hold_eco.tcl,FLOW_CORNER=SS FLOW_MODE=func) && \
   $(call run_stage,$(1),hold_eco_shift,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=scan_shift) && \
   $(call run_stage,$(1),hold_eco,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=func) && \
+  $(call run_stage,$(1),setup_eco_extract,setup_eco.tcl,FLOW_STEP=extract) && \
   $(call run_stage,$(1),setup_eco,setup_eco.tcl)
 
 report_timing = for mode in func scan_shift; do for corner in SS FF; do \

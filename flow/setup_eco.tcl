@@ -6,6 +6,10 @@
 # LVT, RVT and SLVT cells share one footprint and one set of pins, so this change swaps cells on the failing
 # paths to their SLVT twin without moving or rerouting anything, and the stream then takes the new masters.
 # It runs at SS in func with every clock as sign-off defines it; the final reports give hold at FF afterwards.
+#
+# Extraction rewrites the database's wires: saved after it, the top of run 30 lost the router's patches (30,573
+# rectangles in the DEF before, 522 after) and sign-off read 9,771 Min_Area markers on M2. So the extraction runs
+# in a session of its own (FLOW_STEP=extract) that saves nothing, and the change reads its SPEF.
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
@@ -14,12 +18,18 @@ set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file join $build_dir setup_eco_ss.spef]
-write_spef $spef
+if {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  puts "wrote $spef; the database is not saved"
+  exit
+}
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route_hold.odb]} {
+  error "setup_eco: $spef is missing or older than route_hold.odb, run the extract step first"
+}
 read_spef $spef
-file delete $spef
 puts [format "extracted at SS in func: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] \
   [sta::worst_slack -min]]
 
@@ -85,3 +95,4 @@ set left [llength [find_timing_paths -path_delay max -slack_max $target -group_p
 puts [format "setup change: %d cells swapped to SLVT, setup WNS %.1f ps, %d endpoints under %.1f ps" $swapped \
   [sta::worst_slack -max] $left $target]
 save_stage route_setup
+file delete $spef
