@@ -96,7 +96,9 @@ proc split_wide_leaves {max_span} {
     lassign [pins_centroid [lindex $groups 0]] x y
     $leaf setLocation $x $y
     foreach group [lrange $groups 1 end] {
-      add_clock_buffer [$leaf getMaster] $input_net $group clock_split_$added
+      # The copy keeps the leaf's name as a prefix, so that steps which pick leaves by name (the lane's east taps)
+      # take it too.
+      add_clock_buffer [$leaf getMaster] $input_net $group [$leaf getName]_split_$added
       incr added
     }
     incr split

@@ -57,6 +57,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 # limit 60 ps); 10 and 18 um keep every leaf's load and wire below that.
 set cts_cluster_size 10
 set cts_cluster_diameter 18
+# Largest half perimeter of a leaf's registers in um, above which the leaf is split (flow/clock_leaves.tcl): the
+# lane rebuilt from a clean checkout at the commit of run 30 read 61.8 ps of clock-pin slew at TT on one pin.
+set cts_leaf_max_span 20
 # Clock taps of their own for the leaves east of the SRAM row
 set east_clock_taps 2
 
@@ -74,6 +77,7 @@ set eco_hold_margin 10
 
 # Hold change with every clock as defined, one corner a session (flow/hold_eco.tcl): hold target at FF in ps, kept
 # above zero because hold inside the lane reads 4 to 6 ps worse in flat timing than alone, and the setup slack at SS
-# in ps above which an endpoint is not listed
-set eco_hold_target 6
+# in ps above which an endpoint is not listed. At 6 ps, the lane rebuilt from a clean checkout at the commit of
+# run 30 read +4.2 ps in the flow's final report and -1.8 ps at sign-off (commit_addr[4] at FF).
+set eco_hold_target 10
 set eco_setup_guard 150
