@@ -11,7 +11,10 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
-load_stage route $corner $mode
+# With eco_slew_margin set, the SS session repairs slew on the extracted route and saves route_slew.odb, which the
+# other sessions read instead of route.odb.
+set slew_repair [expr {[info exists eco_slew_margin]}]
+load_stage [expr {$slew_repair && $corner ne "SS" ? "route_slew" : "route"}] $corner $mode
 set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
@@ -29,6 +32,75 @@ read_spef $spef
 file delete $spef
 puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] \
   [sta::worst_slack -min]]
+
+# Repair slew at SS on the extracted route, place the changed cells and save route_slew.odb with the touched nets'
+# wires removed; the FF session's routing puts them back
+# The route change's repair_design works on estimates for the nets that it creates, and on the top of run 30 its
+# buffers in front of lane pins reached up to 150 ps against the lanes' 100 ps once routed, beside three logic
+# nets up to 447 ps (limit 320 ps): 40 pins over at SS in all, sign-off's electrical check among its failures.
+proc repair_routed_slew {} {
+  global block eco_slew_margin block_output_slew_target block_output_buffer
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set net_pins {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set net_pins [$net getName] [lsort $pins]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin 20
+  if {[info exists block_output_slew_target]} {
+    buffer_block_outputs $block_output_slew_target $block_output_buffer
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "slew repair: [llength $changed] cells added or resized"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  fix_row_orientation
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [lsort $pins]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "slew repair: $touched nets changed their pins and lost their wires until the FF session routes them"
+  save_stage route_slew
+}
 
 # Setup slack at SS of every endpoint that a delay cell could break
 set guard_file $build_dir/hold_eco_setup_ss.txt
@@ -61,6 +133,9 @@ if {$corner eq "SS"} {
     puts "setup miss [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] ps, delay cells: $cells"
   }
   close $stream
+  if {$slew_repair} {
+    repair_routed_slew
+  }
   exit
 }
 # Hold slack at FF in scan_shift of every endpoint under the target

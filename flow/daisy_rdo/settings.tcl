@@ -78,6 +78,8 @@ set hold_margin 5
 # Change on the routed database (flow/route_eco.tcl): hold margin in ps, and whether the clock branches are
 # balanced again on the extracted clock. In run 22 that put 2 delay buffers on the SRAM taps (26 ps early as
 # routed), and legalization left both off the site grid, so it stays off.
+# Slew margin in percent of the hold change's slew repair at SS on the extracted route (flow/hold_eco.tcl)
+set eco_slew_margin 30
 # Slew target at SS in ps, and the buffer, for nets behind the lanes' outputs that the route change's repair leaves
 # over it (flow/common.tcl, buffer_block_outputs)
 set block_output_slew_target 256
