@@ -82,13 +82,24 @@ blend("top-level cells", cells * (1 - inside), "#d5d2cb")
 blend("block cells", cells * inside, "#eed9c4")
 
 # Paint the routing
-# Wires are much narrower than a pixel, so their coverage is boosted to keep single wires visible.
-paint("M4", flat(40, 0), "#2f6fd6", 0.6, 3.0)
-paint("M5", flat(50, 0), "#e0702a", 0.6, 3.0)
-paint("M6", flat(60, 0), "#1f9c5b", 0.6, 3.0)
-paint("M7", flat(70, 0), "#8d44ad", 0.7, 3.0)
-paint("M8", flat(80, 0), "#e8c547", 0.25)
-paint("M9", flat(90, 0), "#c9a227", 0.25)
+# Wires are much narrower than a pixel, so their coverage is boosted to keep single wires visible. The power
+# straps (wider than a signal wire on M5 and M6, and on M7 the straps that run more than strap_length um) would
+# cover the picture in a regular mesh, so they are left out; M8 and M9 carry power only and are drawn faintly.
+signal_width = float(globals().get("signal_width", 0.05))
+strap_length = float(globals().get("strap_length", 40.0))
+
+
+def signal_wires(region):
+    narrow = region.with_bbox_min(0, int(signal_width / layout.dbu), False)
+    return narrow.with_bbox_max(0, int(strap_length / layout.dbu), False)
+
+
+paint("M4 signal wires", signal_wires(flat(40, 0)), "#2f6fd6", 0.6, 3.0)
+paint("M5 signal wires", signal_wires(flat(50, 0)), "#e0702a", 0.6, 3.0)
+paint("M6 signal wires", signal_wires(flat(60, 0)), "#1f9c5b", 0.6, 3.0)
+paint("M7 signal wires", signal_wires(flat(70, 0)), "#8d44ad", 0.8, 3.0)
+paint("M8 straps", flat(80, 0), "#e8c547", 0.08)
+paint("M9 straps", flat(90, 0), "#c9a227", 0.12)
 
 # Paint the macros and outlines
 # Macros go over the routing at 80% so that wires crossing them stay faintly visible.

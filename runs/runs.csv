@@ -11,7 +11,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07,2026-12-24,daisy_rdo,cts,7.5,0.0,-14.6,,,2768.5,17972,after the fix; 3036 hold buffers; single-corner reports (hold at FF on AXI inputs)
 08,2026-12-24,rdo_lane,groute,10.2,0.0,-0.3,3794,,,,legalization after repair at global route moved 16800 um of cells; lane routed from the tree stage instead
 09,2026-12-24,daisy_rdo,groute,,,,,,,,DRT-0073 no access point for u_lane0/clk in pin access; top not routed
-10,2026-12-24,rdo_lane,groute,-5.0,-13.7,-36.6,0,,3936.0,27236,routed from cts.odb without repair; single-corner reports (setup SS, hold FF)
+10,2026-12-24,rdo_lane,groute,-5.0,-13.7,-36.6,0,,3936.0,27236,"routed from cts.odb without repair; single-corner reports (setup SS, hold FF)"
 10,2026-12-24,rdo_lane,final,-3.6,-3.6,-28.6,0,0,3936.0,27236,detailed route 0 violations in 25 min on 7 threads; antennas 0; extracted; hold TNS -614.7 ps at FF
 11,2026-12-24,rdo_lane,signoff,-3.6,-3.6,-28.6,0,0,3936.0,27236,whole signoff run: 21 passed; failed gatesim rtl structure slack clocks electrical record; ir 0.486%
 12,2026-12-24,rdo_lane,signoff,30.0,0.0,0.6,0,0,3928.8,26874,frozen RTL; clk mid east edge; east clock taps; repair after global route; 17 passed; failed grid lvs routing ir (14 hold buffers in flipped rows) electrical (46 slew pins) rtl (array widening in synthesis); commit 39aef7a
@@ -38,3 +38,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 27,2026-12-25,rdo_lane,signoff,18.1,0.0,5.1,0,0,3993.4,25727,SIGNOFF PASS: hold change on the routed database put 2 delay cells (scan input of rate_value[22] and one port register) and rerouted; 27 checks pass
 28,2026-12-25,daisy_rdo,final,5.9,0.0,1.4,0,0,2698.8,16455,top rebuilt from synthesis on the run 27 lane: M8 every 2.5 um M9 every 10 um M7 over the lanes; scan_in setup false path; hold change (57 output delay cells and one HB4 made HB1); hold is the scan_shift figure at FF (func +4.6)
 29,2026-12-25,daisy_rdo,signoff,5.9,0.0,-1.3,0,71,2698.8,16455,SIGNOFF FAIL: 24 passed (ir levels lvs equiv rtl among them); crossings (scan_in entry added after) slack (hold -1.3 ps scan_shift FF) clocks (port skew 70.8 ps) electrical (one pin 340 ps) drc (71 V7.M7.EN.1); flat timing and lane budgets fail
+30,2026-12-25,daisy_rdo,signoff,9.5,0.0,0.5,0,0,2792.0,17286,SIGNOFF FAIL 28 passed; electrical only (36 pins over at SS: 30 lane data pins up to 146 ps against 100 ps and 3 logic nets up to 441 ps); clocks pass (port skew 23.5 ps; clock slew 36.9 ps) after leaf split and port taps; drc pass; setup change swapped 15 cells to SLVT; hold is scan_shift FF (func +7.9)
+30,2026-12-25,rdo_lane,signoff,6.1,0.0,-1.8,0,0,3998.4,25772,lane rebuilt from a clean clone at 6e05ae3 (not run 27's database): SIGNOFF FAIL 26 passed; slack (hold -1.8 ps FF commit_addr[4]) and clocks (61.8 ps clock-pin slew at TT on one pin)
