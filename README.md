@@ -4,7 +4,7 @@ daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical la
 
 ![daisy_rdo layout](runs/daisy_rdo_small.png)
 
-The top `daisy_rdo` as routed in run 28 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, M4 to M7 in blue, orange, green and purple; the fine mesh over everything is the M7 and M8 power grid. `runs/rdo_lane.png` is the lane of run 27.
+The top `daisy_rdo` as routed in run 30 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 27.
 
 ## Status
 
@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 
 The lane is signed off: its whole `signoff` run (run 27) gives **SIGNOFF PASS** with 27 checks passing, after a scripted hold change on the routed database put two delay cells in (`flow/hold_eco.tcl`). Its utilization (59.1%) stays outside the floorplan check's band.
 
-The top was rebuilt in run 28 on the lane of run 27, with a denser power grid (the lanes' current had raised the static drop to 10.1% in run 26), a proved setup false path from the `scan_in` ports in `func`, and the hold change. Its first whole `signoff` run (run 29) is **SIGNOFF FAIL**: 24 checks pass, among them `ir`, `lvs`, `equiv`, `rtl`, `levels` and `macros`. `crossings` (the `scan_in` entry was added after the run and passes alone), `slack` (1.3 ps of hold in `scan_shift`), `clocks` (port register skew 70.8 ps, clock-pin slew 72.8 ps), `electrical` (one pin at 340 ps) and `drc` (71 V7 enclosure markers from the new grid) fail. Flat timing and the lane budget check fail too. Every open item stands in `signoff/pending` with its figure, and no release has been made.
+The top was rebuilt in run 30 on the lane of run 27, with split clock leaves and taps for the port registers off the mean, a 100 ps slew limit on the lane views' data inputs, and a setup change by threshold-voltage swaps after the hold change. Its `signoff` run is **SIGNOFF FAIL** with 28 checks passing: `slack` (setup +9.5 ps at SS, hold +0.5 ps at FF), `clocks` (port skew 23.5 ps, clock-pin slew 36.9 ps), `drc`, `lvs`, `ir` and `levels` among them. Only `electrical` fails, on 36 pins over the slew limit at SS. Flat timing (setup -19.8 ps at SS, hold -11 to -22 ps), the lane budget check and the floorplan check (lane utilization) fail too. A lane rebuilt from a clean checkout failed hold by 1.8 ps and one clock-pin slew (run 30), so no clean `make signoff` has passed yet. Every open item stands in `signoff/pending` with its figure, and no release has been made.
 
 ## Targets and results
 
@@ -28,25 +28,25 @@ The top was rebuilt in run 28 on the lane of run 27, with a denser power grid (t
 | Lane utilization | 54% | 54% as floorplanned, 59.1% routed (59.8% in run 17) | run 27, `scripts/check_floorplan.tcl` |
 | Lane power | | 49.5 mW at the bench workload (35.3 mW of it SRAM) | run 27 |
 | Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks; figures in `runs/signoff.csv` | run 27, commit 48e7408 |
-| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +5.9 ps at SS; hold -1.3 ps at FF in `scan_shift` (3 endpoints), met in `func` | run 29 |
-| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 70.8 ps (6 of 23 over), 72.8 ps on 5 pins (25.1 and 42.1 ps in run 26) | run 29 |
-| Top slew and capacitance | within Liberty's limits | one pin at 340.5 ps against 320 ps | run 29 |
-| Top DRC and LVS | none beyond a stock block's | 71 V7.M7.EN.1 markers; LVS clean | run 29 |
-| Top whole `signoff` run | SIGNOFF PASS | FAIL: 24 checks pass; crossings, drc, slack, clocks, electrical fail | run 29, commit 426d915 |
-| Top hold buffers after the tree | as few as the chains allow | 30 (525 in run 23, 3,623 in run 14) | run 28 |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +9.5 ps at SS; hold +0.5 ps at FF in `scan_shift`, +7.9 ps in `func` | run 30 |
+| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 23.5 ps, 36.9 ps (70.8 and 72.8 ps in run 29) | run 30 |
+| Top slew and capacitance | within Liberty's limits | 36 pins over at SS: 30 lane data pins up to 146 ps against 100 ps, 3 logic nets up to 441.4 ps against 320 ps | run 30 |
+| Top DRC and LVS | none beyond a stock block's | DRC clean, LVS clean | run 30 |
+| Top whole `signoff` run | SIGNOFF PASS | FAIL: 28 checks pass; electrical fails | run 30, commit d6e209a |
+| Top hold buffers after the tree, delay cells final | as few as the chains allow | 476 after the tree (30 in run 28, not traced), 836 delay cells final (1,101 in run 28) | run 30 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
 | All cells | about 109,000 | 108,092 at synthesis | runs 13 and 14 |
 | Die area | ≤ 64,652 um2 | 321.84 x 200.88 um (64,651 um2) | floorplan |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
-| SLVT share per level | ≤ 25% | lane 5.7%, top 8.4% routed | runs 27 and 28 |
+| SLVT share per level | ≤ 25% | lane 5.7%, top 8.8% routed | runs 27 and 30 |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
-| Lane budgets in all four places, routed | every part within its budget | setup over only at `lane_idle` (652.2 against 643 ps) and `cu_record` (548.0 against 473 ps); the top's hold parts short of its share on most groups | run 29 |
-| Scan shift through every chain | no error | 8 chains of 2,914 flip-flops and the lane's 2, no error | run 29, `scripts/signoff/scan_shift_sim.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane passes; top passes (10.1% on the old grid in run 26) | runs 27 and 29 |
-| Flat setup and hold, both corners and modes | ≥ 0 | func setup -80.5 ps at SS, hold -30.9 ps at SS and -13.5 ps at FF, in the AXI slave | run 29, `make -f flow/signoff.mk flat-timing` |
-| Reserved M7 tracks | none used by the top | no M7 shape on a reserved track | run 29, `make -f flow/signoff.mk reserved-m7` |
+| Lane budgets in all four places, routed | every part within its budget | 56 misses: fork setup part 419.6 ps against 403 ps; the top's hold parts short of its share on most groups | run 30 |
+| Scan shift through every chain | no error | 8 top chains and the lane's 2, no error | run 30, `scripts/signoff/scan_shift_sim.py` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.468%; top 1.447% VDD, 1.224% VSS | runs 27 and 30 |
+| Flat setup and hold, both corners and modes | ≥ 0 | func setup -19.8 ps at SS (-80.5 in run 29), hold -11.3 ps at SS, -11.2 ps at FF; scan_shift hold -22.4 ps at SS | run 30, `make -f flow/signoff.mk flat-timing` |
+| Reserved M7 tracks | none used by the top | no M7 shape on a reserved track | run 30, `make -f flow/signoff.mk reserved-m7` |
 
 ## Using the repository
 
