@@ -231,6 +231,20 @@ proc port_register_taps {levels max_span register_mean threshold {skip_gates {}}
   return $taps
 }
 
+# The timer's object for a database name
+# The database keeps the brackets of flattened names escaped, as the timer does, so the name is tried as it is
+# first; escaping it again matched nothing, and run 30 kept a gated leaf buffer without loads.
+proc timer_object {command name} {
+  set found [$command -quiet $name]
+  if {$found eq ""} {
+    set found [$command -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$found eq ""} {
+    error "timer_object: $command finds no $name"
+  }
+  return $found
+}
+
 # Remove tree buffers left without loads, up the tree, starting from the given nets
 # The nets go by name, since a parent net can lose its last load and go in the same round as its child, and the
 # timer deletes the cells so that it keeps no pin of them (odb alone left one to crash repair_design).
@@ -263,14 +277,17 @@ proc remove_unloaded_tree_buffers {net_names} {
         continue
       }
       foreach dummy $dummies {
-        delete_instance [get_cells [string map {[ \\[ ] \\]} [[$dummy getInst] getName]]]
+        delete_instance [timer_object get_cells [[$dummy getInst] getName]]
       }
       set driver [$driver_term getInst]
       set driver_name [$driver getName]
       lappend next [[[$driver findITerm A] getNet] getName]
+      delete_instance [timer_object get_cells $driver_name]
+      delete_net [timer_object get_nets $name]
+      if {[$block findInst $driver_name] ne "NULL"} {
+        error "remove_unloaded_tree_buffers: $driver_name is still in the database"
+      }
       puts "removed $driver_name, left without loads"
-      delete_instance [get_cells [string map {[ \\[ ] \\]} $driver_name]]
-      delete_net [get_nets [string map {[ \\[ ] \\]} $name]]
     }
     set parents [lsort -unique $next]
   }
