@@ -48,7 +48,9 @@ proc is_tree_buffer {inst} {
 proc add_clock_buffer {master input_net iterms name} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # A net named like a cell reads back from SPEF as that cell's pins (STA-1652): the lane's hold change lost the
+  # parasitics of its split leaves so, until rename_nets renamed them at the end.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
