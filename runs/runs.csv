@@ -40,3 +40,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 29,2026-12-25,daisy_rdo,signoff,5.9,0.0,-1.3,0,71,2698.8,16455,SIGNOFF FAIL: 24 passed (ir levels lvs equiv rtl among them); crossings (scan_in entry added after) slack (hold -1.3 ps scan_shift FF) clocks (port skew 70.8 ps) electrical (one pin 340 ps) drc (71 V7.M7.EN.1); flat timing and lane budgets fail
 30,2026-12-25,daisy_rdo,signoff,9.5,0.0,0.5,0,0,2792.0,17286,SIGNOFF FAIL 28 passed; electrical only (36 pins over at SS: 30 lane data pins up to 146 ps against 100 ps and 3 logic nets up to 441 ps); clocks pass (port skew 23.5 ps; clock slew 36.9 ps) after leaf split and port taps; drc pass; setup change swapped 15 cells to SLVT; hold is scan_shift FF (func +7.9)
 30,2026-12-25,rdo_lane,signoff,6.1,0.0,-1.8,0,0,3998.4,25772,lane rebuilt from a clean clone at 6e05ae3 (not run 27's database): SIGNOFF FAIL 26 passed; slack (hold -1.8 ps FF commit_addr[4]) and clocks (61.8 ps clock-pin slew at TT on one pin)
+31,2026-12-25,daisy_rdo,signoff,3.1,0.0,2.4,0,0,2808.1,17482,SIGNOFF FAIL 27 passed; routing (1 M6 spacing marker at u_lane2 left by the hold change's reroute); electrical open with 2 pins (324.6 ps; 101.3 ps at a lane pin) after the hold change's slew repair at SS (36 in run 30); clocks drc lvs slack pass

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 
 The lane is signed off: its whole `signoff` run (run 27) gives **SIGNOFF PASS** with 27 checks passing, after a scripted hold change on the routed database put two delay cells in (`flow/hold_eco.tcl`). Its utilization (59.1%) stays outside the floorplan check's band.
 
-The top was rebuilt in run 30 on the lane of run 27, with split clock leaves and taps for the port registers off the mean, a 100 ps slew limit on the lane views' data inputs, and a setup change by threshold-voltage swaps after the hold change. Its `signoff` run is **SIGNOFF FAIL** with 28 checks passing: `slack` (setup +9.5 ps at SS, hold +0.5 ps at FF), `clocks` (port skew 23.5 ps, clock-pin slew 36.9 ps), `drc`, `lvs`, `ir` and `levels` among them. Only `electrical` fails, on 36 pins over the slew limit at SS. Flat timing (setup -19.8 ps at SS, hold -11 to -22 ps), the lane budget check and the floorplan check (lane utilization) fail too. A lane rebuilt from a clean checkout failed hold by 1.8 ps and one clock-pin slew (run 30), so no clean `make signoff` has passed yet. Every open item stands in `signoff/pending` with its figure, and no release has been made.
+The top was rebuilt in run 30 on the lane of run 27, with split clock leaves and taps for the port registers off the mean, a 100 ps slew limit on the lane views' data inputs, and a setup change by threshold-voltage swaps after the hold change. Its `signoff` run is **SIGNOFF FAIL** with 28 checks passing and only `electrical` failing (36 pins over the slew limit at SS). Run 31 added a slew repair at SS to the hold change: 27 checks pass, among them `slack` (setup +3.1 ps at SS, hold +2.4 ps at FF), `clocks` (port skew 19.7 ps, clock-pin slew 36.7 ps), `drc`, `lvs` and `ir`; `electrical` is down to 2 pins and stands open, and `routing` fails on one M6 spacing marker that the final reroute left. Flat timing (setup -19.8 ps at SS, hold -11 to -22 ps, run 30), the lane budget check and the floorplan check (lane utilization) fail too. A lane rebuilt from a clean checkout failed hold by 1.8 ps and one clock-pin slew (run 30), so no clean `make signoff` has passed yet. Every open item stands in `signoff/pending` with its figure, and no release has been made.
 
 ## Targets and results
 
@@ -28,11 +28,11 @@ The top was rebuilt in run 30 on the lane of run 27, with split clock leaves and
 | Lane utilization | 54% | 54% as floorplanned, 59.1% routed (59.8% in run 17) | run 27, `scripts/check_floorplan.tcl` |
 | Lane power | | 49.5 mW at the bench workload (35.3 mW of it SRAM) | run 27 |
 | Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks; figures in `runs/signoff.csv` | run 27, commit 48e7408 |
-| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +9.5 ps at SS; hold +0.5 ps at FF in `scan_shift`, +7.9 ps in `func` | run 30 |
-| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 23.5 ps, 36.9 ps (70.8 and 72.8 ps in run 29) | run 30 |
-| Top slew and capacitance | within Liberty's limits | 36 pins over at SS: 30 lane data pins up to 146 ps against 100 ps, 3 logic nets up to 441.4 ps against 320 ps | run 30 |
-| Top DRC and LVS | none beyond a stock block's | DRC clean, LVS clean | run 30 |
-| Top whole `signoff` run | SIGNOFF PASS | FAIL: 28 checks pass; electrical fails | run 30, commit d6e209a |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +3.1 ps at SS, hold +2.4 ps at FF (+9.5 and +0.5 ps in run 30) | run 31 |
+| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 19.7 ps, 36.7 ps (70.8 and 72.8 ps in run 29) | run 31 |
+| Top slew and capacitance | within Liberty's limits | 2 pins over at SS: 324.6 ps against 320 ps, 101.3 ps against 100 ps at a lane pin (36 in run 30) | run 31 |
+| Top DRC and LVS | none beyond a stock block's | DRC clean, LVS clean; `routing` finds 1 M6 spacing marker at `u_lane2` | run 31 |
+| Top whole `signoff` run | SIGNOFF PASS | FAIL: 27 checks pass; routing fails, electrical open (run 30: 28 pass, electrical fails) | run 31, commit f5c944c |
 | Top hold buffers after the tree, delay cells final | as few as the chains allow | 476 after the tree (30 in run 28, not traced), 836 delay cells final (1,101 in run 28) | run 30 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload` |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
