@@ -94,5 +94,79 @@ for {set round 0} {$round < 4} {incr round} {
 set left [llength [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 -endpoint_path_count 1]]
 puts [format "setup change: %d cells swapped to SLVT, setup WNS %.1f ps, %d endpoints under %.1f ps" $swapped \
   [sta::worst_slack -max] $left $target]
+
+# Slew at SS on the final route
+# The hold change routes every net again after its slew repair, and at the top of run 31 that left two pins over
+# their limits at SS: place3357/A at 324.6 ps against 320 (driven by an INVx2 in RVT) and a lane pin at 101.3 ps
+# against the view's 100. Each pin within eco_slew_check_margin percent of its limit has its net's driver swapped
+# to the SLVT twin, which drives harder from the same footprint and pins, so nothing moves. An extraction of that
+# route read place3357/A at 324.6 ps, as sign-off did. A pin whose driver has no twin is printed and left to sign-off.
+proc slew_pins_near_limit {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 2000 -digits 2
+  set report [sta::redirect_string_end]
+  set near {}
+  set parsed 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*(\((VIOLATED|MET)\))?\s*$} $line -> name limit \
+           slew slack]} {
+      incr parsed
+      if {$slack < $limit * $margin / 100.0} {
+        lappend near [list $name $limit $slew $slack]
+      }
+    }
+  }
+  if {$parsed == 0} {
+    error "setup_eco: no line of the slew report was read:\n$report"
+  }
+  if {[llength $near] == $parsed} {
+    puts "setup_eco: all $parsed pins listed are within the margin; more may be"
+  }
+  return $near
+}
+
+set margin [expr {[info exists eco_slew_check_margin] ? $eco_slew_check_margin : 2.0}]
+set slew_swapped 0
+for {set round 0} {$round < 2} {incr round} {
+  set this_round 0
+  foreach entry [slew_pins_near_limit $margin] {
+    lassign $entry name limit slew slack
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      puts "slew: $name ($slew ps against $limit ps) has no net here; left to sign-off"
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    }
+    set driver [expr {$db_net eq "NULL" ? "NULL" : [$db_net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      puts "slew: $name ($slew ps against $limit ps) has no driving cell; left to sign-off"
+      continue
+    }
+    set db_inst [$driver getInst]
+    set twin [slvt_twin $db_inst]
+    if {$twin eq ""} {
+      puts "slew: $name ($slew ps against $limit ps): driver [$db_inst getName] [[$db_inst getMaster] getName] has no\
+        SLVT twin; left to sign-off"
+      continue
+    }
+    puts "slew: $name ($slew ps against $limit ps): driver [$db_inst getName] [[$db_inst getMaster] getName] ->\
+      [$twin getName]"
+    $db_inst swapMaster $twin
+    incr this_round
+  }
+  incr slew_swapped $this_round
+  if {$this_round == 0} {
+    break
+  }
+}
+set near [slew_pins_near_limit $margin]
+puts [format "slew change: %d drivers swapped to SLVT, %d pins left within %.1f%% of their limits at SS, setup WNS %.1f ps" \
+  $slew_swapped [llength $near] $margin [sta::worst_slack -max]]
+foreach entry $near {
+  puts "slew left: $entry"
+}
 save_stage route_setup
 file delete $spef
