@@ -399,7 +399,7 @@ As built, M8 repeats every 2.5 um and M9 every 10 um, and M7 straps stand every 
 Clock
 -----
 
-The top builds one tree from ``clk`` on the south edge to its own flip-flops, the clock pins of its four SRAMs, the divider's clock gate and the four lane ``clk`` pins. The SRAM clock pins hang on the register tree, not on a separate macro tree. The lane builds its own tree from its ``clk`` pin, and its timing view gives the insertion delay of that tree. The top balances each lane ``clk`` pin earlier than its own registers by that insertion delay, so that the lane registers and the top registers share one mean clock arrival. The AXI domain hangs behind the divider's clock gate, whose output is balanced to the same mean at the AXI registers.
+The top builds one tree from ``clk`` on the south edge to its own flip-flops, the clock pins of its four SRAMs, the divider's clock gate and the four lane ``clk`` pins. The SRAM clock pins hang on the register tree, not on a separate macro tree. The lane builds its own tree from its ``clk`` pin, and the flow writes the mean insertion delay of that tree at SS beside its timing views (``rdo_lane_ss.insertion``). The top balances each lane ``clk`` pin earlier than its own registers by that mean, so that the lane registers and the top registers share one mean clock arrival. The view's ``max_clock_tree_path`` gives the latest lane register, not the mean: balanced to it plus a 40 ps allowance, the tops up to run 31 clocked the lanes' registers 99.5 ps (SS) and 39.3 ps (FF) before their own on average, which flat timing showed and sign-off on the views could not. The AXI domain hangs behind the divider's clock gate, whose output is balanced to the same mean at the AXI registers.
 
 In the lane, the tree builder keeps its buffers off the SRAM row, so the registers east of it (the fork, commit, neighbor and ``cu_record`` registers) first hung on taps west of the row by 70 um wires and were clocked up to 60.5 ps after the mean (run 11). ``flow/cts.tcl`` now moves the leaf buffers east of the SRAM row onto two taps of their own in that strip, fed from the root buffer's net, and delays the taps by buffers until their registers sit at the mean.
 

@@ -63,12 +63,18 @@ proc register_mean_arrival {} {
   return [expr {$total / $count * 1e12}]
 }
 
-# Read the slow-corner insertion delay of a hardened block from its timing view, in ps
+# Read a hardened block's mean register insertion at SS, in ps, written beside its timing view
 proc block_insertion_delay {lib_file} {
-  set stream [open $lib_file]
+  set file [file rootname $lib_file].insertion
+  if {![file exists $file]} {
+    error "block_insertion_delay: $file is missing; write the block's views again"
+  }
+  set stream [open $file]
   set text [read $stream]
   close $stream
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay
+  if {![regexp {register_mean_insertion_ps ([0-9.]+)} $text -> delay]} {
+    error "block_insertion_delay: no mean insertion in $file"
+  }
   return $delay
 }
 

@@ -61,6 +61,27 @@ if {[info exists view_input_max_transition]} {
   close $stream
   puts "gave $limited input pins of $view_name a slew limit of $view_input_max_transition ps"
 }
+# Write the registers' mean clock insertion at SS for the top's tree
+# The view's max_clock_tree_path is the latest register, 312 ps against a mean of 245 ps in the lane of run 27, and
+# a top balanced to it clocked the lanes' registers 99 ps before its own on average (flat timing, run 31).
+if {$corner eq "SS" && $::clock_tree_built} {
+  set total 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set total [expr {$total + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "views: no register clock pin found for the mean insertion"
+  }
+  set mean [expr {$total / $count * 1e12}]
+  set stream [open $view_dir/$view_name.insertion w]
+  puts $stream [format "register_mean_insertion_ps %.1f registers %d" $mean $count]
+  close $stream
+  puts [format "wrote %s: register mean insertion %.1f ps over %d clock pins" $view_dir/$view_name.insertion $mean $count]
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "wrote $view_dir/$level.lef from $stage.odb"

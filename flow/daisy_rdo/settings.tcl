@@ -61,9 +61,11 @@ set clock_port_tap_levels 2
 # The AXI registers behind the clock divider's gate are held to their own clock's mean (3.8 ps apart in run 29),
 # not to the core registers', so they keep their tree.
 set clock_port_tap_skip_gates {u_clock_divider.u_gate.u_icg}
-# Clock arrival added to each lane's at the tree's balancing, in ps: the lanes' clock pins came out 19 to 69 ps
-# (43 ps on average) later against the registers' mean once routed than on the placement estimate (run 22)
-set block_clock_allowance 40
+# Clock arrival added to each lane's at the tree's balancing, in ps. The lanes are balanced on their registers'
+# mean insertion (written with the views). At the tree of run 30 the placement estimate put the lanes' registers
+# 83 to 104 ps before the top's mean, and routed they sat 99.5 ps before it on average (flat timing, run 31), so
+# the estimate needs no allowance. The 40 ps of run 22 stood in for the wire to a lane pin on an older tree.
+set block_clock_allowance 0
 # An SRAM clock pin farther than this from every leaf, in um, gets a tap of its own
 set sram_tap_distance 20
 
