@@ -39,6 +39,10 @@ The target first checks that the views come from the final databases of one run.
      - ``lane-views``: ``write_timing_model`` on the lane's ``final.odb`` with its extracted SPEF and propagated clock
      - SS, TT, FF, mode ``func``
      - ``slack`` and ``clocks`` of the top's ``signoff`` run, which time the lanes through these views, and ``flat-timing``, which times the same paths on the lane netlist instead
+   * - ``rdo_lane_ss.insertion``, ``daisy_rdo_ss.insertion``
+     - ``lane-views`` and ``views``: the mean clock arrival at the level's registers at SS, from the clock pin, in the same session as the SS Liberty file
+     - SS, mode ``func``
+     - the lane's is what the top's tree balances each lane ``clk`` pin on (``flow/cts.tcl``); ``flat-timing`` shows whether both levels then share one mean
    * - ``daisy_rdo.lef``, ``daisy_rdo_ss.lib``, ``daisy_rdo_tt.lib``, ``daisy_rdo_ff.lib``
      - ``views``: ``flow/views.tcl`` on the top's ``final.odb``, with the lane views of the same corner
      - SS, TT, FF, mode ``func``

@@ -216,7 +216,7 @@ views: | $(LANE_BUILD)/views/rdo_lane.lef $(TOP_BUILD)/final.odb
 	  built=$(FLOW_BUILD)/$$level && target=$(HANDOFF)/$$level && mkdir -p $$target && \
 	  cp $$built/final.gds $$target/$$level.gds && \
 	  cp $$built/final.v $$target/$$level.v && \
-	  cp $$built/views/$$level.lef $$target/ && \
+	  cp $$built/views/$$level.lef $$built/views/$${level}_ss.insertion $$target/ && \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $$built/views/$${level}_$$corner.lib $$built/spef/$${level}_$$corner.spef $$target/ || exit 1; \
 	  done && \

@@ -72,6 +72,13 @@ set sram_tap_distance 20
 # Global route
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
+# Detailed route
+# The hold change's routing of run 31 reached one marker at its 13th iteration and kept it through the other 51,
+# about 20 minutes, so the router stops after 24. Routing that marker's net again on the routed database stopped on
+# a pin without access (DRT-1231) on another net, and with that net stripped too it stalled at 41 markers, so a
+# marker left stays for sign-off to report.
+set droute_end_iter 24
+
 # Timing repair
 # Delay cells that hold repair may use (flow/common.tcl, repair_hold)
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
