@@ -28,6 +28,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file join $build_dir hold_eco_[string tolower $corner].spef]
 write_spef $spef
+# Estimate every net before the extracted ones are read, so that the slew repair sizes its new buffers on an estimate
+# of their nets' wire rather than on none: in run 31 it sized BUFx2 cells 44 um from lane pins on a wire-less load,
+# and routed they read up to 101.3 ps against the pins' 100 ps.
+if {$slew_repair && $corner eq "SS"} {
+  estimate_parasitics -placement
+}
 read_spef $spef
 file delete $spef
 puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] \
