@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Figures marked "(from the final run)" are filled in from the run that builds the hand-off views.
+No complete ``make signoff`` run has built the hand-off views yet, so each figure below names the run that measured it: run 33 for the lane from a clean checkout, run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -144,7 +144,7 @@ The encoder core reserves every third M7 track over the whole block for its fram
 
 The phase must match the encoder core's fabric grid once the block is placed. You must place the block with its M7 tracks on the encoder core's M7 grid, at an x offset that is a multiple of 0.064 um. At a multiple of 0.192 um the reserved phase stays 2. At any other offset, or if the fabric reserves another phase, ``m7_reserved_phase`` (and the specification's statement of it) must change and the top must be rebuilt.
 
-The top's M7 track grid leaves out the reserved tracks, and it uses no horizontal M7. Its M7 power straps are 0.032 um wide on the first two tracks of a group of three (VSS on the first, VDD on the second), every 4.608 um over the whole die and every 0.576 um over the lanes. ``flow/daisy_rdo/pdn.tcl`` stops when a power strap lies off the free tracks. The lanes have no M7. ``flow/final.tcl`` stops the flow when a signal wire lies on a reserved track, and ``make -f flow/signoff.mk reserved-m7`` checks every M7 shape of the final database: (from the final run).
+The top's M7 track grid leaves out the reserved tracks, and it uses no horizontal M7. Its M7 power straps are 0.032 um wide on the first two tracks of a group of three (VSS on the first, VDD on the second), every 4.608 um over the whole die and every 0.576 um over the lanes. ``flow/daisy_rdo/pdn.tcl`` stops when a power strap lies off the free tracks. The lanes have no M7. ``flow/final.tcl`` stops the flow when a signal wire lies on a reserved track, and ``make -f flow/signoff.mk reserved-m7`` checks every M7 shape of the final database. On the top of run 34 it read 96,710 M7 shapes (1,678 signal wires on 18,619 routed nets, 3,362 power wires and every power via) and found none on a reserved track.
 
 Power
 -----
@@ -210,24 +210,24 @@ The block has one clock port, ``clk`` on the south edge. The top builds one tree
      - ``clk``
      - 943 ps
      - ``func``
-     - (from the final run)
+     - mean 614.5 ps at SS, 446.8 ps at TT, 353.7 ps at FF (run 34)
    * - ``axi_clk``
      - ``clk`` through the divider's clock gate
      - 1,886 ps
      - ``func``
-     - (from the final run)
+     - mean 608.0 ps at SS, 444.5 ps at TT, 353.7 ps at FF (run 34)
    * - lane ``core_clk``
      - lane ``clk`` pin
      - 943 ps
      - ``func``
-     - (from the final run)
+     - 232.2 to 325.2 ps at SS, 180.9 to 257.5 ps at TT, 151.1 to 220.1 ps at FF (run 33); mean 245.3 ps at SS (run 27)
    * - ``scan_clk``
      - ``clk``
      - 10 ns
      - ``scan_shift``
-     - (from the final run)
+     - the tree of ``core_clk``
 
-The insertion delays are printed by ``report_clock_latency`` in ``build/flow/<level>/logs/views_<corner>.log``. Every clock has 30 ps of setup and 10 ps of hold uncertainty and 5% OCV.
+The lane's insertion delays are printed by ``report_clock_latency`` in ``build/flow/rdo_lane/logs/views_<corner>.log``, and the top's means by the ``clocks`` check of its ``signoff`` run (``clock_arrival_*`` figures in ``report.json``). Every clock has 30 ps of setup and 10 ps of hold uncertainty and 5% OCV.
 
 ``axi_clk`` is made inside the block from ``clk``, so your fabric's AXI clock must be derived from the same core clock at half its rate, without a synchronizer between them. ``axi_phase`` tells the block the fabric clock's phase: you drive it high in the core cycle before each rising edge of the fabric's AXI clock, so it toggles in every core cycle. It is sampled on ``core_clk`` with an input delay of at most 380 ps and at least 0 ps, and ``axi_clk`` then rises on the same core edges as the fabric's clock. The AXI4-Lite ports, ``s_axi_aresetn`` included, are timed against ``axi_clk`` with 1,040 ps each way outside the block.
 
@@ -281,7 +281,7 @@ The AXI slave takes no transfer while the core domain is in reset. After a core 
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge, all shifted by ``scan_clk`` with ``scan_en`` at 1. Top chain k passes through chain k mod 2 of lane k / 2 (rounded down), so chains 0 and 1 pass through ``u_lane0``, and it holds one share of the top's own scan flip-flops. Inside a lane, each of its two chains runs from its ``scan_in`` pin west along a horizontal slice of the lane and back east to its ``scan_out`` pin. ``flow/scan_stitch.tcl`` sets the order of the top's flip-flops on each chain and prints each chain's make-up in ``build/flow/daisy_rdo/logs/global_place.log``: (from the final run).
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge, all shifted by ``scan_clk`` with ``scan_en`` at 1. Top chain k passes through chain k mod 2 of lane k / 2 (rounded down), so chains 0 and 1 pass through ``u_lane0``, and it holds one share of the top's own scan flip-flops. Inside a lane, each of its two chains runs from its ``scan_in`` pin west along a horizontal slice of the lane and back east to its ``scan_out`` pin. ``flow/scan_stitch.tcl`` sets the order of the top's flip-flops on each chain and prints each chain's make-up in ``build/flow/daisy_rdo/logs/global_place.log``. The figures below are from run 33's placement, which runs 30, 31 and 34 share in make-up.
 
 .. list-table::
    :header-rows: 1
@@ -293,24 +293,24 @@ The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the so
      - Length
    * - 0, 1
      - ``u_lane0`` chain 0, 1
-     - (from the final run)
-     - (from the final run)
-     - (from the final run)
+     - 462 each
+     - 2,452 each
+     - 2,914 each
    * - 2, 3
      - ``u_lane1`` chain 0, 1
-     - (from the final run)
-     - (from the final run)
-     - (from the final run)
+     - 462 each
+     - 2,452 each
+     - 2,914 each
    * - 4, 5
      - ``u_lane2`` chain 0, 1
-     - (from the final run)
-     - (from the final run)
-     - (from the final run)
+     - 462 each
+     - 2,452 each
+     - 2,914 each
    * - 6, 7
      - ``u_lane3`` chain 0, 1
-     - (from the final run)
-     - (from the final run)
-     - (from the final run)
+     - 462 each
+     - 2,452 each
+     - 2,914 each
 
 In run 16 (the top of run 14 with the lane of run 15) every top chain held 2,914 flip-flops, 462 of them in the top and 2,452 in the lane, and none inverted its data. ``make -f flow/signoff.mk scan-shift-sim`` traces each chain in the netlists and shifts patterns through it, so the lengths of the hand-off netlists are in its report.
 
@@ -324,4 +324,11 @@ Estimates and open items
 * The feed points planned by the specification do not lie on the built M9 straps, and the top's IR drop has not been analysed with the encoder core's actual feed points.
 * The written SDCs and the top's Liberty and LEF views are not read back by any check.
 * No path from ``scan_en`` is timed in either mode.
-* Open items of the sign-off, as listed in ``signoff/pending``: (from the final run)
+* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 20 ps better on the views at SS (run 31). Flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths.
+* Open items of the sign-off, as listed in ``signoff/pending`` after runs 33 and 34:
+
+  * the lane's static IR drop from a clean checkout, 0.518% against 0.5% beside a split clock-leaf buffer (run 33);
+  * one M6 spacing marker between a ``cu_record`` wire and ``u_lane2`` at the lane's east edge (runs 31 and 34);
+  * flat timing: hold -7.3 ps at FF on four paths from ``u_lane3`` into the neighbor arbiter (run 34);
+  * the lane budget check: 55 parts outside their budgets, on the top's side (run 34);
+  * the floorplan check: the lane's routed utilization, 59.1% against 54% +/- 3%.

@@ -41,3 +41,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 30,2026-12-25,daisy_rdo,signoff,9.5,0.0,0.5,0,0,2792.0,17286,SIGNOFF FAIL 28 passed; electrical only (36 pins over at SS: 30 lane data pins up to 146 ps against 100 ps and 3 logic nets up to 441 ps); clocks pass (port skew 23.5 ps; clock slew 36.9 ps) after leaf split and port taps; drc pass; setup change swapped 15 cells to SLVT; hold is scan_shift FF (func +7.9)
 30,2026-12-25,rdo_lane,signoff,6.1,0.0,-1.8,0,0,3998.4,25772,lane rebuilt from a clean clone at 6e05ae3 (not run 27's database): SIGNOFF FAIL 26 passed; slack (hold -1.8 ps FF commit_addr[4]) and clocks (61.8 ps clock-pin slew at TT on one pin)
 31,2026-12-25,daisy_rdo,signoff,3.1,0.0,2.4,0,0,2808.1,17482,SIGNOFF FAIL 27 passed; routing (1 M6 spacing marker at u_lane2 left by the hold change's reroute); electrical open with 2 pins (324.6 ps; 101.3 ps at a lane pin) after the hold change's slew repair at SS (36 in run 30); clocks drc lvs slack pass
+33,2026-12-25,rdo_lane,signoff,17.4,0.0,2.0,0,0,4018.3,25963,"make signoff from a clean clone at a3f201d; lane SIGNOFF FAIL 26 passed; ir 0.518% VDD against 0.5% at a split leaf buffer beside a snapshot SRAM; clock-pin slew and hold now pass; the top was stopped in its route change (7 router markers held from the 21st iteration), so no top or own checks"
+34,2026-12-25,daisy_rdo,signoff,3.2,0.0,8.7,0,0,2800.4,17359,"top of run 30 rebuilt from placement with the lanes balanced on their mean insertion (3 to 4 delay buffers a lane); SIGNOFF FAIL 27 passed; routing open (1 M6 marker at the east edge of u_lane2 as in run 31); electrical failed only on its stale pending row; flat timing setup +3.2 ps, hold +3.0 ps at SS, -7.3 ps at FF on 4 lane-to-top paths; 433 hold buffers after the tree, 717 delay cells"

@@ -6,18 +6,18 @@ daisy_rdo,bench_lookup_start_cycles,20
 daisy_rdo,bench_lookup_start_four_cycles,23
 daisy_rdo,bench_null_command_cycles,1
 daisy_rdo,bench_raw_bins_per_cycle,2.754
-daisy_rdo,cell_area_um2,2808.11
+daisy_rdo,cell_area_um2,2800.38
 daisy_rdo,core_area_um2,63526.8
 daisy_rdo,die_area_um2,64651.2
 daisy_rdo,excepted_endpoints,8
 daisy_rdo,exceptions,3
-daisy_rdo,hold_slack_ns,0.002419
+daisy_rdo,hold_slack_ns,0.008664
 daisy_rdo,period_ns,0.943
-daisy_rdo,power_mw,229.602
-daisy_rdo,setup_slack_ns,0.003067
+daisy_rdo,power_mw,229.637
+daisy_rdo,setup_slack_ns,0.003186
 daisy_rdo,synth_cells,13988
 daisy_rdo,timed_endpoints,18054
-daisy_rdo,wire_length_um,241240
+daisy_rdo,wire_length_um,240893
 rdo_lane,bench_bins_per_cycle,4
 rdo_lane,bench_cycles,27936
 rdo_lane,bench_fork_command_cycles,132
@@ -25,15 +25,15 @@ rdo_lane,bench_lookup_start_cycles,20
 rdo_lane,bench_lookup_start_four_cycles,23
 rdo_lane,bench_null_command_cycles,1
 rdo_lane,bench_raw_bins_per_cycle,2.754
-rdo_lane,cell_area_um2,3993.4
+rdo_lane,cell_area_um2,4018.31
 rdo_lane,core_area_um2,8748
 rdo_lane,die_area_um2,9306.71
 rdo_lane,excepted_endpoints,0
 rdo_lane,exceptions,2
-rdo_lane,hold_slack_ns,0.005094
+rdo_lane,hold_slack_ns,0.001955
 rdo_lane,period_ns,0.943
-rdo_lane,power_mw,49.459
-rdo_lane,setup_slack_ns,0.018126
+rdo_lane,power_mw,49.6572
+rdo_lane,setup_slack_ns,0.017443
 rdo_lane,synth_cells,23526
 rdo_lane,timed_endpoints,20960
-rdo_lane,wire_length_um,187000
+rdo_lane,wire_length_um,187969
