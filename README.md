@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 
 The lane from a clean checkout (run 33, commit a3f201d) passes 26 sign-off checks, with setup +17.4 ps at SS, hold +2.0 ps at FF and the clock-pin slew now met, and fails `ir` at 0.518% against 0.5% beside a split clock-leaf buffer at a snapshot SRAM. An earlier lane built in the development tree (run 27, no leaf split) gave **SIGNOFF PASS**. The lane's utilization stays outside the floorplan check's band.
 
-The top was rebuilt from its placement in run 34 with the lanes balanced on their registers' mean clock insertion (they had been clocked 99.5 ps before the top's registers), the slew repair sizing on estimated wire, and a slew pass in the setup change. Its `signoff` run passes `slack` (setup +3.2 ps at SS), `electrical`, `clocks`, `lvs` and the rest except `routing`, which holds one M6 spacing marker at the east edge of `u_lane2`, as in run 31. Flat timing now meets setup and SS hold and misses FF hold by 7.3 ps on four lane-to-top paths. The lane budget check (55 misses) and the floorplan check fail too.
+The top was rebuilt from its placement in run 34 with the lanes balanced on their registers' mean clock insertion (they had been clocked 99.5 ps before the top's registers), the slew repair sizing on estimated wire, and a slew pass in the setup change. Its `signoff` run is **SIGNOFF FAIL** with 27 checks passing, among them `slack` (setup +3.2 ps at SS, hold +8.7 ps at FF), `clocks`, `drc` and `lvs`. `routing` stays open on one M6 spacing marker at the east edge of `u_lane2`, as in run 31, and `electrical` failed only on its pending row, under which nothing failed any more; that row is removed. Flat timing now meets setup and SS hold and misses FF hold by 7.3 ps on four lane-to-top paths. The lane budget check (55 misses) and the floorplan check fail too.
 
 The `make signoff` of run 33 was stopped in the top's route change for lack of time, so no clean `make signoff` has passed, and no release has been made. Every open item stands in `signoff/pending` with its figure.
 
