@@ -28,7 +28,8 @@ Fix
 (``rdo_lane_ss.insertion``: 245.3 ps over 4,904 clock pins for the lane of run 27), ``flow/cts.tcl`` balances each
 lane pin on it, and ``block_clock_allowance`` is 0: the placement estimate had put the lanes 83 to 104 ps early
 and routed they were 99.5 ps early, so the estimate needs no allowance. With the lanes on the top's mean, the
-lane-to-top hold paths gain about the 99.5 ps that they lost, which covers the views' optimism there.
+lane-to-top hold paths gain about the 99.5 ps that they lost at SS, which covers the views' optimism there; at FF
+the lanes had been 39.3 ps early, and four such paths still miss (below).
 
 The tree of this run::
 
