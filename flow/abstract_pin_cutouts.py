@@ -3,15 +3,20 @@
 
 # write_abstract_lef -bloat_occupied_layers covers each occupied layer with one obstruction over the whole block,
 # its own pins included, and the top's pin access then finds no access point for some of them (DRT-0073). This
-# rewrites the LEF in place with each signal pin cut out of its layer's obstruction, three track pitches deep
-# into the block and two to each side. A cut of one pitch all round still left the M4 pins without an access
-# point, since M4's end-of-line keep-out reaches past it.
+# rewrites the LEF in place with each signal pin cut out of its layer's obstruction, two track pitches to each
+# side and, past the pin's inner end, three pitches on M4 and one on M6. A cut of one pitch all round still left the
+# M4 pins without an access point, since M4's end-of-line keep-out reaches past it. On M6 the pins stand 0.128 um
+# apart, so their cuts merge into one strip along the edge, and three pitches past the pins left a strip 0.192 um
+# wide behind them, where the top's router ran other nets' wires: a cu_record wire there kept a spacing marker
+# against u_lane2 through the hold change's routing (runs 31 and 34). One pitch leaves no room for a wire there.
 
 import argparse
 import re
 import sys
 
 PITCH_UM = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+# Track pitches cut past a pin's inner end, by layer
+DEPTH_PITCHES = {"M6": 1}
 
 
 def subtract(rect, cut):
@@ -83,8 +88,9 @@ def main():
     for layer, cover in covers.items():
         pieces = [cover]
         pitch = PITCH_UM[layer]
+        depth = DEPTH_PITCHES.get(layer, 3) * pitch
         for x1, y1, x2, y2 in pins[layer]:
-            cut = (x1 - 3 * pitch, y1 - 2 * pitch, x2 + 3 * pitch, y2 + 2 * pitch)
+            cut = (x1 - depth, y1 - 2 * pitch, x2 + depth, y2 + 2 * pitch)
             pieces = [piece for rect in pieces for piece in subtract(rect, cut)]
         rects = "\n".join(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;" for x1, y1, x2, y2 in pieces)
         lines[lines.index(f"@{layer}")] = rects

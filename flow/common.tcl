@@ -78,7 +78,7 @@ proc fix_row_orientation {} {
 
 # Keep the abstract's pin cutouts clear of the block's own wiring
 # flow/abstract_pin_cutouts.py cuts each signal pin out of its layer's obstruction, three track pitches past the
-# pin in x and two to each side in y, and the top routes into that room. Here the same rectangles become routing
+# pin in x (one on M6) and two to each side in y, and the top routes into that room. Here the same rectangles become routing
 # blockages on the pin's layer, except for a corridor along the pin's own track (the pin's height plus one
 # pitch each side), so that the block reaches each pin straight along its track and no other net of the block
 # runs where the top's wires end. The pitches are those of abstract_pin_cutouts.py.
@@ -87,6 +87,7 @@ proc keep_pin_cutouts_clear {} {
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
   set pitches {M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  set depth_pitches {M6 1}
   set die [$block getDieArea]
   set cuts {}
   set corridors {}
@@ -100,8 +101,9 @@ proc keep_pin_cutouts_clear {} {
         set pitch [expr {round([dict get $pitches $layer] * $dbu)}]
         # One pitch of clearance, so that the neighbour tracks are blocked and the pin keeps its spacing
         set spacing $pitch
-        set x1 [expr {max([$box xMin] - 3 * $pitch, [$die xMin])}]
-        set x2 [expr {min([$box xMax] + 3 * $pitch, [$die xMax])}]
+        set depth [expr {([dict exists $depth_pitches $layer] ? [dict get $depth_pitches $layer] : 3) * $pitch}]
+        set x1 [expr {max([$box xMin] - $depth, [$die xMin])}]
+        set x2 [expr {min([$box xMax] + $depth, [$die xMax])}]
         dict lappend cuts $layer [list $x1 [expr {[$box yMin] - 2 * $pitch}] $x2 [expr {[$box yMax] + 2 * $pitch}]]
         dict lappend corridors $layer [list $x1 [expr {[$box yMin] - $spacing}] $x2 [expr {[$box yMax] + $spacing}]]
       }
