@@ -144,18 +144,51 @@ if {$corner eq "SS"} {
   }
   exit
 }
-# Hold slack at FF in scan_shift of every endpoint under the target
+# Hold target of an endpoint at FF
+# The lanes' timing views carry one arc per output pin, from the latest path to it, so at the top the hold
+# of a path from a lane output reads better than flat timing: at FF, u_lane3's nbr_req_data into
+# u_nbr_arbiter read -7.3 ps in flat timing where the top's change had met its 6 ps target (run 34). The endpoints
+# that a lane's output reaches get eco_block_output_hold_extra ps more (the SRAMs' views time each path).
+set block_output_endpoints {}
+if {[info exists eco_block_output_hold_extra]} {
+  set block_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend block_outputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  foreach pin [get_fanout -from $block_outputs -endpoints_only -flat] {
+    dict set block_output_endpoints [get_full_name $pin] 1
+  }
+  puts "[dict size $block_output_endpoints] endpoints behind [llength $block_outputs] lane outputs get\
+    $eco_block_output_hold_extra ps more hold target"
+  set listed_target [expr {$eco_hold_target + $eco_block_output_hold_extra}]
+} else {
+  set listed_target $eco_hold_target
+}
+proc hold_target {name} {
+  if {[dict exists $::block_output_endpoints $name]} {
+    return [expr {$::eco_hold_target + $::eco_block_output_hold_extra}]
+  }
+  return $::eco_hold_target
+}
+
+# Hold slack at FF in scan_shift of every endpoint under its target
 set shift_file $build_dir/hold_eco_shift_ff.txt
 if {$mode eq "scan_shift"} {
   set stream [open $shift_file w]
   set listed 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 1000000 \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $listed_target -group_path_count 1000000 \
       -endpoint_path_count 1] {
     puts $stream "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]"
     incr listed
   }
   close $stream
-  puts "wrote $listed endpoints under $eco_hold_target ps of hold slack in scan_shift to $shift_file"
+  puts "wrote $listed endpoints under $listed_target ps of hold slack in scan_shift to $shift_file"
   set stream [open $build_dir/hold_eco_shift_cells_ff.txt w]
   foreach inst [get_cells -quiet -filter "ref_name =~ HB*"] {
     puts $stream "[get_full_name $inst] [get_property [get_pins -of_objects $inst -filter {direction == output}] slack_min]"
@@ -201,7 +234,7 @@ set delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t
 
 # Choose a cell for every endpoint under the target in either mode
 set hold_slack $shift_slack
-foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 1000000 \
+foreach path_end [find_timing_paths -path_delay min -slack_max $listed_target -group_path_count 1000000 \
     -endpoint_path_count 1] {
   set name [get_full_name [get_property $path_end endpoint]]
   set slack [get_property $path_end slack]
@@ -212,7 +245,10 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target 
 set edits {}
 set left {}
 dict for {name slack} $hold_slack {
-  set need [expr {$eco_hold_target - $slack + 2}]
+  if {$slack >= [hold_target $name]} {
+    continue
+  }
+  set need [expr {[hold_target $name] - $slack + 2}]
   set chosen ""
   foreach {cell delay} $delay_cells {
     if {$delay >= $need} {

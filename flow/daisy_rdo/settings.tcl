@@ -100,6 +100,10 @@ set eco_clock_balance 0
 # the setup slack at SS in ps above which an endpoint is not listed. At 3 ps, sign-off read -1.3 ps where the
 # change's own extraction read +1.4 ps (run 29).
 set eco_hold_target 6
+# Hold target added at FF for the endpoints behind the lanes' outputs (flow/hold_eco.tcl): the lane views' one arc
+# per output read u_lane3's nbr_req_data paths 16 ps better than flat timing (top +8.7 ps, flat -7.3 ps in run 34),
+# so the change aims at 6 + 18 ps there.
+set eco_block_output_hold_extra 18
 set eco_setup_guard 150
 # Setup slack at SS in ps that the setup change (flow/setup_eco.tcl) swaps cells to reach
 set eco_setup_target 3
