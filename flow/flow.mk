@@ -3,7 +3,9 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD := $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+# The flow runs its stages one after another, alone on the machine in `make signoff`; 12 of the 15 cores leave room
+# for a shell and a check beside it. Results repeat exactly only at the same count.
+FLOW_THREADS ?= 12
 LANE_BUILD := $(FLOW_BUILD)/rdo_lane
 TOP_BUILD := $(FLOW_BUILD)/daisy_rdo
 
