@@ -7,6 +7,16 @@ step model python3 -m pytest -q tests/test_model.py
 step budgets python3 scripts/check_budgets.py
 step budgets_bad_case bash -c '! python3 scripts/check_budgets.py --constraints tests/cases/lane_budgets_sum_814.tcl'
 
+# Report generators stopping on a port outside the budget table and on a path without its slack line
+step budgets_as_built_bad_case bash -c 'if python3 scripts/budgets_as_built.py --run case \
+  --work tests/cases/budgets_as_built_unknown_port --output build/tests/budgets_as_built_case.rst \
+  > build/tests/budgets_as_built_case.out 2>&1; then exit 1; fi
+  grep "lane port lane_busy matches 0 rows" build/tests/budgets_as_built_case.out'
+step timing_excerpts_bad_case bash -c 'if python3 scripts/timing_excerpts.py --run case \
+  --work tests/cases/timing_excerpts_no_slack --output build/tests/timing_excerpts_case.rst \
+  > build/tests/timing_excerpts_case.out 2>&1; then exit 1; fi
+  grep "path has no slack line" build/tests/timing_excerpts_case.out'
+
 # Run-B context bounds of the lane front, and the LASTY = 250 copy failing them
 step run_b_ctx_proof scripts/run_b_ctx_proof.sh
 
