@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model cases run-b-ctx-proof signoff signoff-lane signoff-top clean
+.PHONY: all test model cases run-b-ctx-proof signoff signoff-levels signoff-lane signoff-top clean
 
 all: test
 
@@ -23,12 +23,16 @@ run-b-ctx-proof:
 	scripts/run_b_ctx_proof.sh
 
 # Rebuild both levels from synthesis to GDS, then judge them
-# The two sign-off runs and the own checks run side by side on pinned core counts (4 + 8 + 4 of the 15).
-SIGNOFF_LANE_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 8
+# The top's levels check reads the lane's own verdict on the same GDS, so the lane is judged first; the own checks
+# run beside both on pinned core counts (8 or 10, and 4, of the 15).
+SIGNOFF_LANE_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 10
 signoff:
 	$(MAKE) flow
-	$(MAKE) -k -j 3 signoff-lane signoff-top own-checks
+	$(MAKE) -k -j 2 signoff-levels own-checks
+
+signoff-levels:
+	status=0; $(MAKE) signoff-lane || status=1; $(MAKE) signoff-top || status=1; exit $$status
 
 signoff-lane:
 	signoff run signoff/rdo_lane.toml -j $(SIGNOFF_LANE_JOBS)
