@@ -62,6 +62,10 @@ set cts_cluster_diameter 18
 set cts_leaf_max_span 20
 # Clock taps of their own for the leaves east of the SRAM row
 set east_clock_taps 2
+# Every SRAM clock pin gets a tap of its own (flow/cts.tcl). Hung on the nearest leaf, an SRAM's two clock pins
+# (about 50 fF) went onto a leaf sized for its flip-flops, and in the lane of run 35 that leaf's far registers read
+# 61.9 ps at TT against 60 ps, with the next SRAM leaf at 58.3 ps.
+set sram_tap_distance 0
 
 # Global route
 # The east strip and the rows around the SRAM row overflowed M4 and M6 at 0.25, the platform's default.
