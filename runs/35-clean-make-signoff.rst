@@ -104,5 +104,14 @@ Own checks
 Not run
 -------
 
-``make views`` and ``make pin-plan`` on this run's databases, ``signoff run --release``, and a ``--record`` run of
-the top. No release was made.
+``signoff run --release`` and a ``--record`` run of the top. No release was made.
+
+Hand-off views
+--------------
+
+``make views FLOW_THREADS=2`` and ``make pin-plan`` ran in the clone after the sign-off runs. The views stage
+checked that every lane view and SPEF was written after the lane's ``final.odb`` and collected 13 files of each
+level (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the mean-insertion file and the SDC of both modes,
+with ``SHA256SUMS``) under ``build/handoff``. The pin plan wrote 1,048 pins (511 die ports, 537 lane pins), the
+same as the committed ``doc/pin_plan.csv``, line for line. The top's mean register insertion at SS is 541.5 ps
+over 3,696 clock pins.
