@@ -45,3 +45,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 34,2026-12-25,daisy_rdo,signoff,3.2,0.0,8.7,0,0,2800.4,17359,"top of run 30 rebuilt from placement with the lanes balanced on their mean insertion (3 to 4 delay buffers a lane); SIGNOFF FAIL 27 passed; routing open (1 M6 marker at the east edge of u_lane2 as in run 31); electrical failed only on its stale pending row; flat timing setup +3.2 ps, hold +3.0 ps at SS, -7.3 ps at FF on 4 lane-to-top paths; 433 hold buffers after the tree, 717 delay cells"
 35,2026-12-25,rdo_lane,signoff,13.6,0.0,0.5,0,0,4013.4,25901,"make signoff from a clean clone at d7df8b8 (12 threads); lane SIGNOFF FAIL 27 passed; clocks 61.9 ps clock-pin slew at TT on 3 pins of a leaf that also drives an SRAM; ir 0.217% (0.518% in run 33) with M5 straps every 1.08 um"
 35,2026-12-25,daisy_rdo,signoff,6.8,0.0,1.4,0,0,2799.8,17384,"same make signoff; top SIGNOFF FAIL 27 passed; electrical 9 pins up to 327.5 ps at SS on one repeater net from the hold change's slew repair; levels and record because lane and top were judged side by side; routing and drc pass (M6 marker gone with the shallower abstract cut); flat timing passes (+6.8 ps SS setup, +2.9 ps FF hold); 8 delay cells from the hold change"
+36,2026-12-25,rdo_lane,signoff,11.0,0.0,-2.9,0,0,4011.1,25871,"development lane from run 35 placement with every SRAM clock pin on its own tap (8fdd676); signoff --only clocks,slack: clocks pass (61.9 ps in run 35), hold -2.9 ps at FF on 4 se_data paths after the hold change swapped HB4 for HB1 to give back setup"
