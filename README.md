@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 
 Run 35 is the first `make signoff` from a clean checkout (commit d7df8b8) that built both levels to GDS and judged both. Both are **SIGNOFF FAIL** with 27 checks passing:
 
-- The lane fails `clocks`: 61.9 ps of clock-pin slew at TT against 60 ps on 3 of its 4,904 pins, the far registers of a leaf that also drives an SRAM's two clock pins. Its IR drop (0.217% with M5 straps every 1.08 um, 0.518% in run 33), setup (+13.6 ps) and hold (+0.5 ps) pass. Every SRAM clock pin now gets a clock tap of its own; that change has not yet been routed and judged.
+- The lane fails `clocks`: 61.9 ps of clock-pin slew at TT against 60 ps on 3 of its 4,904 pins, the far registers of a leaf that also drives an SRAM's two clock pins. Its IR drop (0.217% with M5 straps every 1.08 um, 0.518% in run 33), setup (+13.6 ps) and hold (+0.5 ps) pass. Every SRAM clock pin now gets a clock tap of its own. A development lane built with it (run 36) passes `clocks` but misses hold at FF by 2.9 ps on four `se_data` paths, where the hold change gave back setup by shrinking delay cells on a table delay.
 - The top fails `electrical` on one net: a wire repeater from the hold change's slew repair drives 38 loads at up to 327.5 ps against 320 ps at SS. `routing` and `drc` now pass (the M6 marker of runs 31 and 34 is gone with the shallower abstract cut), and so do `slack` (+6.8 ps, +1.4 ps), `clocks` and `lvs`. `levels` and `record` failed because the two levels were judged side by side; `make signoff` now judges the lane first, and `levels` needs the lane to pass.
 - Flat timing meets setup and hold in both modes at SS and FF (+6.8 ps, +2.9 ps), as do scan shift, the four-state simulation, reserved M7 and the SLVT share. The lane budget check (51 parts over their split, all but three of them the top's hold parts, and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%) fail.
 
