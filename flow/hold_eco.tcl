@@ -35,7 +35,10 @@ if {$slew_repair && $corner eq "SS"} {
   estimate_parasitics -placement
 }
 read_spef $spef
-file delete $spef
+# The SS session's second slew pass reads the file again
+if {!($slew_repair && $corner eq "SS")} {
+  file delete $spef
+}
 puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] \
   [sta::worst_slack -min]]
 
@@ -44,25 +47,82 @@ puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corne
 # The route change's repair_design works on estimates for the nets that it creates, and on the top of run 30 its
 # buffers in front of lane pins reached up to 150 ps against the lanes' 100 ps once routed, beside three logic
 # nets up to 447 ps (limit 320 ps): 40 pins over at SS in all, sign-off's electrical check among its failures.
-proc repair_routed_slew {} {
-  global block eco_slew_margin block_output_slew_target block_output_buffer
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set net_pins {}
+# Names of the nets whose pins differ from the snapshot taken before the repair
+proc changed_nets {net_pins} {
+  global block
+  set changed {}
   foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    dict set net_pins [$net getName] [lsort $pins]
+    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [lsort $pins]} {
+      lappend changed $net
+    }
   }
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin 20
-  if {[info exists block_output_slew_target]} {
-    buffer_block_outputs $block_output_slew_target $block_output_buffer
+  return $changed
+}
+
+# Copy of an SPEF file without the nets named in skip (names compared without escapes); returns the count left out
+proc filter_spef {source target skip} {
+  set drop {}
+  foreach name $skip {
+    dict set drop [string map {\\ ""} $name] 1
   }
+  set in [open $source]
+  set out [open $target w]
+  set names {}
+  set section header
+  set keep 1
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ ""} $name]
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
+      set section nets
+      set name [expr {[dict exists $names $index] ? [dict get $names $index] : [string map {\\ ""} $index]}]
+      set keep [expr {![dict exists $drop $name]}]
+      if {!$keep} {
+        incr dropped
+      }
+    }
+    if {$keep} {
+      puts $out $line
+    }
+    if {$section eq "nets" && [string match {\*END*} $line]} {
+      set keep 1
+    }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
+# Changed nets on their global routes, every other net from the extracted file; returns a summary
+proc read_mixed_parasitics {spef net_pins} {
+  global build_dir
+  set changed [changed_nets $net_pins]
+  set names {}
+  foreach net $changed {
+    lappend names [$net getName]
+  }
+  estimate_parasitics -global_routing
+  set filtered $build_dir/hold_eco_ss_unchanged.spef
+  set dropped [filter_spef $spef $filtered $names]
+  read_spef $filtered
+  file delete $filtered
+  return "[llength $changed] changed nets on their global routes ($dropped of them left out of the extracted file),\
+    every other net extracted"
+}
+
+# Place the cells that a repair added or resized; every other cell stays where it is
+proc place_repaired {masters} {
+  global block
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -70,7 +130,6 @@ proc repair_routed_slew {} {
       lappend changed $inst
     }
   }
-  puts "slew repair: [llength $changed] cells added or resized"
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
@@ -86,23 +145,96 @@ proc repair_routed_slew {} {
   fix_row_orientation
   check_placement -verbose
   global_connect
-  global_route -end_incremental
-  set touched 0
+  return [llength $changed]
+}
+
+# Repair slew at SS on the extracted route in two passes, place the changed cells and save route_slew.odb with the
+# touched nets' wires removed; the FF session's routing puts them back
+# The first pass sizes its new buffers on placement estimates of their nets. On the top of run 35 one of them, a
+# BUFx16f in the middle of a net to 38 OA21x2 pins spread over 47 um, read 335.9 ps once routed against 320 ps,
+# which the estimate had put under 320 / 1.3 = 246 ps. The second pass reads the first one's nets on their global
+# routes (layers and detours included) and every other net extracted as before, and repairs again.
+proc repair_routed_slew {spef} {
+  global block eco_slew_margin block_output_slew_target block_output_buffer build_dir
+  set net_pins {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [lsort $pins]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict set net_pins [$net getName] [lsort $pins]
+  }
+  # Pass 1 on the extracted route, the new nets on placement estimates
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin 20
+  if {[info exists block_output_slew_target]} {
+    buffer_block_outputs $block_output_slew_target $block_output_buffer
+  }
+  puts "slew repair pass 1: [place_repaired $masters] cells added or resized"
+  global_route -end_incremental
+
+  # Pass 2: the changed nets on their global routes, every other net extracted
+  # repair_design would rebuild the global-route tree of every net, and the routed database's guides leave some
+  # unchanged nets without one (RSZ-0074 on a 3-pin net of the top in a trial of run 35's database), so each net
+  # with a pin over the margin is repaired alone.
+  puts "slew repair pass 2: [read_mixed_parasitics $spef $net_pins]"
+  set target [expr {320.0 / (1 + $eco_slew_margin / 100.0)}]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
       }
-      incr touched
+      if {$pin eq ""} {
+        puts "WARNING hold_eco: slew report names '$name', which is neither a pin nor a port; not repaired"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && ![dict exists $over [get_full_name $net]]} {
+        dict set over [get_full_name $net] $slew
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      puts "WARNING hold_eco: unread line of the slew report, not repaired: $line"
     }
+  }
+  puts [format "slew repair pass 2: %d nets with a pin over %.1f ps" [dict size $over] $target]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # The repair sizes its buffers on the wire model of the platform (32 ohm/um), under which these nets pass, so it
+  # gets a cap on wire length: run 35's net5708 read 310.5 ps on its global route, its 38 loads 30 to 54 um from
+  # the driver in two groups, and a trial with no cap inserted no buffer on any of the seven nets it listed.
+  set max_wire [expr {[info exists eco_slew_pass2_max_wire] ? $eco_slew_pass2_max_wire : 20}]
+  global_route -start_incremental
+  dict for {name slew} $over {
+    puts "slew repair pass 2: $name, $slew ps"
+    rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $max_wire] $eco_slew_margin 20
+  }
+  puts "slew repair pass 2: [place_repaired $masters] cells added or resized"
+  global_route -end_incremental
+  puts "after pass 2: [read_mixed_parasitics $spef $net_pins]"
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators -digits 1
+  set_max_transition 320 [current_design]
+  file delete $spef
+  set touched 0
+  foreach net [changed_nets $net_pins] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
   }
   puts "slew repair: $touched nets changed their pins and lost their wires until the FF session routes them"
   save_stage route_slew
@@ -140,7 +272,7 @@ if {$corner eq "SS"} {
   }
   close $stream
   if {$slew_repair} {
-    repair_routed_slew
+    repair_routed_slew $spef
   }
   exit
 }
@@ -276,7 +408,13 @@ foreach line $left {
 # The route change repairs hold with the new nets estimated, and a delay cell behind a merge of two paths can
 # then cost the other path its setup once routed (u_commit_path.write_data[70], -41.9 ps at SS in run 28). Each
 # delay cell on a failing setup path is swapped for a smaller one as far as its hold slack at FF in both modes
-# allows, until the path's estimated gain at SS covers the miss.
+# allows, until the path's estimated gain at SS covers the miss. Each candidate is tried in place and its hold
+# slack read again on the extracted nets: run 36 judged the swaps by the table's light-load delays, took HB4 to
+# HB1 on 33.2 ps of slack for a table saving of 23 ps, and sign-off read -2.9 ps at FF. Sign-off reads hold at FF
+# up to about 10 ps below this session on such paths (runs 35 and 36), and unlike a new cell, whose table delay
+# leaves it some room, a measured swap keeps none: a swap must leave the hold target plus giveback_hold_margin.
+set giveback_hold_margin [expr {[info exists eco_giveback_hold_margin] ? $eco_giveback_hold_margin : 8}]
+set giveback_floor [expr {$eco_hold_target + $giveback_hold_margin}]
 global_route -start_incremental
 set shift_cell_slack {}
 set stream [open $build_dir/hold_eco_shift_cells_ff.txt]
@@ -289,6 +427,13 @@ foreach line [split [string trim [read $stream]] "\n"] {
 }
 close $stream
 set delay_of [dict create {*}$delay_cells]
+proc output_hold_slack {name} {
+  set slack [get_property [get_pins -of_objects [get_cells $name] -filter {direction == output}] slack_min]
+  if {![string is double -strict $slack]} {
+    error "hold_eco: no hold slack on the output of $name ('$slack')"
+  }
+  return $slack
+}
 set swapped {}
 set stream [open $build_dir/hold_eco_setup_cells_ss.txt]
 foreach line [split [string trim [read $stream]] "\n"] {
@@ -309,26 +454,33 @@ foreach line [split [string trim [read $stream]] "\n"] {
     if {![dict exists $delay_of $master]} {
       continue
     }
-    set slack [get_property [get_pins -of_objects [get_cells $name] -filter {direction == output}] slack_min]
+    set func_slack [output_hold_slack $name]
+    set slack $func_slack
     if {[dict exists $shift_cell_slack $name]} {
       set slack [expr {min($slack, [dict get $shift_cell_slack $name])}]
     }
+    # Smallest first; keep the first whose measured loss leaves the target in both modes
     set chosen ""
     foreach {cell delay} $delay_cells {
-      set saved [expr {[dict get $delay_of $master] - $delay}]
-      if {$saved > 0 && $slack - $saved >= $eco_hold_target} {
+      if {$delay >= [dict get $delay_of $master]} {
+        break
+      }
+      replace_cell [get_cells $name] [get_lib_cells $cell]
+      set lost [expr {$func_slack - [output_hold_slack $name]}]
+      if {$slack - $lost >= $giveback_floor} {
         set chosen $cell
         break
       }
     }
     if {$chosen eq ""} {
+      replace_cell [get_cells $name] [get_lib_cells $master]
       puts "setup: $name ($master) on the path to $endpoint keeps its size, hold slack $slack ps at FF"
       continue
     }
-    replace_cell [get_cells $name] [get_lib_cells $chosen]
     lappend swapped $name
-    set deficit [expr {$deficit - 2.3 * $saved}]
-    puts [format "setup: %s %s -> %s on the path to %s (hold slack %.1f ps at FF)" $name $master $chosen $endpoint $slack]
+    set deficit [expr {$deficit - 2.3 * $lost}]
+    puts [format "setup: %s %s -> %s on the path to %s (hold slack %.1f ps at FF, %.1f ps after)" $name $master \
+      $chosen $endpoint $slack [expr {$slack - $lost}]]
   }
   if {$deficit > 0} {
     puts [format "setup: %s still short by an estimated %.1f ps" $endpoint $deficit]
