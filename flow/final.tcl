@@ -1,7 +1,8 @@
 # Fill, final database and netlist
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage route_setup
+# The lane's last routed stage is the hold touch-up (flow/hold_touchup.tcl), the top's the setup change
+load_stage [expr {[info exists final_from_stage] ? $final_from_stage : "route_setup"}]
 set block [ord::get_db_block]
 
 # Remove the pin-cutout blockages, which guided the router only and are not drawn

@@ -103,11 +103,12 @@ lane-route: | $(LANE_BUILD)/cts.odb
 	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
 	$(call run_stage,rdo_lane,route_eco,route_eco.tcl)
 	$(call hold_eco,rdo_lane)
+	$(call run_stage,rdo_lane,hold_touchup,hold_touchup.tcl)
 
-$(LANE_BUILD)/route_setup.odb:
+$(LANE_BUILD)/route_touchup.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-route
 
-lane-final: | $(LANE_BUILD)/route_setup.odb
+lane-final: | $(LANE_BUILD)/route_touchup.odb
 	$(call run_stage,rdo_lane,final,final.tcl)
 	$(call run_stage,rdo_lane,rename_nets,rename_nets.tcl)
 	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)

@@ -85,3 +85,10 @@ set eco_hold_margin 10
 # run 30 read +4.2 ps in the flow's final report and -1.8 ps at sign-off (commit_addr[4] at FF).
 set eco_hold_target 10
 set eco_setup_guard 150
+
+# Hold touch-up on the routed database (flow/hold_touchup.tcl): threshold-voltage swaps until every path from an input
+# port or into an output port meets this target at FF once the derated reference latency is taken off; the final
+# database is written from it
+set touchup_hold_target 2.0
+set touchup_early_derate 0.95
+set final_from_stage route_touchup
