@@ -103,6 +103,7 @@ lane-route: | $(LANE_BUILD)/cts.odb
 	$(call run_stage,rdo_lane,detail_route,detail_route.tcl)
 	$(call run_stage,rdo_lane,route_eco,route_eco.tcl)
 	$(call hold_eco,rdo_lane)
+	$(call run_stage,rdo_lane,hold_touchup_extract,hold_touchup.tcl,FLOW_STEP=extract)
 	$(call run_stage,rdo_lane,hold_touchup,hold_touchup.tcl)
 
 $(LANE_BUILD)/route_touchup.odb:

@@ -16,12 +16,21 @@ set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction rewrites the database's wires (flow/setup_eco.tcl): saved after it, a trial of this stage on run 37's
+# lane lost the router's patches and sign-off read 8,106 Min_Area markers on M2. So the extraction runs in a session
+# of its own (FLOW_STEP=extract) that saves nothing, and the touch-up reads its SPEF.
 set spef [file join $build_dir hold_touchup_ff.spef]
-write_spef $spef
+if {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  puts "wrote $spef; the database is not saved"
+  exit
+}
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route_setup.odb]} {
+  error "hold_touchup: $spef is missing or older than route_setup.odb, run the extract step first"
+}
 read_spef $spef
-file delete $spef
 
 # The share that sign-off adds: the early derate's cut of the latest reference pin's latency
 # constraints/<level>.func.sdc sets -early 0.95 on cell and net delays.
