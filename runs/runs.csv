@@ -46,3 +46,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 35,2026-12-25,rdo_lane,signoff,13.6,0.0,0.5,0,0,4013.4,25901,"make signoff from a clean clone at d7df8b8 (12 threads); lane SIGNOFF FAIL 27 passed; clocks 61.9 ps clock-pin slew at TT on 3 pins of a leaf that also drives an SRAM; ir 0.217% (0.518% in run 33) with M5 straps every 1.08 um"
 35,2026-12-25,daisy_rdo,signoff,6.8,0.0,1.4,0,0,2799.8,17384,"same make signoff; top SIGNOFF FAIL 27 passed; electrical 9 pins up to 327.5 ps at SS on one repeater net from the hold change's slew repair; levels and record because lane and top were judged side by side; routing and drc pass (M6 marker gone with the shallower abstract cut); flat timing passes (+6.8 ps SS setup, +2.9 ps FF hold); 8 delay cells from the hold change"
 36,2026-12-25,rdo_lane,signoff,11.0,0.0,-2.9,0,0,4011.1,25871,"development lane from run 35 placement with every SRAM clock pin on its own tap (8fdd676); signoff --only clocks,slack: clocks pass (61.9 ps in run 35), hold -2.9 ps at FF on 4 se_data paths after the hold change swapped HB4 for HB1 to give back setup"
+37,2026-12-26,rdo_lane,signoff,11.4,0.0,-0.3,0,0,4011.4,25871,"make signoff from a clean clone at 495b316 (12 threads); lane SIGNOFF FAIL 26 passed; slack hold -0.3 ps at FF on fork_data[80] and se_data[7] (sign-off derates the port budgets' reference latency, the flow does not); clocks passes (28.0 ps) and failed only on its stale pending row"
+37,2026-12-26,daisy_rdo,signoff,22.0,0.0,5.0,0,5,2789.9,17327,"same make signoff; top SIGNOFF FAIL 27 passed; routing 5 markers left by the hold change's routing (from its 11th iteration to its 24th); electrical passes with the second slew pass (failed only on its stale pending row); levels open (lane failed); IR 1.455% with the lanes; flat timing passes (+19.5 ps SS setup, +1.8 ps FF hold)"
+38,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"run 37's lane through the new hold touch-up stage (30 threshold-voltage swaps, no new cell or wire) and the lane's final stages at 79b42cc; signoff --record: SIGNOFF PASS 27 passed; not a clean make signoff"
