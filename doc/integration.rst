@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 35 was the first ``make signoff`` from a clean checkout to build both levels, and neither level passed sign-off, so no views have been released. Each figure below names the run that measured it: run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27), unless run 35 is named.
+Run 37 is the latest ``make signoff`` from a clean checkout (run 35 was the first to build both levels), and neither level passed sign-off in it; run 38 passed the lane alone, on run 37's databases with the hold touch-up. No views have been released. Each figure below names the run that measured it: run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27), unless run 35 is named.
 
 Hand-off views
 --------------
@@ -325,10 +325,10 @@ Estimates and open items
 * The written SDCs and the top's Liberty and LEF views are not read back by any check.
 * No path from ``scan_en`` is timed in either mode.
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 20 ps better on the views at SS (run 31) and about 16 ps better at FF (run 34). The top's hold change therefore aims 18 ps higher at the endpoints behind lane outputs, and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 35 it met setup and hold in both modes at SS and FF (``runs/35-flat-timing.rst``).
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 35, the first clean ``make signoff`` of both levels:
+* The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
+* Open items of the sign-off, as listed in ``signoff/pending`` after run 37 (the latest clean ``make signoff``) and run 38 (run 37's lane with the hold touch-up, which passes):
 
-  * the lane's clock-pin slew, 61.9 ps at TT against 60 ps on 3 pins of a leaf that also drives an SRAM;
-  * the top's slew, 9 pins up to 327.5 ps at SS against 320 ps, on the loads of one repeater net from the hold change;
-  * the top's ``levels`` check, which needs the lane's own run to pass on the same GDS;
-  * the lane budget check: 51 parts outside their split, on the top's side, and 4 unmeasured ``scan_input`` placements;
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3%.
+  * the top's routing: 5 router markers left by the hold change's routing in run 37 (two M6 wire ends at the east edges of ``u_lane1`` and ``u_lane2``, one M3 wire against a VSS rail);
+  * the top's ``levels`` check, which needs the lane's own run to pass on the same GDS: the lane of run 38 passes, and the top has not been judged on it;
+  * the lane budget check: 48 parts outside their split, on the top's side, and 4 unmeasured ``scan_input`` placements (run 37);
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 37).
