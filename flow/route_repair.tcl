@@ -1,6 +1,4 @@
-# Router markers left by the hold change's routing (a trial stage, not called by flow/flow.mk)
-#
-# Run by hand on a copy of a top build: FLOW_LEVEL=daisy_rdo openroad -exit -threads N flow/route_repair.tcl
+# Router markers left by the hold change's routing at the top
 #
 # The hold change routes every signal net of the top again from its guides, in droute_end_iter iterations. In
 # run 35 it reached 0 markers at the 21st of 24; in run 37 it held 5 from the 11th to the end (two M6 wires at the
@@ -8,7 +6,9 @@
 # A second router run with every wire kept held the same 5 markers through its first 15 iterations (trial on run 37's
 # top). So this stage reads the change's marker report and, where it lists any, removes the wires of every signal
 # net that a marker names and routes those nets again on their guides, every other wire kept. It saves
-# route_hold.odb again only when the markers go down.
+# route_hold.odb again only when the markers go down. On run 37's top (run 38) that took 5 markers to 1 in 24
+# iterations, 47 minutes on 6 threads beside other runs: the two M6 wire ends at the lanes' east edges were
+# routed clean, and the M3 wire of _10043_ against a VSS rail at 227.27, 95.58 um stayed.
 
 source [file join [file dirname [info script]] common.tcl]
 set report $report_dir/hold_eco_drc.rpt
@@ -51,7 +51,8 @@ foreach name $names {
   }
 }
 if {$stripped == 0} {
-  error "route_repair: no signal net is named by the markers in $report"
+  puts "route_repair: no signal net with a wire is named by the markers in $report; route_hold.odb is kept"
+  exit
 }
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 set repaired $report_dir/route_repair_drc.rpt

@@ -1,5 +1,5 @@
 Run 38: run 37's lane with the hold touch-up, SIGNOFF PASS; a marker repair tried on run 37's top
-=============================================================================================
+==================================================================================================
 
 A development run on copies of run 37's databases, not a clean ``make signoff``. The lane's routed database
 (``route_setup.odb`` of run 37) went through the new hold touch-up stage and the lane's final stages, in a clone
@@ -72,7 +72,10 @@ repair stage (``flow/route_repair.tcl``) ran on a copy of its ``route_hold.odb``
 
 * the router again with every wire kept: 5 markers from its first iteration through its 15th, stopped there;
 * the wires of the three signal nets that the markers name removed and routed again, every other wire kept:
-  109 markers after the first iteration, 36 after the fifth (6 threads); not finished in this session.
+  109 markers after the first iteration, 36 after the fifth, 1 after the 24th (47 minutes on 6 threads beside
+  other runs). The two M6 wire ends at the lanes' east edges were routed clean; the M3 wire of ``_10043_`` against
+  a VSS rail at 227.27, 95.58 um stayed.
 
-Neither gave a top to judge, so the top has not been judged on the touched-up lane. The stage saves
-``route_hold.odb`` only when the markers go down, and it is not part of the flow.
+The second trial is now a stage of the top's flow (``route_repair``, between the hold change and the setup
+change); it saves ``route_hold.odb`` only when the markers go down. With one marker left, run 37's top was not
+taken further, so the top has not been judged on the touched-up lane.

@@ -13,7 +13,7 @@ The design is **not signed off**. The RTL is frozen (see the specification's RTL
 Run 37 is the latest `make signoff` from a clean checkout (commit 495b316, `runs/37-clean-make-signoff.rst`). Both levels are **SIGNOFF FAIL**:
 
 - The lane fails `slack` only: hold -0.3 ps at FF on two port paths. Sign-off derates the reference latency of the port budgets (0.95 of 207.5 ps for a hold launch) and the flow's timer does not, so every lane port path reads about 10.4 ps worse at sign-off than in the flow. Its `clocks` passes now that every SRAM clock pin has a tap of its own (28.0 ps of clock-pin slew at TT), as do IR drop (0.207%), setup (+11.4 ps) and the other 24 checks.
-- The top fails `routing`: 5 router markers that the hold change's routing held from its 11th iteration to its 24th (two M6 wire ends at the east edges of `u_lane1` and `u_lane2`, one M3 wire against a VSS rail). `electrical` now passes with the hold change's second slew pass, as do `slack` (+22.0 ps, +5.0 ps), `clocks`, `drc`, `lvs` and `ir` (1.455% with the lanes' power). `levels` is open because the lane failed.
+- The top fails `routing`: 5 router markers that the hold change's routing held from its 11th iteration to its 24th (two M6 wire ends at the east edges of `u_lane1` and `u_lane2`, one M3 wire against a VSS rail). `electrical` now passes with the hold change's second slew pass, as do `slack` (+22.0 ps, +5.0 ps), `clocks`, `drc`, `lvs` and `ir` (1.455% with the lanes' power). `levels` is open because the lane failed. A repair stage that routes the nets named by the markers again (`flow/route_repair.tcl`, now in the top's flow) took run 37's top to 1 marker, the M3 one (run 38).
 - Flat timing meets setup and hold in both modes at SS and FF (+19.5 ps, +1.8 ps), as do scan shift, the four-state simulation, reserved M7 and the SLVT share. The lane budget check (48 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%) fail.
 
 Run 38 took run 37's lane through the new hold touch-up stage (`flow/hold_touchup.tcl`: 30 threshold-voltage swaps on port paths, no new cell or wire) and its final stages: **SIGNOFF PASS** for `rdo_lane`, 27 checks, hold +2.1 ps (`runs/38-lane-hold-touchup.rst`). It is not a clean `make signoff`, and the top has not been judged on that lane. The stage is part of `make` from commit 79b42cc on.
