@@ -10,6 +10,17 @@
 # iterations, 47 minutes on 6 threads beside other runs: the two M6 wire ends at the lanes' east edges were
 # routed clean, and the M3 wire of _10043_ against a VSS rail at 227.27, 95.58 um stayed.
 
+#
+# A marker between a signal wire and a supply shape can outlast the rerouting: in run 38 the M3 wire of _10043_
+# came down past the M3 pad of a VSS via stack (M2 rail to M5 stripe) one row above its load's pin, 3 nm short of
+# spacing, and the router kept it there through 24 iterations. So for each such marker the cell of the named net
+# nearest the marker (within 2 um) moves along its row, by the fewest sites that put it 0.3 um clear of the marker
+# on both sides without overlapping another cell or a blockage, and its nets are routed again with the rest, on
+# guides that the incremental global router updates for the move (it takes their wires off itself). The move is a
+# micron or two; the setup change and sign-off time the design after it. On run 38's database (run 37's top after
+# the first repair, 1 marker) it moved _13529_ 1.674 um along its row, and the router reached 0 markers at its
+# sixth pass (25 minutes on 3 threads).
+
 source [file join [file dirname [info script]] common.tcl]
 set report $report_dir/hold_eco_drc.rpt
 if {![file exists $report]} {
@@ -29,14 +40,170 @@ if {$before == 0} {
 load_stage route_hold
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set stream [open $report]
+set text [read $stream]
+close $stream
 set names {}
-foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $stream]] {
+foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
   if {$name ni $names} {
     lappend names $name
   }
 }
-close $stream
+# Markers as {layer box sources}
+set markers {}
+foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+  lappend markers [list $layer [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+    [expr {round($y2 * $dbu)}]] [regexp -all -inline {\S+} $sources]]
+}
+if {[llength $markers] != $before} {
+  error "route_repair: read [llength $markers] marker boxes in $report, which counts $before markers"
+}
+
+proc box_gap {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
+  set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
+  set dy [expr {max(0, max($by1 - $ay2, $ay1 - $by2))}]
+  return [expr {max($dx, $dy)}]
+}
+# The cell of a net nearest a box, if a placed standard cell lies within reach
+proc nearest_movable {net box reach} {
+  lassign $box mx1 my1 mx2 my2
+  set best ""
+  set best_gap $reach
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set b [$inst getBBox]
+    set gap [box_gap [$b xMin] [$b yMin] [$b xMax] [$b yMax] $mx1 $my1 $mx2 $my2]
+    if {$gap <= $best_gap} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+# The x of the nearest free place along inst's row, within max_sites, that keeps inst clear of the box
+proc nudge_position {block inst box clear max_sites} {
+  lassign $box mx1 my1 mx2 my2
+  set b [$inst getBBox]
+  set x0 [$b xMin]
+  set width [expr {[$b xMax] - $x0}]
+  set y1 [$b yMin]
+  set y2 [$b yMax]
+  set row ""
+  foreach r [$block getRows] {
+    set rb [$r getBBox]
+    if {[$rb yMin] <= $y1 && $y1 < [$rb yMax] && [$rb xMin] <= $x0 && $x0 < [$rb xMax]} {
+      set row $r
+      break
+    }
+  }
+  if {$row eq ""} {
+    return ""
+  }
+  set site [[$row getSite] getWidth]
+  set rb [$row getBBox]
+  set reach [expr {($max_sites + 1) * $site + $width}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set ob [$other getBBox]
+    if {[$ob yMax] > $y1 && [$ob yMin] < $y2 && [$ob xMax] > $x0 - $reach && [$ob xMin] < $x0 + $width + $reach} {
+      lappend taken [list [$ob xMin] [$ob xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set ob [$blockage getBBox]
+    if {[$ob yMax] > $y1 && [$ob yMin] < $y2} {
+      lappend taken [list [$ob xMin] [$ob xMax]]
+    }
+  }
+  for {set k 1} {$k <= $max_sites} {incr k} {
+    foreach x [list [expr {$x0 + $k * $site}] [expr {$x0 - $k * $site}]] {
+      if {$x < [$rb xMin] || $x + $width > [$rb xMax]} {
+        continue
+      }
+      if {!($x > $mx2 + $clear || $x + $width < $mx1 - $clear)} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
+set moved {}
+set origins {}
+global_route -start_incremental
+foreach marker $markers {
+  lassign $marker layer box sources
+  set supply 0
+  set signal {}
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      set supply 1
+    } else {
+      lappend signal $net
+    }
+  }
+  if {!$supply || [llength $signal] != 1} {
+    continue
+  }
+  set inst [nearest_movable [lindex $signal 0] $box [expr {round(2.0 * $dbu)}]]
+  if {$inst eq "" || $inst in $moved} {
+    continue
+  }
+  set x [nudge_position $block $inst $box [expr {round(0.3 * $dbu)}] 60]
+  if {$x eq ""} {
+    puts "route_repair: no free place for [$inst getName] within 60 sites along its row"
+    continue
+  }
+  lassign [$inst getLocation] ox oy
+  lappend origins [list $inst $ox $oy]
+  set shift [expr {$x - [[$inst getBBox] xMin]}]
+  $inst setLocation [expr {$ox + $shift}] $oy
+  lappend moved $inst
+  puts [format "route_repair: moved %s (%s) by %.3f um along its row, clear of the %s marker of %s" [$inst getName] \
+    [[$inst getMaster] getName] [expr {double($shift) / $dbu}] $layer [[lindex $signal 0] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
+      lappend names [$net getName]
+    }
+  }
+}
+if {[llength $moved] > 0 && [catch {check_placement -verbose} message]} {
+  puts "route_repair: check_placement refused the moves ($message); every moved cell goes back"
+  foreach origin $origins {
+    lassign $origin inst ox oy
+    $inst setLocation $ox $oy
+  }
+  set moved {}
+}
+global_route -end_incremental
+
 set stripped 0
 foreach name $names {
   set net [$block findNet $name]
@@ -50,7 +217,7 @@ foreach name $names {
     puts "route_repair: removed the wire of $name"
   }
 }
-if {$stripped == 0} {
+if {$stripped == 0 && [llength $moved] == 0} {
   puts "route_repair: no signal net with a wire is named by the markers in $report; route_hold.odb is kept"
   exit
 }
