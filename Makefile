@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model cases run-b-ctx-proof signoff signoff-levels signoff-lane signoff-top clean
+.PHONY: all test model cases run-b-ctx-proof signoff signoff-levels signoff-lane signoff-top release clean
 
 all: test
 
@@ -25,8 +25,11 @@ run-b-ctx-proof:
 # Rebuild both levels from synthesis to GDS, then judge them
 # The top's levels check reads the lane's own verdict on the same GDS, so the lane is judged first; the own checks
 # run beside both on pinned core counts (8 or 10, and 4, of the 15).
+# Each level's run writes its figures to runs/signoff.csv (--record), so the table there is always that of the last
+# `make signoff` in this checkout.
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) flow
 	$(MAKE) -k -j 2 signoff-levels own-checks
@@ -35,10 +38,16 @@ signoff-levels:
 	status=0; $(MAKE) signoff-lane || status=1; $(MAKE) signoff-top || status=1; exit $$status
 
 signoff-lane:
-	signoff run signoff/rdo_lane.toml -j $(SIGNOFF_LANE_JOBS)
+	signoff run signoff/rdo_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/daisy_rdo.toml -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/daisy_rdo.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
+
+# The release bars on the databases that `make signoff` built: nothing may be open
+release:
+	status=0; signoff run signoff/rdo_lane.toml -j $(SIGNOFF_LANE_JOBS) --release --out build/signoff/release/rdo_lane || status=1; \
+	signoff run signoff/daisy_rdo.toml -j $(SIGNOFF_TOP_JOBS) --release --out build/signoff/release/daisy_rdo || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/signoff.mk

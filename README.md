@@ -67,7 +67,8 @@ You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts
 | `make views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, each corner and mode) under `build/handoff`, refused unless they come from one run. |
 | `make pin-plan` | The pin plan of both levels, `doc/pin_plan.csv`, from the final databases. |
 | `make run-b-ctx-proof` | The proof that the lane's run-B context keeps bit 8 set after the first element, and its failing case. |
-| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff` on `signoff/rdo_lane.toml` and `signoff/daisy_rdo.toml`, and runs the project's own checks (`make own-checks`). |
+| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff --record` on `signoff/rdo_lane.toml` and `signoff/daisy_rdo.toml` (each run writes its figures to `runs/signoff.csv`, which is generated), and runs the project's own checks (`make own-checks`). |
+| `make release` | `signoff --release` on both levels' databases from `make signoff`, reports under `build/signoff/release`: nothing may be open. |
 
 The build folder `build/` may be a link to a larger disk. Every result is rebuilt from the committed files.
 
