@@ -147,9 +147,20 @@ proc nudge_position {block inst box clear max_sites} {
   return ""
 }
 
-set moved {}
-set origins {}
-global_route -start_incremental
+proc unwired_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" && \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+# Choose the moves first: the incremental global router runs only when a cell moves, since with no move it still
+# took the wires off other nets (run 39: the router then stopped on a D pin of the neighbor store whose net no
+# marker names, DRT-1231).
+set moves {}
 foreach marker $markers {
   lassign $marker layer box sources
   set supply 0
@@ -172,7 +183,7 @@ foreach marker $markers {
     continue
   }
   set inst [nearest_movable [lindex $signal 0] $box [expr {round(2.0 * $dbu)}]]
-  if {$inst eq "" || $inst in $moved} {
+  if {$inst eq "" || [lsearch -exact -index 0 $moves $inst] >= 0} {
     continue
   }
   set x [nudge_position $block $inst $box [expr {round(0.3 * $dbu)}] 60]
@@ -180,29 +191,40 @@ foreach marker $markers {
     puts "route_repair: no free place for [$inst getName] within 60 sites along its row"
     continue
   }
-  lassign [$inst getLocation] ox oy
-  lappend origins [list $inst $ox $oy]
-  set shift [expr {$x - [[$inst getBBox] xMin]}]
-  $inst setLocation [expr {$ox + $shift}] $oy
-  lappend moved $inst
-  puts [format "route_repair: moved %s (%s) by %.3f um along its row, clear of the %s marker of %s" [$inst getName] \
-    [[$inst getMaster] getName] [expr {double($shift) / $dbu}] $layer [[lindex $signal 0] getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
-      lappend names [$net getName]
+  lappend moves [list $inst $x $layer [[lindex $signal 0] getName]]
+}
+set moved {}
+if {[llength $moves] > 0} {
+  set unwired [unwired_nets $block]
+  global_route -start_incremental
+  set origins {}
+  foreach move $moves {
+    lassign $move inst x layer name
+    lassign [$inst getLocation] ox oy
+    lappend origins [list $inst $ox $oy]
+    set shift [expr {$x - [[$inst getBBox] xMin]}]
+    $inst setLocation [expr {$ox + $shift}] $oy
+    lappend moved $inst
+    puts [format "route_repair: moved %s (%s) by %.3f um along its row, clear of the %s marker of %s" \
+      [$inst getName] [[$inst getMaster] getName] [expr {double($shift) / $dbu}] $layer $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
+        lappend names [$net getName]
+      }
     }
   }
-}
-if {[llength $moved] > 0 && [catch {check_placement -verbose} message]} {
-  puts "route_repair: check_placement refused the moves ($message); every moved cell goes back"
-  foreach origin $origins {
-    lassign $origin inst ox oy
-    $inst setLocation $ox $oy
+  if {[catch {check_placement -verbose} message]} {
+    puts "route_repair: check_placement refused the moves ($message); every moved cell goes back"
+    foreach origin $origins {
+      lassign $origin inst ox oy
+      $inst setLocation $ox $oy
+    }
+    set moved {}
   }
-  set moved {}
+  global_route -end_incremental
+  puts "route_repair: [expr {[unwired_nets $block] - $unwired}] more nets without a wire after the incremental global route"
 }
-global_route -end_incremental
 
 set stripped 0
 foreach name $names {
@@ -223,7 +245,14 @@ if {$stripped == 0 && [llength $moved] == 0} {
 }
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 set repaired $report_dir/route_repair_drc.rpt
-detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log -verbose 1 {*}$iterations
+# The router can stop on a pin that it finds no access point for among the wires it keeps (run
+# 39, before the incremental global router was kept to moves: DRT-1231 on a D pin of the neighbor store, although
+# its pin access step counted no pin without one). route_hold.odb is then kept as the hold change left it.
+if {[catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log -verbose 1 \
+    {*}$iterations} message]} {
+  puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"
+  exit
+}
 set after [count_markers $repaired]
 set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
 puts "route_repair: $after markers after the repair (from $before), antenna violations: $antennas"
