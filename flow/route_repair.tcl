@@ -157,9 +157,7 @@ proc unwired_nets {block} {
   }
   return $count
 }
-# Choose the moves first: the incremental global router runs only when a cell moves, since with no move it still
-# took the wires off other nets (run 39: the router then stopped on a D pin of the neighbor store whose net no
-# marker names, DRT-1231).
+# Choose the moves first: the incremental global router runs only when a cell moves.
 set moves {}
 foreach marker $markers {
   lassign $marker layer box sources
@@ -245,9 +243,11 @@ if {$stripped == 0 && [llength $moved] == 0} {
 }
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 set repaired $report_dir/route_repair_drc.rpt
-# The router can stop on a pin that it finds no access point for among the wires it keeps (run
-# 39, before the incremental global router was kept to moves: DRT-1231 on a D pin of the neighbor store, although
-# its pin access step counted no pin without one). route_hold.odb is then kept as the hold change left it.
+# The router can stop on a pin that it finds no access point for among the wires it keeps. In run 39 it stopped
+# twice, with and without the incremental global router, on DRT-1231 for the D pin of a neighbor store flip-flop
+# (u_nbr_store...gen_left_row[31].entry[18]) whose net kept its wire and is named by no marker, although its pin
+# access step counted no pin without an access point; a probe on run 39's database found that the incremental
+# global router takes no wire off. The cause is not known. route_hold.odb is then kept as the hold change left it.
 if {[catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log -verbose 1 \
     {*}$iterations} message]} {
   puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"
