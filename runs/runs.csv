@@ -49,3 +49,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 37,2026-12-26,rdo_lane,signoff,11.4,0.0,-0.3,0,0,4011.4,25871,"make signoff from a clean clone at 495b316 (12 threads); lane SIGNOFF FAIL 26 passed; slack hold -0.3 ps at FF on fork_data[80] and se_data[7] (sign-off derates the port budgets' reference latency, the flow does not); clocks passes (28.0 ps) and failed only on its stale pending row"
 37,2026-12-26,daisy_rdo,signoff,22.0,0.0,5.0,0,5,2789.9,17327,"same make signoff; top SIGNOFF FAIL 27 passed; routing 5 markers left by the hold change's routing (from its 11th iteration to its 24th); electrical passes with the second slew pass (failed only on its stale pending row); levels open (lane failed); IR 1.455% with the lanes; flat timing passes (+19.5 ps SS setup, +1.8 ps FF hold)"
 38,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"run 37's lane through the new hold touch-up stage (30 threshold-voltage swaps, no new cell or wire) and the lane's final stages at 79b42cc; signoff --record: SIGNOFF PASS 27 passed; not a clean make signoff"
+39,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 1b1fe85 (12 threads; fast-forwarded to 0b5b812 and 2c8ef04 during the lane's flow); lane SIGNOFF PASS 27 passed with --record; the hold touch-up made run 38's 30 swaps, figures equal to run 38"
+39,2026-12-26,daisy_rdo,signoff,8.3,0.0,5.4,0,3,2789.1,17324,"same run; the top's flow stopped in route_repair on DRT-1231 and was continued by hand from f907208 (stage keeps the hold change's database on a router stop); top SIGNOFF FAIL 27 passed; lvs 1 short cu_record[112] to cu_record[94] at u_lane1's east edge; routing open (3 markers at u_lane1's edges); levels passes; IR 1.455%; flat timing hold -4.2 ps at SS on 2 nbr_req paths"
