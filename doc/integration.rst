@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 37 is the latest ``make signoff`` from a clean checkout (run 35 was the first to build both levels), and neither level passed sign-off in it; run 38 passed the lane alone, on run 37's databases with the hold touch-up. No views have been released. Each figure below names the run that measured it: run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27), unless run 35 is named.
+Run 39 is the latest ``make signoff`` from a clean checkout (``runs/39-clean-make-signoff.rst``). The lane passed sign-off in it; the top did not (one LVS short and three router markers at the east and south edges of ``u_lane1``), and flat timing misses hold at SS on two paths. No views have been released. Each figure below names the run that measured it: run 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -185,13 +185,13 @@ The static IR-drop limit of 3% of the supply is split between the levels, becaus
      - Measured
    * - top (M9 feed to lane pins and top cells)
      - 2.5%
-     - 1.447% on VDD, 1.224% on VSS (run 29)
+     - 1.455% on VDD, 1.232% on VSS (run 39)
    * - lane (M6 pins to its cells)
      - 0.5%
-     - 0.468% on VDD, 0.363% on VSS (run 27)
+     - 0.207% on VDD, 0.207% on VSS (run 39)
    * - sum
      - 3.0%
-     - 1.915% on VDD
+     - 1.662% on VDD
 
 Clocks
 ------
@@ -210,17 +210,17 @@ The block has one clock port, ``clk`` on the south edge. The top builds one tree
      - ``clk``
      - 943 ps
      - ``func``
-     - mean 614.5 ps at SS, 446.8 ps at TT, 353.7 ps at FF (run 34)
+     - mean 634.9 ps at SS, 462.1 ps at TT, 366.7 ps at FF (run 39)
    * - ``axi_clk``
      - ``clk`` through the divider's clock gate
      - 1,886 ps
      - ``func``
-     - mean 608.0 ps at SS, 444.5 ps at TT, 353.7 ps at FF (run 34)
+     - mean 623.6 ps at SS, 456.8 ps at TT, 364.4 ps at FF (run 39)
    * - lane ``core_clk``
      - lane ``clk`` pin
      - 943 ps
      - ``func``
-     - 232.2 to 325.2 ps at SS, 180.9 to 257.5 ps at TT, 151.1 to 220.1 ps at FF (run 33); mean 245.3 ps at SS (run 27)
+     - mean 363.7 ps at SS, 263.7 ps at TT, 210.8 ps at FF (run 39); 232.2 to 325.2 ps at SS, 180.9 to 257.5 ps at TT, 151.1 to 220.1 ps at FF (run 33)
    * - ``scan_clk``
      - ``clk``
      - 10 ns
@@ -326,9 +326,10 @@ Estimates and open items
 * No path from ``scan_en`` is timed in either mode.
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 20 ps better on the views at SS (run 31) and about 16 ps better at FF (run 34). The top's hold change therefore aims 18 ps higher at the endpoints behind lane outputs, and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 35 it met setup and hold in both modes at SS and FF (``runs/35-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 37 (the latest clean ``make signoff``) and run 38 (run 37's lane with the hold touch-up, which passes):
+* Open items of the sign-off, as listed in ``signoff/pending`` after run 39 (the latest clean ``make signoff``):
 
-  * the top's routing: 5 router markers left by the hold change's routing in run 37 (two M6 wire ends at the east edges of ``u_lane1`` and ``u_lane2``, one M3 wire against a VSS rail);
-  * the top's ``levels`` check, which needs the lane's own run to pass on the same GDS: the lane of run 38 passes, and the top has not been judged on it;
-  * the lane budget check: 48 parts outside their split, on the top's side, and 4 unmeasured ``scan_input`` placements (run 37);
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 37).
+  * the top's LVS: one short, ``cu_record[112]`` to ``cu_record[94]``, two output pins of ``u_lane1`` on its east edge (run 39);
+  * the top's routing: 3 router markers at the edges of ``u_lane1``, two of them on M6 on ``cu_record[112]`` (run 39; run 37 had 5);
+  * flat timing: hold at SS -4.2 ps and -0.7 ps on ``nbr_req_data[16]`` of ``u_lane1`` and ``u_lane3`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (run 39). The lane views' single clock-to-output arc is optimistic for hold on these paths at SS as well as at FF, and the hold change allows for it only at FF;
+  * the lane budget check: 53 parts outside their split, all on the top's side, and 4 unmeasured ``scan_input`` placements (run 39);
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 39).
