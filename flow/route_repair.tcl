@@ -246,8 +246,10 @@ set repaired $report_dir/route_repair_drc.rpt
 # The router can stop on a pin that it finds no access point for among the wires it keeps. In run 39 it stopped
 # twice, with and without the incremental global router, on DRT-1231 for the D pin of a neighbor store flip-flop
 # (u_nbr_store...gen_left_row[31].entry[18]) whose net kept its wire and is named by no marker, although its pin
-# access step counted no pin without an access point; a probe on run 39's database found that the incremental
-# global router takes no wire off. The cause is not known. route_hold.odb is then kept as the hold change left it.
+# access step counted no pin without an access point. Probes on run 39's database: the incremental global router
+# takes no wire off, and a plain detailed_route with every wire kept stops on the same pin in its first pass, so it
+# is the router's reading of that database, not the stripping. The cause is not known. route_hold.odb is then kept
+# as the hold change left it.
 if {[catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log -verbose 1 \
     {*}$iterations} message]} {
   puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"

@@ -25,7 +25,9 @@ How the run went
 
   on a flip-flop whose net (``u_nbr_store.u_above_chroma.wdata[18]``) kept its wire and is named by no marker,
   although the router's pin access step had counted no pin without an access point (``#stdCellPinNoAp = 0``).
-  A probe on a copy of the database showed that the incremental global router takes no wire off. The stage now
+  Probes on a copy of the database (3 threads): the incremental global router takes no wire off, and a plain
+  ``detailed_route`` with every wire kept stops on the same DRT-1231 in its first pass, so the stop comes from
+  the router's reading of that database, not from the stripping. The stage now
   keeps the hold change's database when the router stops (f907208, comments 47feb6b), and runs the incremental
   global router only around cell moves.
 * The top was then continued by hand at commit f907208, with the flow's own commands (commits 47feb6b, comments
