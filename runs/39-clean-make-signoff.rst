@@ -107,7 +107,15 @@ Flat timing's two hold misses are at SS, on ``nbr_req_data[16]`` of ``u_lane1`` 
 
 The top's sign-off, which times the lanes through their Liberty views, passes the same paths. The hold change
 works at FF, where it aims 18 ps higher behind lane outputs for the views' optimism (flat FF hold +2.6 ps), and
-nothing in the flow looks at flat hold at SS; the paths are in ``runs/39-flat-timing.rst``.
+nothing in the flow looks at flat hold at SS; the paths are in ``runs/39-flat-timing.rst``. The top's own final
+timing report at SS (``final_func_ss_timing.rpt``, lane views) reads the same path at +26.4 ps::
+
+   views: 359.7  clock network delay to u_lane1/clk (slew 175.8 ps), 381.7 clk to nbr_req_data[16], arrival 741.5
+   flat:  331.4  at clock_delay4831/Y, the top's last cell before u_lane1/clk; D arrives at 711.4
+
+The lane's own part matches (381.7 ps on the view, 380.0 ps flat from the same point); the 28 ps lie in the
+top's clock arrival at the lane's ``clk`` pin, which the view-based timing reads later than flat timing. Why
+(the clock pin's load in the lane view against the lane netlist's, or the 175.8 ps slew) was not looked into.
 
 Own checks
 ----------
