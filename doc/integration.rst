@@ -330,6 +330,6 @@ Estimates and open items
 
   * the top's LVS: one short, ``cu_record[112]`` to ``cu_record[94]``, two output pins of ``u_lane1`` on its east edge (run 39);
   * the top's routing: 3 router markers at the edges of ``u_lane1``, two of them on M6 on ``cu_record[112]`` (run 39; run 37 had 5);
-  * flat timing: hold at SS -4.2 ps and -0.7 ps on ``nbr_req_data[16]`` of ``u_lane1`` and ``u_lane3`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (run 39). The lane views' single clock-to-output arc is optimistic for hold on these paths at SS as well as at FF, and the hold change allows for it only at FF;
+  * flat timing: hold at SS -4.2 ps and -0.7 ps on ``nbr_req_data[16]`` of ``u_lane1`` and ``u_lane3`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (run 39). On the worst path the lane's own part matches flat timing and the view-based timing reads the top's clock arrival at the lane's ``clk`` pin 28 ps later: the lane view lumps the 26.4 fF wire from ``clk`` to the lane's root clock buffer at the pin. The hold change allows 18 ps for the views behind lane outputs only at FF;
   * the lane budget check: 53 parts outside their split, all on the top's side, and 4 unmeasured ``scan_input`` placements (run 39);
   * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 39).

@@ -114,8 +114,11 @@ timing report at SS (``final_func_ss_timing.rpt``, lane views) reads the same pa
    flat:  331.4  at clock_delay4831/Y, the top's last cell before u_lane1/clk; D arrives at 711.4
 
 The lane's own part matches (381.7 ps on the view, 380.0 ps flat from the same point); the 28 ps lie in the
-top's clock arrival at the lane's ``clk`` pin, which the view-based timing reads later than flat timing. Why
-(the clock pin's load in the lane view against the lane netlist's, or the 175.8 ps slew) was not looked into.
+top's clock arrival at the lane's ``clk`` pin, which the view-based timing reads later than flat timing. The
+lane's SS view gives ``clk`` a pin capacitance of 27.56 fF, and the lane's SPEF has 26.39 fF on its ``clk`` net,
+which runs from the pin to one BUFx12 (the lane's root clock buffer): the view lumps that wire at the pin, so the
+top's BUFx2 before the pin sees all of it (175.8 ps of slew at the pin), where flat timing sees the wire's
+resistance between them. Whether a root buffer next to the pin closes the gap was not tried.
 
 Own checks
 ----------
