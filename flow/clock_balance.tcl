@@ -79,8 +79,8 @@ proc block_insertion_delay {lib_file} {
 }
 
 # Delay each early branch root by buffers, measuring every branch before each round of insertion
-# A branch is {root_pin registers insertion}: registers is a list of clock pins, or "lane" for a hardened block
-# whose insertion delay is added to the arrival at its root pin.
+# A branch is {root_pin registers insertion}: registers is a list of clock pins, or {lane clk_pin} for a hardened
+# block whose insertion delay is added to the arrival at its clk pin (at the root pin where "lane" names none).
 proc balance_branches {branches register_mean rounds update} {
   set delay_cell BUFx2_ASAP7_75t_L
   set inserted 0
@@ -90,8 +90,9 @@ proc balance_branches {branches register_mean rounds update} {
     foreach branch $branches {
       lassign $branch root registers insertion
       set root_pin [get_pins $root]
-      if {$registers eq "lane"} {
-        set arrival [expr {[mean_arrival [list $root_pin]] + $insertion}]
+      if {[lindex $registers 0] eq "lane"} {
+        set clk_pin [expr {[llength $registers] > 1 ? [get_pins [lindex $registers 1]] : $root_pin}]
+        set arrival [expr {[mean_arrival [list $clk_pin]] + $insertion}]
       } else {
         set arrival [mean_arrival $registers]
       }

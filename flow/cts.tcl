@@ -204,6 +204,49 @@ if {[info exists east_clock_taps] && $east_clock_taps > 0} {
   }
 }
 
+# Drive each hardened block's clock pin from a clock buffer of its own beside the pin
+# The balancing below puts its delay buffers (BUFx2) in front of the block's clk pin, so the last of them drove the
+# block's clock wire, 26.4 fF from its pin to its root buffer in the lane's SPEF, alone. The timing view lumps that
+# wire at the pin (27.56 fF at SS): in run 39 the top's sign-off on the views read the clock at u_lane1/clk 28 ps
+# later than flat timing, which missed hold at SS by 4.2 ps behind nbr_req_data[16] where the views passed. A
+# clock buffer at the pin drives the wire through a small resistance, so lumped and distributed load read alike,
+# and the BUFx2 chain goes in front of it. Its arrival is still measured at the block's clk pin.
+set block_drivers {}
+if {[info exists lane_master]} {
+  set clock_master [[ord::get_db] findMaster $clock_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    set name clock_block_drive_[llength $block_drivers]
+    set driver [odb::dbInst_create $block $clock_master $name]
+    set driver_net [odb::dbNet_create $block $name]
+    $driver_net setSigType CLOCK
+    $iterm disconnect
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driver_net
+    $iterm connect $driver_net
+    # Beside the pin, outside the block: east of a pin on the block's east edge, west of one on its west edge
+    set pin_box [$iterm getBBox]
+    set block_box [$inst getBBox]
+    set width [$clock_master getWidth]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$clock_master getHeight] / 2}]
+    if {[$pin_box xMax] >= [$block_box xMax]} {
+      set x [expr {[$block_box xMax] + round(0.5 * $dbu)}]
+    } else {
+      set x [expr {[$block_box xMin] - round(0.5 * $dbu) - $width}]
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend block_drivers [list $driver $inst]
+    puts [format "%s drives %s/clk from %.3f, %.3f um" $name [$inst getName] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
+  }
+}
+
 # Find the branches that the tree builder left off the registers' mean arrival
 # It balances gated branches and hardened blocks coarsely, so each branch root is moved by a chain of buffers.
 set_propagated_clock [all_clocks]
@@ -227,7 +270,13 @@ foreach inst [$block getInsts] {
     if {[info exists block_clock_allowance]} {
       set insertion [expr {$insertion + $block_clock_allowance}]
     }
-    lappend branches [list [$inst getName]/clk lane $insertion]
+    set root [$inst getName]/clk
+    foreach entry $block_drivers {
+      if {[lindex $entry 1] eq $inst} {
+        set root [[lindex $entry 0] getName]/A
+      }
+    }
+    lappend branches [list $root [list lane [$inst getName]/clk] $insertion]
   } elseif {[string match ICG* $master]} {
     lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]
   }

@@ -39,7 +39,13 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
     set master [[$inst getMaster] getName]
     if {[info exists lane_master] && $master eq $lane_master} {
       set insertion [block_insertion_delay [string map {%corner% ss} [lindex $macro_libs end]]]
-      lappend branches [list [$inst getName]/clk lane $insertion]
+      # A block whose clk pin has a driver of its own (flow/cts.tcl) is delayed in front of that driver
+      set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clock_block_drive_* [[$driver getInst] getName]]} {
+        lappend branches [list [[$driver getInst] getName]/A [list lane [$inst getName]/clk] $insertion]
+      } else {
+        lappend branches [list [$inst getName]/clk lane $insertion]
+      }
     } elseif {[string match ICG* $master]} {
       lappend branches [list [$inst getName]/CLK [branch_register_pins [[$inst findITerm GCLK] getNet]] 0.0]
     } elseif {$master in $sram_masters} {
