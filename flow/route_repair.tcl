@@ -243,17 +243,54 @@ if {$stripped == 0 && [llength $moved] == 0} {
 }
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 set repaired $report_dir/route_repair_drc.rpt
-# The router can stop on a pin that it finds no access point for among the wires it keeps. In run 39 it stopped
-# twice, with and without the incremental global router, on DRT-1231 for the D pin of a neighbor store flip-flop
-# (u_nbr_store...gen_left_row[31].entry[18]) whose net kept its wire and is named by no marker, although its pin
-# access step counted no pin without an access point. Probes on run 39's database: the incremental global router
-# takes no wire off, and a plain detailed_route with every wire kept stops on the same pin in its first pass, so it
-# is the router's reading of that database, not the stripping. The cause is not known. route_hold.odb is then kept
-# as the hold change left it.
-if {[catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log -verbose 1 \
-    {*}$iterations} message]} {
-  puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"
-  exit
+# The router can stop on a pin that it finds no access point for among the wires it keeps (DRT-1231). In run 39 it
+# stopped so on the D pin of a neighbor store flip-flop (u_nbr_store...gen_left_row[31].entry[18]) whose net no
+# marker names, with and without the incremental global router; a plain detailed_route with every wire kept stopped
+# on the same pin in its first pass. So when it stops on DRT-1231, the wire of the net on that pin comes off as well
+# and the router runs again, up to max_access_retries times. The pin is read from the router's messages, taken as
+# they are logged (the log file is not yet written when the error returns). Any other stop, or one more, keeps
+# route_hold.odb as the hold change left it.
+set max_access_retries 6
+set access_pins {}
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log \
+    -verbose 1 {*}$iterations} message]
+  set log_text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || [llength $access_pins] >= $max_access_retries} {
+    puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"
+    exit
+  }
+  set new_pin ""
+  foreach {- pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+    if {$pin ni $access_pins} {
+      set new_pin $pin
+      break
+    }
+  }
+  if {$new_pin eq ""} {
+    puts "route_repair: the router stopped ($message) and named no pin not already freed; route_hold.odb is kept as the hold change left it"
+    exit
+  }
+  lappend access_pins $new_pin
+  set slash [string last / $new_pin]
+  set inst [$block findInst [string range $new_pin 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $new_pin [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "route_repair: the router stopped on $new_pin, which names no connected pin of the design; route_hold.odb is kept as the hold change left it"
+    exit
+  }
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts "route_repair: the router stopped on $new_pin, whose net [$net getName] has no wire to remove; route_hold.odb is kept as the hold change left it"
+    exit
+  }
+  odb::dbWire_destroy $wire
+  puts "route_repair: the router found no access point on $new_pin (DRT-1231); removed the wire of [$net getName] and route again"
 }
 set after [count_markers $repaired]
 set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
