@@ -32,7 +32,7 @@ The target first checks that the views come from the final databases of one run.
      - none
      - ``drc`` and ``lvs`` of the lane's ``signoff`` run
    * - ``rdo_lane.lef``
-     - ``lane-views``: ``write_abstract_lef`` on the lane's ``final.odb``, then ``flow/abstract_pin_cutouts.py``, which opens each signal pin in its layer's obstruction
+     - ``lane-views``: ``write_abstract_lef`` on the lane's ``final.odb``, then ``flow/abstract_pin_cutouts.py``, which opens each signal pin in its layer's obstruction and puts back every shape of the lane's routed DEF that lies in the opening of another net's pin (on M6 the lane runs some pin wires on the tracks between other pins at its east edge)
      - none
      - ``macros`` of the top's ``signoff`` run
    * - ``rdo_lane_ss.lib``, ``rdo_lane_tt.lib``, ``rdo_lane_ff.lib``

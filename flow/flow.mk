@@ -123,11 +123,13 @@ lane-final: | $(LANE_BUILD)/route_touchup.odb
 $(LANE_BUILD)/final.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-final
 
-# The top is built on the routed lane's views. LANE_VIEW_STAGE=cts gives earlier ones from the lane's tree.
+# The top is built on the routed lane's views. LANE_VIEW_STAGE=cts gives earlier ones from the lane's tree, which has
+# no wires, so its abstract's cuts take no routed shapes back (flow/abstract_pin_cutouts.py).
 LANE_VIEW_STAGE ?= final
 lane-views: | $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
 	$(call run_stage,rdo_lane,views_ss,views.tcl,FLOW_CORNER=SS FLOW_STAGE=$(LANE_VIEW_STAGE))
-	python3 $(FLOW_DIR)/abstract_pin_cutouts.py $(LANE_BUILD)/views/rdo_lane.lef
+	python3 $(FLOW_DIR)/abstract_pin_cutouts.py $(LANE_BUILD)/views/rdo_lane.lef \
+	  $(if $(filter final,$(LANE_VIEW_STAGE)),--def $(LANE_BUILD)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
 	$(call run_stage,rdo_lane,views_ff,views.tcl,FLOW_CORNER=FF FLOW_STAGE=$(LANE_VIEW_STAGE))
 	$(call run_stage,rdo_lane,views_tt,views.tcl,FLOW_CORNER=TT FLOW_STAGE=$(LANE_VIEW_STAGE))
 
