@@ -17,6 +17,22 @@ step timing_excerpts_bad_case bash -c 'if python3 scripts/timing_excerpts.py --r
   > build/tests/timing_excerpts_case.out 2>&1; then exit 1; fi
   grep "path has no slack line" build/tests/timing_excerpts_case.out'
 
+# Lane abstract cuts: a lane wire between two pins stays in the obstruction, the pins' own wires and vias do not,
+# and an undefined via stops the script
+step abstract_cutouts bash -c 'cp tests/cases/abstract_cutouts_wire_between_pins.lef build/tests/abstract_cutouts.lef &&
+  python3 flow/abstract_pin_cutouts.py build/tests/abstract_cutouts.lef \
+    --def tests/cases/abstract_cutouts_wire_between_pins.def \
+    --tech-lef "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" &&
+  grep -q "^     RECT  9.884 1.064 10.000 1.096 ;$" build/tests/abstract_cutouts.lef &&
+  [ "$(grep -c "^     RECT  9\.[89]" build/tests/abstract_cutouts.lef)" -eq 1 ]'
+step abstract_cutouts_bad_case bash -c 'cp tests/cases/abstract_cutouts_wire_between_pins.lef build/tests/abstract_cutouts_bad.lef
+  if python3 flow/abstract_pin_cutouts.py build/tests/abstract_cutouts_bad.lef \
+    --def tests/cases/abstract_cutouts_unknown_via.def \
+    --tech-lef "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" > build/tests/abstract_cutouts_bad.out 2>&1; then
+    exit 1
+  fi
+  grep "via VIA56_UNDEFINED is defined neither" build/tests/abstract_cutouts_bad.out'
+
 # Run-B context bounds of the lane front, and the LASTY = 250 copy failing them
 step run_b_ctx_proof scripts/run_b_ctx_proof.sh
 
