@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 39 is the latest ``make signoff`` from a clean checkout (``runs/39-clean-make-signoff.rst``). The lane passed sign-off in it; the top did not (one LVS short and three router markers at the east and south edges of ``u_lane1``), and flat timing misses hold at SS on two paths. No views have been released. Each figure below names the run that measured it: run 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 40 is the latest ``make signoff`` from a clean checkout (``runs/40-clean-make-signoff.rst``). The lane passed sign-off in it; the top did not (three router markers at the edges of ``u_lane2``; its LVS trace is clean), and flat timing misses hold at SS on 13 paths. No views have been released. Each figure below names the run that measured it: run 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -185,10 +185,10 @@ The static IR-drop limit of 3% of the supply is split between the levels, becaus
      - Measured
    * - top (M9 feed to lane pins and top cells)
      - 2.5%
-     - 1.455% on VDD, 1.232% on VSS (run 39)
+     - 1.455% on VDD, 1.23% on VSS (run 40; run 39: 1.455%, 1.232%)
    * - lane (M6 pins to its cells)
      - 0.5%
-     - 0.207% on VDD, 0.207% on VSS (run 39)
+     - 0.207% on VDD, 0.207% on VSS (runs 39 and 40, the same lane)
    * - sum
      - 3.0%
      - 1.662% on VDD
@@ -197,6 +197,8 @@ Clocks
 ------
 
 The block has one clock port, ``clk`` on the south edge. The top builds one tree from it to its own registers, the clock pins of its four SRAMs, the AXI divider's clock gate and the ``clk`` pins of the four lanes, which stand in the middle of each lane's east edge. Each lane builds its own tree, and the top reaches each lane ``clk`` pin earlier by the lane's insertion delay, so that the registers of both levels share one mean clock arrival.
+
+A BUFx12 of the top's tree stands beside each lane's ``clk`` pin and drives it alone (``clock_block_drive_<n>``, ``flow/cts.tcl``). The lane's clock wire runs 26.4 fF from its ``clk`` pin to its root clock buffer, and the lane's Liberty views lump that wire at the pin (27.56 fF at SS): driven by a weak cell, the views read the clock at the pin later than flat timing of both netlists does (28 ps with a BUFx2 in run 39). With the BUFx12 the slew at the pin is about 40 ps, but the gap between the views and flat timing on lane-to-top hold paths stayed (31 ps at SS in run 40, now in the lane's own part), so flat timing remains the check of those paths.
 
 .. list-table::
    :header-rows: 1
@@ -210,17 +212,17 @@ The block has one clock port, ``clk`` on the south edge. The top builds one tree
      - ``clk``
      - 943 ps
      - ``func``
-     - mean 634.9 ps at SS, 462.1 ps at TT, 366.7 ps at FF (run 39)
+     - mean 625.3 ps at SS, 455.5 ps at TT, 361.3 ps at FF (run 40; run 39: 634.9, 462.1, 366.7 ps)
    * - ``axi_clk``
      - ``clk`` through the divider's clock gate
      - 1,886 ps
      - ``func``
-     - mean 623.6 ps at SS, 456.8 ps at TT, 364.4 ps at FF (run 39)
+     - mean 614.2 ps at SS, 449.3 ps at TT, 358.0 ps at FF (run 40; run 39: 623.6, 456.8, 364.4 ps)
    * - lane ``core_clk``
      - lane ``clk`` pin
      - 943 ps
      - ``func``
-     - mean 363.7 ps at SS, 263.7 ps at TT, 210.8 ps at FF (run 39); 232.2 to 325.2 ps at SS, 180.9 to 257.5 ps at TT, 151.1 to 220.1 ps at FF (run 33)
+     - mean 363.7 ps at SS, 263.7 ps at TT, 210.8 ps at FF (runs 39 and 40, the same lane); 232.2 to 325.2 ps at SS, 180.9 to 257.5 ps at TT, 151.1 to 220.1 ps at FF (run 33)
    * - ``scan_clk``
      - ``clk``
      - 10 ns
@@ -326,10 +328,9 @@ Estimates and open items
 * No path from ``scan_en`` is timed in either mode.
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 20 ps better on the views at SS (run 31) and about 16 ps better at FF (run 34). The top's hold change therefore aims 18 ps higher at the endpoints behind lane outputs, and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 35 it met setup and hold in both modes at SS and FF (``runs/35-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 39 (the latest clean ``make signoff``):
+* Open items of the sign-off, as listed in ``signoff/pending`` after run 40 (the latest clean ``make signoff``):
 
-  * the top's LVS: one short, ``cu_record[112]`` to ``cu_record[94]``, two output pins of ``u_lane1`` on its east edge (run 39);
-  * the top's routing: 3 router markers at the edges of ``u_lane1``, two of them on M6 on ``cu_record[112]`` (run 39; run 37 had 5);
-  * flat timing: hold at SS -4.2 ps and -0.7 ps on ``nbr_req_data[16]`` of ``u_lane1`` and ``u_lane3`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (run 39). On the worst path the lane's own part matches flat timing and the view-based timing reads the top's clock arrival at the lane's ``clk`` pin 28 ps later: the lane view lumps the 26.4 fF wire from ``clk`` to the lane's root clock buffer at the pin. The hold change allows 18 ps for the views behind lane outputs only at FF;
-  * the lane budget check: 53 parts outside their split, all on the top's side, and 4 unmeasured ``scan_input`` placements (run 39);
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 39).
+  * the top's routing: 3 router markers at the edges of ``u_lane2``, two on M6 where the top's wire of ``net6047`` ends inside the lane's pin cut 0.005 um from its obstruction, one on M3 at its north-east corner (run 40; run 39 had 3 at ``u_lane1``). The trace of the merged GDS finds no short there and ``drc`` passes. Run 39's LVS short, where the top ran onto a lane wire between two pins that the abstract showed free, is gone since the abstract keeps those wires (run 40);
+  * flat timing: hold at SS -16.5 ps on 13 paths from the lanes' ``nbr_req_data`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (+14.4 ps on the worst; run 40). With the BUFx12 at each lane ``clk`` pin the views read the lane's own part from ``clk`` to the output about 20 ps slower than flat timing, and the lanes' registers are clocked earlier against the top's than in run 39 (-4.2 ps on 2 paths there). The hold change allows 18 ps for the views behind lane outputs only at FF;
+  * the lane budget check: 48 parts outside their split, all on the top's side (44 hold, 4 setup), and 4 unmeasured ``scan_input`` placements (run 40);
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 40).
