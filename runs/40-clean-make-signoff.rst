@@ -130,8 +130,14 @@ a reserved track) and ``slvt-share`` (lane 5.76%, top 9.35%) passed. ``flat-timi
 
 Also from this run: the layout pictures ``runs/*.png``, ``doc/pin_plan.csv`` (``make -f flow/flow.mk pin-plan``),
 the flat-timing excerpts ``runs/40-flat-timing.rst``, the hand-off views (``views``, part of ``make flow``), and
-the ``--record`` rows of both levels in ``runs/signoff.csv``. ``signoff run --only lvs,routing`` on the top, with
-the ``daisy_rdo:lvs`` row removed, in its own ``--out`` folder: see the closing lines below.
+the ``--record`` rows of both levels in ``runs/signoff.csv``.
+
+``signoff run signoff/daisy_rdo.toml --only lvs,routing -j 6 --out build/signoff/only40_top`` on this run's
+top after the ``daisy_rdo:lvs`` row was removed from ``signoff/pending``::
+
+   PASS  lvs          7 of 7 items passed, 534 s
+   OPEN  routing      5 of 8 items passed, 582 s
+   SIGNOFF PARTIAL daisy_rdo (not signed off): 1 passed; open: routing; not run: ...
 
 Release bars
 ------------
