@@ -240,6 +240,67 @@ proc repair_routed_slew {spef} {
   save_stage route_slew
 }
 
+# Hold target of an endpoint at FF
+# The lanes' timing views carry one arc per output pin, from the latest path to it, so at the top the hold
+# of a path from a lane output reads better than flat timing: at FF, u_lane3's nbr_req_data into
+# u_nbr_arbiter read -7.3 ps in flat timing where the top's change had met its 6 ps target (run 34). The endpoints
+# that a lane's output reaches get eco_block_output_hold_extra ps more (the SRAMs' views time each path).
+set block_output_endpoints {}
+if {[info exists eco_block_output_hold_target_ss] && ![info exists eco_block_output_hold_extra]} {
+  set eco_block_output_hold_extra 0
+}
+if {[info exists eco_block_output_hold_extra]} {
+  set block_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend block_outputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  foreach pin [get_fanout -from $block_outputs -endpoints_only -flat] {
+    dict set block_output_endpoints [get_full_name $pin] 1
+  }
+  puts "[dict size $block_output_endpoints] endpoints behind [llength $block_outputs] lane outputs get\
+    $eco_block_output_hold_extra ps more hold target"
+  set listed_target [expr {$eco_hold_target + $eco_block_output_hold_extra}]
+} else {
+  set listed_target $eco_hold_target
+}
+proc hold_target {name} {
+  if {[dict exists $::block_output_endpoints $name]} {
+    return [expr {$::eco_hold_target + $::eco_block_output_hold_extra}]
+  }
+  return $::eco_hold_target
+}
+
+# Hold target at SS of the endpoints behind the lanes' outputs
+# The same one arc per output reads better at SS too: in run 40 the top's sign-off read the 18 nbr_req_data paths
+# into u_nbr_arbiter 27.6 to 31.6 ps better than flat timing at SS (request_data[18]: top +14.4 ps, flat -16.5 ps),
+# where no session of this change looked. The SS session lists those endpoints under eco_block_output_hold_target_ss,
+# and the FF session gives each a delay cell long enough at SS as well.
+set ss_hold_file $build_dir/hold_eco_hold_ss.txt
+if {$corner eq "SS" && $mode eq "func"} {
+  file delete $ss_hold_file
+  if {[info exists eco_block_output_hold_target_ss]} {
+    set stream [open $ss_hold_file w]
+    set listed 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_block_output_hold_target_ss \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $block_output_endpoints $name]} {
+        puts $stream "$name [get_property $path_end slack]"
+        incr listed
+      }
+    }
+    close $stream
+    puts "wrote $listed endpoints behind lane outputs under $eco_block_output_hold_target_ss ps of hold slack at SS\
+      to $ss_hold_file"
+  }
+}
+
 # Setup slack at SS of every endpoint that a delay cell could break
 set guard_file $build_dir/hold_eco_setup_ss.txt
 if {$corner eq "SS"} {
@@ -276,39 +337,6 @@ if {$corner eq "SS"} {
   }
   exit
 }
-# Hold target of an endpoint at FF
-# The lanes' timing views carry one arc per output pin, from the latest path to it, so at the top the hold
-# of a path from a lane output reads better than flat timing: at FF, u_lane3's nbr_req_data into
-# u_nbr_arbiter read -7.3 ps in flat timing where the top's change had met its 6 ps target (run 34). The endpoints
-# that a lane's output reaches get eco_block_output_hold_extra ps more (the SRAMs' views time each path).
-set block_output_endpoints {}
-if {[info exists eco_block_output_hold_extra]} {
-  set block_outputs {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $lane_master} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend block_outputs [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-  }
-  foreach pin [get_fanout -from $block_outputs -endpoints_only -flat] {
-    dict set block_output_endpoints [get_full_name $pin] 1
-  }
-  puts "[dict size $block_output_endpoints] endpoints behind [llength $block_outputs] lane outputs get\
-    $eco_block_output_hold_extra ps more hold target"
-  set listed_target [expr {$eco_hold_target + $eco_block_output_hold_extra}]
-} else {
-  set listed_target $eco_hold_target
-}
-proc hold_target {name} {
-  if {[dict exists $::block_output_endpoints $name]} {
-    return [expr {$::eco_hold_target + $::eco_block_output_hold_extra}]
-  }
-  return $::eco_hold_target
-}
-
 # Hold slack at FF in scan_shift of every endpoint under its target
 set shift_file $build_dir/hold_eco_shift_ff.txt
 if {$mode eq "scan_shift"} {
@@ -374,16 +402,44 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $listed_target -g
     dict set hold_slack $name $slack
   }
 }
+# Endpoints behind lane outputs under their SS target (written by the SS session), with their SS slack
+set ss_hold_slack {}
+if {[info exists eco_block_output_hold_target_ss]} {
+  if {![file exists $ss_hold_file]} {
+    error "hold_eco: $ss_hold_file is missing, run the SS session first"
+  }
+  set stream [open $ss_hold_file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "hold_eco: unreadable line '$line' in $ss_hold_file"
+    }
+    dict set ss_hold_slack [lindex $line 0] [lindex $line 1]
+    if {![dict exists $hold_slack [lindex $line 0]]} {
+      # Its FF slack is at or above the listed target, so only the SS need counts
+      dict set hold_slack [lindex $line 0] [hold_target [lindex $line 0]]
+    }
+  }
+  close $stream
+  puts "[dict size $ss_hold_slack] endpoints behind lane outputs under $eco_block_output_hold_target_ss ps at SS"
+}
+# Delay cells by their delay at SS under a light load (the kit's SS tables at 10 ps of input slew and 0.36 fF, with
+# the early cell derate of 0.95)
+set delay_cells_ss {HB1xp67_ASAP7_75t_R 23 HB2xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 50 HB4xp67_ASAP7_75t_R 65}
 set edits {}
 set left {}
 dict for {name slack} $hold_slack {
-  if {$slack >= [hold_target $name]} {
+  set need [expr {[hold_target $name] - $slack + 2}]
+  set need_ss [expr {[dict exists $ss_hold_slack $name] ? \
+    $eco_block_output_hold_target_ss - [dict get $ss_hold_slack $name] + 2 : 0}]
+  if {$slack >= [hold_target $name] && $need_ss <= 2} {
     continue
   }
-  set need [expr {[hold_target $name] - $slack + 2}]
   set chosen ""
-  foreach {cell delay} $delay_cells {
-    if {$delay >= $need} {
+  foreach {cell delay} $delay_cells {cell_ss delay_ss} $delay_cells_ss {
+    if {$delay >= $need && $delay_ss >= $need_ss} {
       set chosen $cell
       break
     }
@@ -398,6 +454,10 @@ dict for {name slack} $hold_slack {
     lappend left "$name: hold slack $slack ps, setup slack $room ps at SS cannot carry $chosen"
   } else {
     lappend edits [list $name $pin $chosen $slack $room]
+    if {[dict exists $ss_hold_slack $name]} {
+      puts [format "%s: hold slack %.1f ps at SS against %s ps, %s" $name [dict get $ss_hold_slack $name] \
+        $eco_block_output_hold_target_ss $chosen]
+    }
   }
 }
 foreach line $left {

@@ -104,6 +104,10 @@ set eco_hold_target 6
 # per output read u_lane3's nbr_req_data paths 16 ps better than flat timing (top +8.7 ps, flat -7.3 ps in run 34),
 # so the change aims at 6 + 18 ps there.
 set eco_block_output_hold_extra 18
+# Hold target at SS in ps for the same endpoints (flow/hold_eco.tcl): the top's sign-off read the 18 nbr_req_data
+# paths 27.6 to 31.6 ps better than flat timing at SS in run 40 (request_data[18]: +14.4 ps against -16.5 ps), so a
+# path that reaches 40 ps here reads about 8 ps in flat timing.
+set eco_block_output_hold_target_ss 40
 set eco_setup_guard 150
 # Setup slack at SS in ps that the setup change (flow/setup_eco.tcl) swaps cells to reach
 set eco_setup_target 3
