@@ -53,3 +53,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 39,2026-12-26,daisy_rdo,signoff,8.3,0.0,5.4,0,3,2789.1,17324,"same run; the top's flow stopped in route_repair on DRT-1231 and was continued by hand from f907208 (stage keeps the hold change's database on a router stop); top SIGNOFF FAIL 27 passed; lvs 1 short cu_record[112] to cu_record[94] at u_lane1's east edge; routing open (3 markers at u_lane1's edges); levels passes; IR 1.455%; flat timing hold -4.2 ps at SS on 2 nbr_req paths"
 40,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at e77d767 (12 threads; fast-forwarded to d40401d, 2bdd576 and b862763 during the lane's flow, the lane abstract cut again with b862763's --def before the top's synthesis); lane SIGNOFF PASS 27 passed with --record; same databases as runs 38 and 39"
 40,2026-12-26,daisy_rdo,signoff,8.2,0.0,8.3,0,3,2783.7,17299,"same run, uninterrupted; top SIGNOFF FAIL 27 passed; lvs failed only on its stale pending row (trace clean: the abstract's kept lane shapes removed run 39's short); routing open, 3 markers at u_lane2's edges kept by the route repair; levels passes; IR 1.455%; flat timing hold -16.5 ps at SS on 13 nbr_req paths after the lane clock driver (d40401d)"
+41,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 5bd50a7 (12 threads; fast-forwarded to 1003db8 during the lane's hold change, which the lane does not read); lane SIGNOFF PASS 27 passed with --record; same databases as runs 38 to 40"
+41,2026-12-26,daisy_rdo,signoff,12.4,0.0,7.8,0,3,2785.3,17325,"same run, uninterrupted; top SIGNOFF OPEN 28 passed, routing open on 3 markers at u_lane2's north-east corner (6 after the hold change, 3 after the route repair); lvs and levels pass; the hold change's SS target behind the lanes' outputs (1003db8) took flat timing to a pass (hold +15.2 ps at SS, +7.8 ps at FF, setup +12.4 ps); 786 delay cells"
