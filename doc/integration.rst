@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 40 is the latest ``make signoff`` from a clean checkout (``runs/40-clean-make-signoff.rst``). The lane passed sign-off in it; the top did not (three router markers at the edges of ``u_lane2``; its LVS trace is clean), and flat timing misses hold at SS on 13 paths. No views have been released. Each figure below names the run that measured it: run 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 41 is the latest ``make signoff`` from a clean checkout (``runs/41-clean-make-signoff.rst``). The lane passed sign-off in it; the top is open on one check (three router markers at the north-east corner of ``u_lane2``; its DRC and LVS pass), and flat timing passes in both modes at both corners. No views have been released. Each figure below names the run that measured it: run 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -185,7 +185,7 @@ The static IR-drop limit of 3% of the supply is split between the levels, becaus
      - Measured
    * - top (M9 feed to lane pins and top cells)
      - 2.5%
-     - 1.455% on VDD, 1.23% on VSS (run 40; run 39: 1.455%, 1.232%)
+     - 1.455% on VDD, 1.232% on VSS (run 41; run 40: 1.455%, 1.23%)
    * - lane (M6 pins to its cells)
      - 0.5%
      - 0.207% on VDD, 0.207% on VSS (runs 39 and 40, the same lane)
@@ -198,7 +198,7 @@ Clocks
 
 The block has one clock port, ``clk`` on the south edge. The top builds one tree from it to its own registers, the clock pins of its four SRAMs, the AXI divider's clock gate and the ``clk`` pins of the four lanes, which stand in the middle of each lane's east edge. Each lane builds its own tree, and the top reaches each lane ``clk`` pin earlier by the lane's insertion delay, so that the registers of both levels share one mean clock arrival.
 
-A BUFx12 of the top's tree stands beside each lane's ``clk`` pin and drives it alone (``clock_block_drive_<n>``, ``flow/cts.tcl``). The lane's clock wire runs 26.4 fF from its ``clk`` pin to its root clock buffer, and the lane's Liberty views lump that wire at the pin (27.56 fF at SS): driven by a weak cell, the views read the clock at the pin later than flat timing of both netlists does (28 ps with a BUFx2 in run 39). With the BUFx12 the slew at the pin is about 40 ps, but the gap between the views and flat timing on lane-to-top hold paths stayed (31 ps at SS in run 40, now in the lane's own part), so flat timing remains the check of those paths.
+A BUFx12 of the top's tree stands beside each lane's ``clk`` pin and drives it alone (``clock_block_drive_<n>``, ``flow/cts.tcl``). The lane's clock wire runs 26.4 fF from its ``clk`` pin to its root clock buffer, and the lane's Liberty views lump that wire at the pin (27.56 fF at SS): driven by a weak cell, the views read the clock at the pin later than flat timing of both netlists does (28 ps with a BUFx2 in run 39). With the BUFx12 the slew at the pin is about 40 ps, but the gap between the views and flat timing on lane-to-top hold paths stayed (31 ps at SS in run 40, now in the lane's own part). The hold change's SS target of 40 ps behind the lanes' outputs allows for it (run 41: flat hold +15.2 ps at SS), and flat timing remains the check of those paths.
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +212,12 @@ A BUFx12 of the top's tree stands beside each lane's ``clk`` pin and drives it a
      - ``clk``
      - 943 ps
      - ``func``
-     - mean 625.3 ps at SS, 455.5 ps at TT, 361.3 ps at FF (run 40; run 39: 634.9, 462.1, 366.7 ps)
+     - mean 625.0 ps at SS, 455.2 ps at TT, 361.0 ps at FF (run 41; run 40: 625.3, 455.5, 361.3 ps)
    * - ``axi_clk``
      - ``clk`` through the divider's clock gate
      - 1,886 ps
      - ``func``
-     - mean 614.2 ps at SS, 449.3 ps at TT, 358.0 ps at FF (run 40; run 39: 623.6, 456.8, 364.4 ps)
+     - mean 613.0 ps at SS, 448.4 ps at TT, 357.2 ps at FF (run 41; run 40: 614.2, 449.3, 358.0 ps)
    * - lane ``core_clk``
      - lane ``clk`` pin
      - 943 ps
@@ -326,11 +326,10 @@ Estimates and open items
 * The feed points planned by the specification do not lie on the built M9 straps, and the top's IR drop has not been analysed with the encoder core's actual feed points.
 * The written SDCs and the top's Liberty and LEF views are not read back by any check.
 * No path from ``scan_en`` is timed in either mode.
-* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 20 ps better on the views at SS (run 31) and about 16 ps better at FF (run 34). The top's hold change therefore aims 18 ps higher at the endpoints behind lane outputs, and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 35 it met setup and hold in both modes at SS and FF (``runs/35-flat-timing.rst``).
+* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 41 it met setup and hold in both modes at SS and FF (``runs/41-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 40 (the latest clean ``make signoff``):
+* Open items of the sign-off, as listed in ``signoff/pending`` after run 41 (the latest clean ``make signoff``):
 
-  * the top's routing: 3 router markers at the edges of ``u_lane2``, two on M6 where the top's wire of ``net6047`` ends inside the lane's pin cut 0.005 um from its obstruction, one on M3 at its north-east corner (run 40; run 39 had 3 at ``u_lane1``). The trace of the merged GDS finds no short there and ``drc`` passes. Run 39's LVS short, where the top ran onto a lane wire between two pins that the abstract showed free, is gone since the abstract keeps those wires (run 40);
-  * flat timing: hold at SS -16.5 ps on 13 paths from the lanes' ``nbr_req_data`` into ``u_nbr_arbiter``, which the top's sign-off on the lane views passes (+14.4 ps on the worst; run 40). With the BUFx12 at each lane ``clk`` pin the views read the lane's own part from ``clk`` to the output about 20 ps slower than flat timing, and the lanes' registers are clocked earlier against the top's than in run 39 (-4.2 ps on 2 paths there). The hold change allows 18 ps for the views behind lane outputs only at FF;
-  * the lane budget check: 48 parts outside their split, all on the top's side (44 hold, 4 setup), and 4 unmeasured ``scan_input`` placements (run 40);
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 40).
+  * the top's routing: 3 router markers at the north-east corner of ``u_lane2``, two on M6 where the top's wire of ``commit_data[261]`` ends inside the lane's pin cut next to its obstruction, one on M3 at the corner (run 41; run 40 had the same two kinds at the same corner). The trace of the merged GDS finds no short there and ``drc`` passes. The corner is where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic;
+  * the lane budget check: 51 parts outside their split, all on the top's side (48 hold, 3 setup), and 4 unmeasured ``scan_input`` placements (run 41);
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 41).

@@ -2,22 +2,19 @@ Release 1.0
 ===========
 
 Release 1.0 has **not** been made. The release rests on one ``make signoff`` from a clean checkout with SIGNOFF
-PASS at both levels and ``signoff run --release`` passing at both, and the latest such run, run 40
-(``runs/40-clean-make-signoff.rst``, commit e77d767 fast-forwarded to b862763 during the lane's flow, uninterrupted),
-signs off the lane and not the top::
+PASS at both levels and ``signoff run --release`` passing at both, and the latest such run, run 41
+(``runs/41-clean-make-signoff.rst``, commit 5bd50a7 fast-forwarded to 1003db8 during the lane's hold change,
+uninterrupted), signs off the lane and leaves the top open on one check::
 
    SIGNOFF PASS rdo_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-   SIGNOFF FAIL daisy_rdo (not signed off): 27 passed; failed: lvs; open: routing; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN daisy_rdo (not signed off): 28 passed; open: routing; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's ``lvs`` failed only on its pending row from run 39 (its trace is clean); the row has been removed.
-``routing`` is open on 3 router markers.
-
-``signoff run --release`` on the lane's databases of run 39, which run 40 rebuilt unchanged (``make release`` runs
-it for both levels)::
+``signoff run --release`` on the lane's databases of run 39, which runs 40 and 41 rebuilt unchanged (``make
+release`` runs it for both levels)::
 
    SIGNOFF PASS rdo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-It was not run on the top, which fails its sign-off and has an open item, so its release bars cannot pass.
+It was not run on the top, which has an open check, so its release bars cannot pass.
 
 What 1.0 is to contain
 ----------------------
@@ -33,19 +30,18 @@ What 1.0 is to contain
   records in ``runs/``.
 * The hand-off views, which are not committed: ``make views`` builds both GDS, the lane abstract, the Liberty
   files, netlists, SPEF and SDC of both levels from the final databases of one ``make signoff`` run into
-  ``build/handoff`` (``doc/integration.rst``). Run 40 built them.
+  ``build/handoff`` (``doc/integration.rst``). Run 41 built them.
 
-What stands between run 40 and the release
+What stands between run 41 and the release
 ------------------------------------------
 
 Each item is in ``signoff/pending`` with its figure:
 
-* ``daisy_rdo:routing``: 3 router markers at the edges of ``u_lane2``, two on M6 where the top's wire of
-  ``net6047`` ends inside the lane's pin cut next to its obstruction, one on M3 at its north-east corner; the
+* ``daisy_rdo:routing``: 3 router markers at the north-east corner of ``u_lane2``, two on M6 where the top's wire
+  of ``commit_data[261]`` ends inside the lane's pin cut next to its obstruction, one on M3 at the corner; the
   route repair stage kept them.
-* ``flat_timing``: hold at SS -16.5 ps on 13 paths from the lanes' ``nbr_req_data`` into the neighbor arbiter.
-* ``lane_budgets``: 48 top parts over their split, and 4 ``scan_input`` placements without a path in ``func``.
+* ``lane_budgets``: 51 top parts over their split, and 4 ``scan_input`` placements without a path in ``func``.
 * ``floorplan_check``: the lane's routed utilization, 59.3% against 54% +/- 3%.
 
-``daisy_rdo:routing`` is open in the top's sign-off; the other three are the project's own checks (flat timing
-of both netlists, the budget split and the floorplan band).
+``daisy_rdo:routing`` is open in the top's sign-off; the other two are the project's own checks (the budget split
+and the floorplan band). Flat timing, open after run 40, passes in run 41.
