@@ -142,6 +142,170 @@ proc keep_pin_cutouts_clear {} {
   return $count
 }
 
+# Keep the top's wires off M7 over each block's M6 pin cut where they could drop into the cut
+# In run 41 the three markers that the route repair left stood at u_lane2's north-east corner. The wire of
+# commit_data[261] ran down M7 over the lane's M6 pin cut (x 224.912 and 225.040 um), changed track on a free M6 track
+# between two pins inside the cut (over the lane M6 is free only there) and ended 5 nm from the obstruction at the
+# cut's edge (224.880), M6 spacing and end of line; the M3 wire of _10078_ came down to the lowest M2 track in the
+# band between the lane's obstruction (to 42.134 um in the lane) and its outline (42.660 um), and its via's M3 pad
+# stood 17 nm above the obstruction, under the 18 nm spacing.
+# So routing blockages go on each M7 track whose wire would stand between the cut's edge and the pins (one track wide,
+# at a wire's spacing from the tracks over the pins, which reach the pins from above), over the cut's rows and 1 um
+# beyond, less every supply strap on M7 with its spacing. A jog from an M7 track over the pins stays free, and ends
+# 64 nm or more from the obstruction. Returns the blockages made.
+# Tried on run 41's top after its repair (3 markers), one router run of 24 iterations each, 12 threads:
+# - these M7 blockages: the M6 markers went, 2 left (_10078_ again on the lowest M2 track 0.7 um further west, and
+#   net5752 against a VSS via stack on M3);
+# - with V2 blockages over the lowest M2 track next to the M3 obstruction as well (the cut covered 1 nm, or whole):
+#   4 left each time, _10078_'s via placed over the blockage;
+# - blockages on every free M6 track inside the cut and on M3 over the band, within 2 um of the markers: the same two
+#   wires moved just outside that reach (3 left); over the whole design from the first global route, with M5 in the
+#   bands too: 13 after 11 iterations of the first detailed route (4 threads), shorts of other nets' wires with them;
+# - M7 over the whole cut, pins included: about 300 markers at first, the pins' own vias from M7 within it.
+proc keep_block_edges_clear {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set m7 [$tech findLayer M7]
+  set m7_spacing [$m7 getSpacing]
+  set m7_width [$m7 getWidth]
+  set grid [$block findTrackGrid $m7]
+  if {$grid eq "NULL"} {
+    error "keep_block_edges_clear: the block has no M7 track grid"
+  }
+  set m7_tracks [$grid getGridX]
+  # Supply straps on M7
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  set created {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "keep_block_edges_clear: [$inst getName] is placed [$inst getOrient]; the blockages are written for R0"
+    }
+    lassign [$inst getLocation] ox oy
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set cut_x {}
+    set cut_y {}
+    set pin_x {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+            lappend pin_x [$box xMin]
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M6" && [$box xMax] < $width} {
+        lappend cut_x [$box xMax]
+        lappend cut_y [$box yMin] [$box yMax]
+      }
+    }
+    set rects {}
+    if {[llength $cut_x] > 0 && [llength $pin_x] > 0} {
+      set margin [expr {round(1.0 * $dbu)}]
+      set cut_edge [expr {$ox + [tcl::mathfunc::min {*}$cut_x]}]
+      set pin_edge [expr {$ox + [tcl::mathfunc::min {*}$pin_x]}]
+      set y1 [expr {$oy + max(0, [tcl::mathfunc::min {*}$cut_y] - $margin)}]
+      set y2 [expr {$oy + min($height, [tcl::mathfunc::max {*}$cut_y] + $margin)}]
+      set x1 $cut_edge
+      set x2 $pin_edge
+      # Split along y around every strap that crosses the rectangle's x range, with the spacing
+      set spans [list [list $y1 $y2]]
+      foreach strap $straps {
+        lassign $strap sx1 sy1 sx2 sy2
+        if {$sx2 + $m7_spacing <= $x1 || $sx1 - $m7_spacing >= $x2} {
+          continue
+        }
+        set next {}
+        foreach span $spans {
+          lassign $span a b
+          if {$sy2 + $m7_spacing <= $a || $sy1 - $m7_spacing >= $b} {
+            lappend next $span
+            continue
+          }
+          if {$sy1 - $m7_spacing > $a} { lappend next [list $a [expr {$sy1 - $m7_spacing}]] }
+          if {$sy2 + $m7_spacing < $b} { lappend next [list [expr {$sy2 + $m7_spacing}] $b] }
+        }
+        set spans $next
+      }
+      # One track wide on each M7 track whose wire would stand between the cut's edge and the pins, so that the
+      # blockage keeps a wire's own spacing from the tracks over the pins, which reach the pins from above
+      foreach track $m7_tracks {
+        set x1 [expr {$track - $m7_width / 2}]
+        set x2 [expr {$x1 + $m7_width}]
+        if {$x2 <= $cut_edge || $x1 >= $pin_edge} {
+          continue
+        }
+        foreach span $spans {
+          lappend rects [list M7 $x1 [lindex $span 0] $x2 [lindex $span 1]]
+        }
+      }
+    }
+    foreach rect $rects {
+      lassign $rect layer x1 y1 x2 y2
+      lappend created [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      puts [format "block edge blockage at %s on %s: %.3f %.3f %.3f %.3f um" [$inst getName] $layer \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+    }
+  }
+  return $created
+}
+
+# Signal nets with a global route guide on a blockage's layer over it, whose wires may stand there
+proc nets_under_blockages {blockages} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage $blockages {
+    set b [$blockage getBBox]
+    lappend boxes [list [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set g [$guide getBox]
+      set hit 0
+      foreach box $boxes {
+        lassign $box blayer x1 y1 x2 y2
+        if {$blayer eq $layer && [$g xMax] > $x1 && [$g xMin] < $x2 && [$g yMax] > $y1 && [$g yMin] < $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # Hold repair with the kit's delay cells
 # The platform's *xp* bars the HB*xp67 delay cells, so hold repair strung BUFx2 cells: up to seven on one port
 # input of the lane (run 18). They are allowed for hold repair only, in the regular-Vt flavor, where the

@@ -50,16 +50,23 @@ foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
     lappend names $name
   }
 }
-# Markers as {layer box sources}
-set markers {}
-foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
-    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-  lappend markers [list $layer [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
-    [expr {round($y2 * $dbu)}]] [regexp -all -inline {\S+} $sources]]
+# Markers of a report as {layer box sources}
+proc read_markers {report dbu} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $layer [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+      [expr {round($y2 * $dbu)}]] [regexp -all -inline {\S+} $sources]]
+  }
+  if {[llength $markers] != [count_markers $report]} {
+    error "route_repair: read [llength $markers] marker boxes in $report, which counts [count_markers $report] markers"
+  }
+  return $markers
 }
-if {[llength $markers] != $before} {
-  error "route_repair: read [llength $markers] marker boxes in $report, which counts $before markers"
-}
+set markers [read_markers $report $dbu]
 
 proc box_gap {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
   set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
@@ -157,147 +164,233 @@ proc unwired_nets {block} {
   }
   return $count
 }
-# Choose the moves first: the incremental global router runs only when a cell moves.
-set moves {}
-foreach marker $markers {
-  lassign $marker layer box sources
-  set supply 0
-  set signal {}
-  foreach source $sources {
-    if {![regexp {^net:(.+)$} $source -> name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      set supply 1
-    } else {
-      lappend signal $net
-    }
-  }
-  if {!$supply || [llength $signal] != 1} {
-    continue
-  }
-  set inst [nearest_movable [lindex $signal 0] $box [expr {round(2.0 * $dbu)}]]
-  if {$inst eq "" || [lsearch -exact -index 0 $moves $inst] >= 0} {
-    continue
-  }
-  set x [nudge_position $block $inst $box [expr {round(0.3 * $dbu)}] 60]
-  if {$x eq ""} {
-    puts "route_repair: no free place for [$inst getName] within 60 sites along its row"
-    continue
-  }
-  lappend moves [list $inst $x $layer [[lindex $signal 0] getName]]
-}
-set moved {}
-if {[llength $moves] > 0} {
-  set unwired [unwired_nets $block]
-  global_route -start_incremental
-  set origins {}
-  foreach move $moves {
-    lassign $move inst x layer name
-    lassign [$inst getLocation] ox oy
-    lappend origins [list $inst $ox $oy]
-    set shift [expr {$x - [[$inst getBBox] xMin]}]
-    $inst setLocation [expr {$ox + $shift}] $oy
-    lappend moved $inst
-    puts [format "route_repair: moved %s (%s) by %.3f um along its row, clear of the %s marker of %s" \
-      [$inst getName] [[$inst getMaster] getName] [expr {double($shift) / $dbu}] $layer $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
-        lappend names [$net getName]
+# Move the cell of each signal net that a supply marker names off the marker, where one lies within 2 um; returns
+# {moved cells, names with the moved cells' signal nets added}. The incremental global router runs only when a cell
+# moves.
+proc move_off_supply_markers {block markers names} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach marker $markers {
+    lassign $marker layer box sources
+    set supply 0
+    set signal {}
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        set supply 1
+      } else {
+        lappend signal $net
       }
     }
-  }
-  if {[catch {check_placement -verbose} message]} {
-    puts "route_repair: check_placement refused the moves ($message); every moved cell goes back"
-    foreach origin $origins {
-      lassign $origin inst ox oy
-      $inst setLocation $ox $oy
+    if {!$supply || [llength $signal] != 1} {
+      continue
     }
-    set moved {}
+    set inst [nearest_movable [lindex $signal 0] $box [expr {round(2.0 * $dbu)}]]
+    if {$inst eq "" || [lsearch -exact -index 0 $moves $inst] >= 0} {
+      continue
+    }
+    set x [nudge_position $block $inst $box [expr {round(0.3 * $dbu)}] 60]
+    if {$x eq ""} {
+      puts "route_repair: no free place for [$inst getName] within 60 sites along its row"
+      continue
+    }
+    lappend moves [list $inst $x $layer [[lindex $signal 0] getName]]
   }
-  global_route -end_incremental
-  puts "route_repair: [expr {[unwired_nets $block] - $unwired}] more nets without a wire after the incremental global route"
+  set moved {}
+  if {[llength $moves] > 0} {
+    set unwired [unwired_nets $block]
+    global_route -start_incremental
+    set origins {}
+    foreach move $moves {
+      lassign $move inst x layer name
+      lassign [$inst getLocation] ox oy
+      lappend origins [list $inst $ox $oy]
+      set shift [expr {$x - [[$inst getBBox] xMin]}]
+      $inst setLocation [expr {$ox + $shift}] $oy
+      lappend moved $inst
+      puts [format "route_repair: moved %s (%s) by %.3f um along its row, clear of the %s marker of %s" \
+        [$inst getName] [[$inst getMaster] getName] [expr {double($shift) / $dbu}] $layer $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    if {[catch {check_placement -verbose} message]} {
+      puts "route_repair: check_placement refused the moves ($message); every moved cell goes back"
+      foreach origin $origins {
+        lassign $origin inst ox oy
+        $inst setLocation $ox $oy
+      }
+      set moved {}
+    }
+    global_route -end_incremental
+    puts "route_repair: [expr {[unwired_nets $block] - $unwired}] more nets without a wire after the incremental global route"
+  }
+  return [list $moved $names]
+}
+lassign [move_off_supply_markers $block $markers $names] moved names
+
+# Remove the wires of the named signal nets; returns how many came off
+proc strip_wires {block names} {
+  set stripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+      puts "route_repair: removed the wire of $name"
+    }
+  }
+  return $stripped
+}
+# The signal net names of a marker report
+proc marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
 }
 
-set stripped 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
-    puts "route_repair: removed the wire of $name"
-  }
-}
-if {$stripped == 0 && [llength $moved] == 0} {
-  puts "route_repair: no signal net with a wire is named by the markers in $report; route_hold.odb is kept"
-  exit
-}
-set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
-set repaired $report_dir/route_repair_drc.rpt
+# Route the stripped nets again, every other wire kept; returns 1, or 0 when the router stopped
 # The router can stop on a pin that it finds no access point for among the wires it keeps (DRT-1231). In run 39 it
 # stopped so on the D pin of a neighbor store flip-flop (u_nbr_store...gen_left_row[31].entry[18]) whose net no
 # marker names, with and without the incremental global router; a plain detailed_route with every wire kept stopped
 # on the same pin in its first pass. So when it stops on DRT-1231, the wire of the net on that pin comes off as well
 # and the router runs again, up to max_access_retries times. The pin is read from the router's messages, taken as
-# they are logged (the log file is not yet written when the error returns). Any other stop, or one more, keeps
-# route_hold.odb as the hold change left it.
-set max_access_retries 6
-set access_pins {}
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log \
-    -verbose 1 {*}$iterations} message]
-  set log_text [utl::teeStringEnd]
-  if {!$failed} {
+# they are logged (the log file is not yet written when the error returns). Any other stop, or one more, ends the
+# repair with route_hold.odb as it was saved last.
+proc reroute {block repaired} {
+  global droute_end_iter build_dir
+  set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
+  set max_access_retries 6
+  set access_pins {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $repaired -output_maze $build_dir/logs/route_repair_maze.log \
+      -verbose 1 {*}$iterations} message]
+    set log_text [utl::teeStringEnd]
+    if {!$failed} {
+      return 1
+    }
+    if {![string match *DRT-1231* $message] || [llength $access_pins] >= $max_access_retries} {
+      puts "route_repair: the router stopped ($message)"
+      return 0
+    }
+    set new_pin ""
+    foreach {- pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+      if {$pin ni $access_pins} {
+        set new_pin $pin
+        break
+      }
+    }
+    if {$new_pin eq ""} {
+      puts "route_repair: the router stopped ($message) and named no pin not already freed"
+      return 0
+    }
+    lappend access_pins $new_pin
+    set slash [string last / $new_pin]
+    set inst [$block findInst [string range $new_pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $new_pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "route_repair: the router stopped on $new_pin, which names no connected pin of the design"
+      return 0
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      puts "route_repair: the router stopped on $new_pin, whose net [$net getName] has no wire to remove"
+      return 0
+    }
+    odb::dbWire_destroy $wire
+    puts "route_repair: the router found no access point on $new_pin (DRT-1231); removed the wire of [$net getName] and route again"
+  }
+}
+
+if {[strip_wires $block $names] == 0 && [llength $moved] == 0} {
+  puts "route_repair: no signal net with a wire is named by the markers in $report; route_hold.odb is kept"
+  exit
+}
+set repaired $report_dir/route_repair_drc.rpt
+# Rounds (route_repair_rounds in the settings): each routes again the nets that the last one's markers name, from
+# where the last one ended, and route_hold.odb is saved only when the markers go below the best so far. In run 41
+# one round took 6 markers to 3 (19.5 minutes on 12 threads).
+# Each round after the first moves cells off the last round's supply markers as above. From the round that the
+# settings name (block_edge_keepout_round), the block-edge blockages stand while the router runs (flow/common.tcl,
+# keep_block_edges_clear), and the nets whose M7 guides lie over them are routed again as well (9 nets on run 41's
+# top); the blockages come off before the database is saved. On run 41's top after its repair (3 markers), the M7
+# blockages alone took the two M6 markers of commit_data[261] away; _10078_ came down to the lowest M2 track again
+# 0.7 um further west, and net5752 met a VSS via stack on M3 (2 markers, 24 iterations).
+set best $before
+set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+set keepout_round [expr {[info exists block_edge_keepout_round] ? $block_edge_keepout_round : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set names {}
+  set moved {}
+  if {$round > 1} {
+    set names [marker_nets $repaired]
+    lassign [move_off_supply_markers $block [read_markers $repaired $dbu] $names] moved names
+  }
+  set blockages {}
+  if {$keepout_round > 0 && $round >= $keepout_round} {
+    set blockages [keep_block_edges_clear]
+    set under {}
+    foreach blockage $blockages {
+      if {[[[$blockage getBBox] getTechLayer] getName] eq "M7"} {
+        lappend under $blockage
+      }
+    }
+    set under [nets_under_blockages $under]
+    puts "route_repair: round $round: [llength $blockages] block-edge blockages; [llength $under] nets with M7 guides over them"
+    lappend names {*}$under
+  }
+  if {$round > 1 && [strip_wires $block $names] == 0 && [llength $moved] == 0} {
+    puts "route_repair: round $round: no signal net with a wire to route again and no cell moved; stop"
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
     break
   }
-  if {![string match *DRT-1231* $message] || [llength $access_pins] >= $max_access_retries} {
-    puts "route_repair: the router stopped ($message); route_hold.odb is kept as the hold change left it"
-    exit
+  if {$round == 1 && [llength $names] > 0} {
+    strip_wires $block $names
   }
-  set new_pin ""
-  foreach {- pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log_text] {
-    if {$pin ni $access_pins} {
-      set new_pin $pin
-      break
-    }
+  set routed [reroute $block $repaired]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
   }
-  if {$new_pin eq ""} {
-    puts "route_repair: the router stopped ($message) and named no pin not already freed; route_hold.odb is kept as the hold change left it"
-    exit
+  if {!$routed} {
+    puts "route_repair: round $round ended without a route; route_hold.odb is kept as saved last ($best markers)"
+    break
   }
-  lappend access_pins $new_pin
-  set slash [string last / $new_pin]
-  set inst [$block findInst [string range $new_pin 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $new_pin [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "route_repair: the router stopped on $new_pin, which names no connected pin of the design; route_hold.odb is kept as the hold change left it"
-    exit
+  set after [count_markers $repaired]
+  set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
+  puts "route_repair: round $round: $after markers (from $best), antenna violations: $antennas"
+  if {$after < $best && $antennas == 0} {
+    save_stage route_hold
+    file copy -force $repaired $report
+    set best $after
+  } else {
+    puts "route_repair: round $round: route_hold.odb is kept as saved last"
   }
-  set net [$iterm getNet]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    puts "route_repair: the router stopped on $new_pin, whose net [$net getName] has no wire to remove; route_hold.odb is kept as the hold change left it"
-    exit
+  if {$after == 0} {
+    break
   }
-  odb::dbWire_destroy $wire
-  puts "route_repair: the router found no access point on $new_pin (DRT-1231); removed the wire of [$net getName] and route again"
 }
-set after [count_markers $repaired]
-set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
-puts "route_repair: $after markers after the repair (from $before), antenna violations: $antennas"
-if {$after < $before && $antennas == 0} {
-  save_stage route_hold
-  file copy -force $repaired $report
-} else {
-  puts "route_repair: route_hold.odb is kept as the hold change left it"
-}
+puts "route_repair: $best markers after the repair (from $before)"

@@ -78,6 +78,11 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # a pin without access (DRT-1231) on another net, and with that net stripped too it stalled at 41 markers, so a
 # marker left stays for sign-off to report.
 set droute_end_iter 24
+# Rounds of the route repair after the hold change (flow/route_repair.tcl)
+set route_repair_rounds 3
+# The round of the route repair from which routing blockages stand on the M7 tracks between the lanes' M6 pin cut
+# edges and their pins (flow/common.tcl, keep_block_edges_clear)
+set block_edge_keepout_round 2
 
 # Timing repair
 # Delay cells that hold repair may use (flow/common.tcl, repair_hold)
