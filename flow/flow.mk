@@ -23,12 +23,15 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 
 # Hold change on the routed database: setup guard at SS, scan_shift hold at FF, then the change at FF in func;
 # then the setup change at SS (threshold-voltage swaps, no rerouting)
-# The top's router markers left by the hold change's routing are routed again (flow/route_repair.tcl); the lane's
-# report holds its pin blockages' markers, which the final stage removes with the blockages, so it has no repair.
+# The top's router markers left by the hold change's routing are routed again (flow/route_repair.tcl), one round a
+# session, up to route_repair_rounds in the settings; the lane's report holds its pin blockages' markers, which the
+# final stage removes with the blockages, so it has no repair.
 hold_eco = $(call run_stage,$(1),hold_eco_ss,hold_eco.tcl,FLOW_CORNER=SS FLOW_MODE=func) && \
   $(call run_stage,$(1),hold_eco_shift,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=scan_shift) && \
   $(call run_stage,$(1),hold_eco,hold_eco.tcl,FLOW_CORNER=FF FLOW_MODE=func) && \
-  $(if $(filter daisy_rdo,$(1)),$(call run_stage,$(1),route_repair,route_repair.tcl) &&) \
+  $(if $(filter daisy_rdo,$(1)),$(call run_stage,$(1),route_repair,route_repair.tcl,FLOW_ROUND=1) && \
+    $(call run_stage,$(1),route_repair_2,route_repair.tcl,FLOW_ROUND=2) && \
+    $(call run_stage,$(1),route_repair_3,route_repair.tcl,FLOW_ROUND=3) &&) \
   $(call run_stage,$(1),setup_eco_extract,setup_eco.tcl,FLOW_STEP=extract) && \
   $(call run_stage,$(1),setup_eco,setup_eco.tcl)
 

@@ -33,10 +33,32 @@ proc count_markers {report} {
   return $count
 }
 set before [count_markers $report]
-puts "route_repair: $before markers after the hold change"
-if {$before == 0} {
+# One round a session (FLOW_ROUND, 1 when unset), from route_hold.odb and the markers saved with it. In run 42 the
+# second and third rounds ran in the first round's session and the router did not take in the blockages that they
+# made (the M6 markers behind the M7 blockages stayed: 6 and 9 markers against the first round's 3), while the same
+# second round in a session of its own, on the first round's saved database, took the M6 markers away (3 to 2), and
+# a third in its own session moved wire5762 off net5752's VSS marker and routed clean (2 to 0; trials on run 42's
+# top, 12 threads). A round whose markers are those that the last round started from has nothing new to try.
+set round [expr {[info exists ::env(FLOW_ROUND)] ? $::env(FLOW_ROUND) : 1}]
+set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+puts "route_repair: round $round of $rounds: $before markers in [file tail $report]"
+if {$before == 0 || $round > $rounds} {
   exit
 }
+set last_input $report_dir/route_repair_input.rpt
+if {$round > 1 && [file exists $last_input]} {
+  set stream [open $last_input]
+  set last_text [read $stream]
+  close $stream
+  set stream [open $report]
+  set this_text [read $stream]
+  close $stream
+  if {$last_text eq $this_text} {
+    puts "route_repair: round $round: the last round started from these markers and saved nothing; nothing new to try"
+    exit
+  }
+}
+file copy -force $report $last_input
 load_stage route_hold
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
@@ -329,68 +351,39 @@ if {[strip_wires $block $names] == 0 && [llength $moved] == 0} {
   exit
 }
 set repaired $report_dir/route_repair_drc.rpt
-# Rounds (route_repair_rounds in the settings): each routes again the nets that the last one's markers name, from
-# where the last one ended, and route_hold.odb is saved only when the markers go below the best so far. In run 41
-# one round took 6 markers to 3 (19.5 minutes on 12 threads).
-# Each round after the first moves cells off the last round's supply markers as above. From the round that the
-# settings name (block_edge_keepout_round), the block-edge blockages stand while the router runs (flow/common.tcl,
-# keep_block_edges_clear), and the nets whose M7 guides lie over them are routed again as well (9 nets on run 41's
-# top); the blockages come off before the database is saved. On run 41's top after its repair (3 markers), the M7
-# blockages alone took the two M6 markers of commit_data[261] away; _10078_ came down to the lowest M2 track again
-# 0.7 um further west, and net5752 met a VSS via stack on M3 (2 markers, 24 iterations).
-set best $before
-set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+# From the round that the settings name (block_edge_keepout_round), the block-edge blockages stand while the router
+# runs (flow/common.tcl, keep_block_edges_clear), and the nets whose M7 guides lie over them are routed again as
+# well (9 nets on run 41's top); the blockages come off before the database is saved. On run 41's top after its
+# repair (3 markers), the M7 blockages took the two M6 markers of commit_data[261] away; _10078_ came down to the
+# lowest M2 track again 0.7 um further west, and net5752 met a VSS via stack on M3 (2 markers, 24 iterations).
 set keepout_round [expr {[info exists block_edge_keepout_round] ? $block_edge_keepout_round : 0}]
-for {set round 1} {$round <= $rounds} {incr round} {
-  set names {}
-  set moved {}
-  if {$round > 1} {
-    set names [marker_nets $repaired]
-    lassign [move_off_supply_markers $block [read_markers $repaired $dbu] $names] moved names
-  }
-  set blockages {}
-  if {$keepout_round > 0 && $round >= $keepout_round} {
-    set blockages [keep_block_edges_clear]
-    set under {}
-    foreach blockage $blockages {
-      if {[[[$blockage getBBox] getTechLayer] getName] eq "M7"} {
-        lappend under $blockage
-      }
-    }
-    set under [nets_under_blockages $under]
-    puts "route_repair: round $round: [llength $blockages] block-edge blockages; [llength $under] nets with M7 guides over them"
-    lappend names {*}$under
-  }
-  if {$round > 1 && [strip_wires $block $names] == 0 && [llength $moved] == 0} {
-    puts "route_repair: round $round: no signal net with a wire to route again and no cell moved; stop"
-    foreach blockage $blockages {
-      odb::dbObstruction_destroy $blockage
-    }
-    break
-  }
-  if {$round == 1 && [llength $names] > 0} {
-    strip_wires $block $names
-  }
-  set routed [reroute $block $repaired]
+set blockages {}
+if {$keepout_round > 0 && $round >= $keepout_round} {
+  set blockages [keep_block_edges_clear]
+  set under {}
   foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
+    if {[[[$blockage getBBox] getTechLayer] getName] eq "M7"} {
+      lappend under $blockage
+    }
   }
-  if {!$routed} {
-    puts "route_repair: round $round ended without a route; route_hold.odb is kept as saved last ($best markers)"
-    break
-  }
-  set after [count_markers $repaired]
-  set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
-  puts "route_repair: round $round: $after markers (from $best), antenna violations: $antennas"
-  if {$after < $best && $antennas == 0} {
-    save_stage route_hold
-    file copy -force $repaired $report
-    set best $after
-  } else {
-    puts "route_repair: round $round: route_hold.odb is kept as saved last"
-  }
-  if {$after == 0} {
-    break
-  }
+  set under [nets_under_blockages $under]
+  puts "route_repair: round $round: [llength $blockages] block-edge blockages; [llength $under] nets with M7 guides over them"
+  strip_wires $block $under
 }
-puts "route_repair: $best markers after the repair (from $before)"
+set routed [reroute $block $repaired]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+if {!$routed} {
+  puts "route_repair: round $round ended without a route; route_hold.odb is kept as saved last ($before markers)"
+  exit
+}
+set after [count_markers $repaired]
+set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
+puts "route_repair: round $round: $after markers (from $before), antenna violations: $antennas"
+if {$after < $before && $antennas == 0} {
+  save_stage route_hold
+  file copy -force $repaired $report
+} else {
+  puts "route_repair: round $round: route_hold.odb is kept as saved last"
+}
