@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 41 is the latest ``make signoff`` from a clean checkout (``runs/41-clean-make-signoff.rst``). The lane passed sign-off in it; the top is open on one check (three router markers at the north-east corner of ``u_lane2``; its DRC and LVS pass), and flat timing passes in both modes at both corners. No views have been released. Each figure below names the run that measured it: run 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 42 is the latest ``make signoff`` from a clean checkout (``runs/42-clean-make-signoff.rst``); every figure of it equals run 41's. The lane passed sign-off in it; the top is open on one check (three router markers at the north-east corner of ``u_lane2``; its DRC and LVS pass), and flat timing passes in both modes at both corners. No views have been released. Each figure below names the run that measured it: run 41 (equal in run 42), 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -326,10 +326,10 @@ Estimates and open items
 * The feed points planned by the specification do not lie on the built M9 straps, and the top's IR drop has not been analysed with the encoder core's actual feed points.
 * The written SDCs and the top's Liberty and LEF views are not read back by any check.
 * No path from ``scan_en`` is timed in either mode.
-* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In run 41 it met setup and hold in both modes at SS and FF (``runs/41-flat-timing.rst``).
+* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41 and 42 it met setup and hold in both modes at SS and FF (``runs/42-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 41 (the latest clean ``make signoff``):
+* Open items of the sign-off, as listed in ``signoff/pending`` after run 42 (the latest clean ``make signoff``):
 
-  * the top's routing: 3 router markers at the north-east corner of ``u_lane2``, two on M6 where the top's wire of ``commit_data[261]`` ends inside the lane's pin cut next to its obstruction, one on M3 at the corner (run 41; run 40 had the same two kinds at the same corner). The trace of the merged GDS finds no short there and ``drc`` passes. The corner is where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic;
-  * the lane budget check: 51 parts outside their split, all on the top's side (48 hold, 3 setup), and 4 unmeasured ``scan_input`` placements (run 41);
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 41).
+  * the top's routing: 3 router markers at the north-east corner of ``u_lane2``, two on M6 where the top's wire of ``commit_data[261]`` ends inside the lane's pin cut next to its obstruction, one on M3 at the corner (runs 41 and 42; run 40 had the same two kinds at the same corner). The trace of the merged GDS finds no short there and ``drc`` passes. The corner is where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic. The route repair now runs each round in a session of its own, and on run 42's top that routed clean (run 43, a restart from the repair, ``runs/42-clean-make-signoff.rst``); a clean run has yet to show it;
+  * the lane budget check: 51 parts outside their split, all on the top's side (48 hold, 3 setup), and 4 unmeasured ``scan_input`` placements (runs 41 and 42);
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (runs 41 and 42).

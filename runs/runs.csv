@@ -55,3 +55,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 40,2026-12-26,daisy_rdo,signoff,8.2,0.0,8.3,0,3,2783.7,17299,"same run, uninterrupted; top SIGNOFF FAIL 27 passed; lvs failed only on its stale pending row (trace clean: the abstract's kept lane shapes removed run 39's short); routing open, 3 markers at u_lane2's edges kept by the route repair; levels passes; IR 1.455%; flat timing hold -16.5 ps at SS on 13 nbr_req paths after the lane clock driver (d40401d)"
 41,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 5bd50a7 (12 threads; fast-forwarded to 1003db8 during the lane's hold change, which the lane does not read); lane SIGNOFF PASS 27 passed with --record; same databases as runs 38 to 40"
 41,2026-12-26,daisy_rdo,signoff,12.4,0.0,7.8,0,3,2785.3,17325,"same run, uninterrupted; top SIGNOFF OPEN 28 passed, routing open on 3 markers at u_lane2's north-east corner (6 after the hold change, 3 after the route repair); lvs and levels pass; the hold change's SS target behind the lanes' outputs (1003db8) took flat timing to a pass (hold +15.2 ps at SS, +7.8 ps at FF, setup +12.4 ps); 786 delay cells"
+42,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 67e267c (12 threads; fast-forwarded to 14544cb during the top's hold change, which the lane does not read); lane SIGNOFF PASS 27 passed with --record; same databases as runs 38 to 41"
+42,2026-12-26,daisy_rdo,signoff,12.4,0.0,7.8,0,3,2785.3,17325,"same run, uninterrupted; top SIGNOFF OPEN 28 passed, routing open on run 41's 3 markers at u_lane2's north-east corner (6 after the hold change, 3 after the repair's first round; rounds 2 and 3 in the same session read 6 and 9 and saved nothing); every figure equals run 41's"
+43,2026-12-26,daisy_rdo,route_repair,11.1,0.0,,0,0,,,"trial, not a clean run: run 42's top from its first repair round, rounds 2 and 3 each in a session of its own (fa4e77e): 3 -> 2 -> 0 markers; setup change -50.4 -> +11.1 ps; signoff --only routing: every item passes, its one failure the daisy_rdo:routing pending row with nothing under it"
