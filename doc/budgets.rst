@@ -3,7 +3,7 @@ Lane port budgets
 
 The lane is hardened once and placed four times, so one set of port budgets must hold in every placement. Each budget splits the time of one path between the two levels. The lane's budget is the lane's part of the path as measured on the routed lane, plus a margin. The top's budget is the rest of the path limit and covers its launch or capture register and its wire to the lane pin.
 
-The first budgets came from the planned floorplan alone, with the top's part estimated from Steiner-tree wire lengths. Those lengths stay in the budget table as the planned lengths of the top's wires (see Planned wire lengths). The current budgets start from the lane parts measured on the routed lane of run 18, and the derivation below gives run 18's measurements. The parts as built in run 35 are given at the end of this page.
+The first budgets came from the planned floorplan alone, with the top's part estimated from Steiner-tree wire lengths. Those lengths stay in the budget table as the planned lengths of the top's wires (see Planned wire lengths). The current budgets start from the lane parts measured on the routed lane of run 18, and the derivation below gives run 18's measurements. The parts as built in run 44 are given at the end of this page.
 
 ``scripts/budgets.py`` holds the measured lane parts and the planned floorplan coordinates and writes two files:
 
@@ -528,11 +528,11 @@ prints one failure for each of ``fork_addr``, ``fork_data`` and ``fork_valid`` a
 As built
 --------
 
-The tables below give each group's measured parts on the final databases of run 35 (a clean ``make signoff``, commit d7df8b8), in all four placements, beside its budgets. ``scripts/budgets_as_built.py`` writes them from the measurements of ``make -f flow/signoff.mk lane-budgets`` (``build/checks/lane_budgets/final``)::
+The tables below give each group's measured parts on the final databases of run 44 (a clean ``make signoff``, commit 947ae13, on which release 1.0 rests), in all four placements, beside its budgets. ``scripts/budgets_as_built.py`` writes them from the measurements of ``make -f flow/signoff.mk lane-budgets`` (``build/checks/lane_budgets/final``)::
 
-   python3 scripts/budgets_as_built.py --work build/checks/lane_budgets/final --run "run 35" \
+   python3 scripts/budgets_as_built.py --work build/checks/lane_budgets/final --run "run 44" \
      --output doc/budgets_as_built.inc
 
-Flat timing of the same run meets setup and hold in both modes at SS and FF (``runs/35-flat-timing.rst``), so the parts that miss below are misses against the split, not against the path. 51 group placements miss: 3 setup parts at the top (``lane_idle``, ``rate`` and ``fork`` of ``u_lane0``, up to 15.5 ps over) and 48 hold parts, all at the top, whose hold change meets the lane views' own hold values and not the 70 ps and 50 ps shares. ``scan_input`` has no setup path in ``func``, where the top's ``scan_in`` ports are false paths, and the check counts those 4 placements as misses too. The budgets are left as they are. The open findings on the split are B1 to B6 in ``doc/design_review.rst``.
+Flat timing of the same run meets setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``), so the parts that miss below are misses against the split, not against the path. 49 group placements miss: 3 setup parts at the top (``lane_idle`` of ``u_lane0`` and ``u_lane1`` and ``fork`` of ``u_lane0``, up to 45.8 ps over) and 46 hold parts, all at the top, whose hold change meets the lane views' own hold values and not the 70 ps and 50 ps shares. ``scan_input`` has no setup path in ``func``, where the top's ``scan_in`` ports are false paths, and the check counts those 4 placements as misses too. The budgets are left as they are. The open findings on the split are B1 to B6 in ``doc/design_review.rst``.
 
 .. include:: budgets_as_built.inc

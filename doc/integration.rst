@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 42 is the latest ``make signoff`` from a clean checkout (``runs/42-clean-make-signoff.rst``); every figure of it equals run 41's. The lane passed sign-off in it; the top is open on one check (three router markers at the north-east corner of ``u_lane2``; its DRC and LVS pass), and flat timing passes in both modes at both corners. No views have been released. Each figure below names the run that measured it: run 41 (equal in run 42), 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 44 is the latest ``make signoff`` from a clean checkout (``runs/44-clean-make-signoff.rst``), and release 1.0 rests on it (``doc/release-1.0.rst``). Both levels pass sign-off in it (SIGNOFF PASS), and flat timing passes in both modes at both corners; two of the project's own checks fail (the lane port budgets and the lane's utilization, see Estimates and open items). Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -185,13 +185,50 @@ The static IR-drop limit of 3% of the supply is split between the levels, becaus
      - Measured
    * - top (M9 feed to lane pins and top cells)
      - 2.5%
-     - 1.455% on VDD, 1.232% on VSS (run 41; run 40: 1.455%, 1.23%)
+     - 1.455% on VDD, 1.232% on VSS (run 44, as in run 41; run 40: 1.455%, 1.23%)
    * - lane (M6 pins to its cells)
      - 0.5%
-     - 0.207% on VDD, 0.207% on VSS (runs 39 and 40, the same lane)
+     - 0.207% on VDD, 0.207% on VSS (run 44, the same as runs 39 to 42)
    * - sum
      - 3.0%
      - 1.662% on VDD
+
+Power consumption
+~~~~~~~~~~~~~~~~~
+
+The ``power`` check of ``signoff`` gives one figure a level, at TT (0.70 V, 25 C), with the switching activity of the
+bench's sustained workload (``test=workload``, seed 1, 36.47 us at 943 ps) on the routed netlist with the sign-off
+parasitics. It reports no other corner. The activity comes from a run without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``rdo_lane`` (mW)
+     - ``daisy_rdo`` (mW)
+   * - standard cells (clock tree included)
+     - 14.4
+     - 4.9
+   * - SRAMs, from their models' Liberty power
+     - 23.3 (4 ``fakeregfile_128x64``)
+     - 11.9 (2 ``fakeram7_128x64``, 2 ``fakeram7_2048x39``)
+   * - SRAMs, the specification's figures added by the check
+     - 12.0 (4 x 3)
+     - 15.0 (2 x 2.5 + 2 x 5)
+   * - lanes
+     - none
+     - 199.0 (4 x 49.7)
+   * - total
+     - **49.7**
+     - **230.8**
+
+The figures are from run 44: the totals are the figure ``power_mw`` of each level's ``build/signoff/<level>/report.json``,
+and the split between cells and SRAMs is summed from the check's ``power/instances.tsv``. The check adds the
+specification's power of each SRAM (3 mW a two-port, 2.5 mW a single-port 128x64 and 5 mW a 2048x39, in ``[power]``
+of the limits) to what the SRAM models' Liberty gives, so the SRAM share is counted from both and is an estimate:
+every SRAM model is a stand-in. Leakage, the SRAMs' included, is 0.55 mW a lane and 0.55 mW in the top's own cells and
+SRAMs at TT. No power figure at SS or FF was run.
 
 Clocks
 ------
@@ -212,12 +249,12 @@ A BUFx12 of the top's tree stands beside each lane's ``clk`` pin and drives it a
      - ``clk``
      - 943 ps
      - ``func``
-     - mean 625.0 ps at SS, 455.2 ps at TT, 361.0 ps at FF (run 41; run 40: 625.3, 455.5, 361.3 ps)
+     - mean 625.0 ps at SS, 455.2 ps at TT, 361.0 ps at FF (run 44, as in run 41; run 40: 625.3, 455.5, 361.3 ps)
    * - ``axi_clk``
      - ``clk`` through the divider's clock gate
      - 1,886 ps
      - ``func``
-     - mean 613.0 ps at SS, 448.4 ps at TT, 357.2 ps at FF (run 41; run 40: 614.2, 449.3, 358.0 ps)
+     - mean 613.0 ps at SS, 448.4 ps at TT, 357.2 ps at FF (run 44, as in run 41; run 40: 614.2, 449.3, 358.0 ps)
    * - lane ``core_clk``
      - lane ``clk`` pin
      - 943 ps
@@ -326,10 +363,11 @@ Estimates and open items
 * The feed points planned by the specification do not lie on the built M9 straps, and the top's IR drop has not been analysed with the encoder core's actual feed points.
 * The written SDCs and the top's Liberty and LEF views are not read back by any check.
 * No path from ``scan_en`` is timed in either mode.
-* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41 and 42 it met setup and hold in both modes at SS and FF (``runs/42-flat-timing.rst``).
+* The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41, 42 and 44 it met setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
-* Open items of the sign-off, as listed in ``signoff/pending`` after run 42 (the latest clean ``make signoff``):
+* Open items, as listed in ``signoff/pending`` after run 44 (the latest clean ``make signoff``); both are the project's own checks, and ``signoff`` passes at both levels:
 
-  * the top's routing: 3 router markers at the north-east corner of ``u_lane2``, two on M6 where the top's wire of ``commit_data[261]`` ends inside the lane's pin cut next to its obstruction, one on M3 at the corner (runs 41 and 42; run 40 had the same two kinds at the same corner). The trace of the merged GDS finds no short there and ``drc`` passes. The corner is where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic. The route repair now runs each round in a session of its own, and on run 42's top that routed clean (run 43, a restart from the repair, ``runs/42-clean-make-signoff.rst``); a clean run has yet to show it;
-  * the lane budget check: 51 parts outside their split, all on the top's side (48 hold, 3 setup), and 4 unmeasured ``scan_input`` placements (runs 41 and 42);
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (runs 41 and 42).
+  * the lane budget check: 49 parts outside their split, all on the top's side (46 hold, whose paths meet hold in flat timing, and 3 setup, up to 45.8 ps over), and 4 unmeasured ``scan_input`` placements;
+  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3%.
+
+* The top's router markers at the north-east corner of ``u_lane2`` (3 in runs 40 to 42) are gone since the route repair runs each round in a session of its own (run 44: 6 after the hold change, then 3, 2 and 0). The corner, where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic, is where a changed top or lane would first show them again.

@@ -58,3 +58,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 42,2026-12-26,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 67e267c (12 threads; fast-forwarded to 14544cb during the top's hold change, which the lane does not read); lane SIGNOFF PASS 27 passed with --record; same databases as runs 38 to 41"
 42,2026-12-26,daisy_rdo,signoff,12.4,0.0,7.8,0,3,2785.3,17325,"same run, uninterrupted; top SIGNOFF OPEN 28 passed, routing open on run 41's 3 markers at u_lane2's north-east corner (6 after the hold change, 3 after the repair's first round; rounds 2 and 3 in the same session read 6 and 9 and saved nothing); every figure equals run 41's"
 43,2026-12-26,daisy_rdo,route_repair,11.1,0.0,,0,0,,,"trial, not a clean run: run 42's top from its first repair round, rounds 2 and 3 each in a session of its own (fa4e77e): 3 -> 2 -> 0 markers; setup change -50.4 -> +11.1 ps; signoff --only routing: every item passes, its one failure the daisy_rdo:routing pending row with nothing under it"
+44,2026-12-27,rdo_lane,signoff,11.4,0.0,2.1,0,0,4011.4,25871,"make signoff from a clean clone at 947ae13 (12 threads; fast-forwarded to ef52d8b, the routing row off, during the top's setup change); lane SIGNOFF PASS 27 passed with --record, --release PASS 28; same figures as runs 38 to 42"
+44,2026-12-27,daisy_rdo,signoff,12.6,0.0,7.7,0,0,2785.3,17325,"same run, uninterrupted; top SIGNOFF PASS 29 passed: the route repair one round a session took the markers 6 -> 3 -> 2 -> 0 (fa4e77e); setup change -50.4 -> +11.1 ps with 9 SLVT swaps; flat timing passes (setup +12.6, hold +14.9 SS, +7.7 FF); own checks lane_budgets (53) and floorplan_check (59.3%) fail"
+45,2026-12-27,rdo_lane,groute,-8.0,-13.5,-20.5,0,,3902.9,24788,"trial, not a clean run: run 42's lane tree with the chains stitched again by clock leaf (flow/scan_restitch.tcl): 4,360 of 4,902 shift paths inside a leaf (536 before); hold buffers after the tree 1,034 -> 281, hold endpoints at global route 284 -> 106; 58.1% at global route (run 42: 59.1%); setup at SS and hold at FF from single-corner reports at global route (run 42: -7.7 and -10.9 ps)"
+46,2026-12-27,rdo_lane,groute,-10.8,-16.5,-15.3,0,,3813.2,24621,"trial, not a clean run: run 45's change and the scan enable's tree at placement (flow/fanout_tree.tcl, 272 BUFx4 at up to 24 loads in place of global placement's 391 buffers) from run 42's global placement; 57.0% at global route; hold TNS -294.3 ps at FF (run 42: -86.5)"
+47,2026-12-27,rdo_lane,groute,-45.4,-604.4,-27.9,0,,3738.7,24587,"trial, not a clean run: run 46 with BUFx4 leaf buffers (519, and 111 BUFx12 above; tree 147.4 -> 79.2 um2); 56.2% at global route; register-to-register setup +39.1 ps at SS, the misses on port paths, whose SDC reference register sat 60 ps after the registers' mean; detailed route done, stopped at the route change to free the cores; not adopted"
