@@ -32,6 +32,10 @@ set cluster_options {}
 if {[info exists cts_cluster_size]} {
   lappend cluster_options -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 }
+# A leaf buffer of its own size where the settings give one; the tree's other levels keep clock_buffer
+if {[info exists cts_leaf_buffer]} {
+  lappend cluster_options -sink_clustering_buffer $cts_leaf_buffer
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $clock_buffer -root_buf $clock_buffer {*}$cluster_options
 if {[info exists cts_leaf_max_span]} {

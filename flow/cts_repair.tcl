@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage cts_tree {SS FF}
+# Stitch the chains again by clock leaf, now that the leaves exist
+if {[info exists scan_restitch_by_leaf] && $scan_restitch_by_leaf} {
+  source $flow_dir/scan_restitch.tcl
+  restitch_by_leaf [ord::get_db_block] $scan_chains
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -9,6 +9,10 @@ estimate_parasitics -placement
 # Where the settings give a length, long nets get repeaters here, ahead of the tree, rather than from the last
 # repair after routing.
 buffer_ports -inputs -outputs
+if {[info exists scan_enable_tree_cell]} {
+  source $flow_dir/fanout_tree.tcl
+  build_scan_enable_tree $scan_enable_tree_cell $scan_enable_tree_loads
+}
 if {[info exists repeater_distance]} {
   repair_design -max_wire_length $repeater_distance
 } else {

@@ -46,6 +46,17 @@ set max_clock_layer M6
 
 # Scan
 set scan_chains 2
+# The chains are stitched again by clock leaf once the tree is built (flow/scan_restitch.tcl, in flow/cts_repair.tcl).
+# Stitched by location at global placement, only 536 of the 4,902 shift paths of run 42 joined two flip-flops on one
+# leaf, and 1,128 of the others took delay cells. Stitched again on run 42's tree, 4,360 lay inside a leaf, and the
+# repair after the tree put 281 hold buffers where run 42's put 1,034 (trial run 45).
+set scan_restitch_by_leaf 1
+# The scan enable's buffer tree, built at placement from the scan cells' positions (flow/fanout_tree.tcl): one buffer
+# for up to this many scan inputs, level by level. Global placement's repair left the net 361 buffers in run 42's
+# final lane, 220 of them BUFx16f (101.8 um2); on run 42's placement this tree took 272 (27.8 um2), and with both
+# changes the lane stood at 57.0% at global route against run 42's 59.1% (trial run 46).
+set scan_enable_tree_cell BUFx4_ASAP7_75t_R
+set scan_enable_tree_loads 24
 
 # Placement
 set place_density 0.64
@@ -60,6 +71,10 @@ set cts_cluster_diameter 18
 # Largest half perimeter of a leaf's registers in um, above which the leaf is split (flow/clock_leaves.tcl): the
 # lane rebuilt from a clean checkout at the commit of run 30 read 61.8 ps of clock-pin slew at TT on one pin.
 set cts_leaf_max_span 20
+# No leaf buffer of its own (cts_leaf_buffer, flow/cts.tcl): the tree's 631 BUFx12 take 147 um2, and BUFx4 leaves on
+# the placement of trial run 46 brought the lane to 56.2% at global route with register-to-register setup at
+# +39.1 ps and hold at -4.7 ps before the repair at global route (trial run 47), but the port paths then read 45 ps
+# short at SS against the SDC's reference register, which sat 60 ps after the registers' mean arrival.
 # Clock taps of their own for the leaves east of the SRAM row
 set east_clock_taps 2
 # Every SRAM clock pin gets a tap of its own (flow/cts.tcl). Hung on the nearest leaf, an SRAM's two clock pins
