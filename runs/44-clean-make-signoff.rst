@@ -120,7 +120,7 @@ registers' mean arrival (430.4 ps against 369.8 ps at SS). The reference is chos
 flow's sessions comes before the parasitics; that this is the cause was not checked. Run 47's detailed route was
 stopped at the route change, to give the cores to run 44.
 
-The changes of runs 45 and 46 go into the lane's flow in the commit after release 1.0 (``scan_restitch_by_leaf``
+The changes of runs 45 and 46 went into the lane's flow after release 1.0, in commit d8b0e7a (``scan_restitch_by_leaf``
 and ``scan_enable_tree_cell`` in ``flow/rdo_lane/settings.tcl``); the leaf buffer of run 47 does not. Run 46 alone
 would leave the lane about 0.2 points above the band once the routed changes add their cells (run 42 grew 0.2 points
 from global route to the final database), and no routed or signed-off figure of either change exists yet.

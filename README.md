@@ -17,6 +17,8 @@ Run 44 is `make signoff FLOW_THREADS=12` on a fresh clone of commit 947ae13 (`ru
 - `signoff run --release`: **SIGNOFF PASS** at both levels on the same databases (lane 28 checks, top 30): release 1.0.
 - Own checks: scan shift, the four-state simulation, flat timing (setup +12.6 ps at SS; hold +14.9 ps at SS, +7.7 ps at FF), reserved M7 and the SLVT share pass. The lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%) fail; both stand in `signoff/pending` with their causes and the attempts made.
 
+Since release 1.0 the lane's flow stitches the scan chains again by clock leaf after the tree and builds the scan enable's buffer tree at placement (commit d8b0e7a). On run 42's lane databases (trials, not a clean run) the two changes took the lane from 59.1% to 57.0% at global route (run 46), and the new chains alone took the hold buffers after the tree from 1,034 to 281 (run 45). No routed or signed-off figure of them exists yet: the next clean `make signoff` is to show their effect on the lane and on the top.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
