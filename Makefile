@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all test model cases run-b-ctx-proof signoff signoff-levels signoff-lane signoff-top release clean
+.PHONY: all test model cases run-b-ctx-proof signoff signoff-lane-beside signoff-levels signoff-lane signoff-top release clean
 
 all: test
 
@@ -23,16 +23,25 @@ run-b-ctx-proof:
 	scripts/run_b_ctx_proof.sh
 
 # Rebuild both levels from synthesis to GDS, then judge them
-# The top's levels check reads the lane's own verdict on the same GDS, so the lane is judged first; the own checks
-# run beside both on pinned core counts (8 or 10, and 4, of the 15).
-# Each level's run writes its figures to runs/signoff.csv (--record), so the table there is always that of the last
-# `make signoff` in this checkout.
+# The top's levels check reads the lane's own verdict on the same GDS, so the lane is judged first: as soon as its
+# views exist, beside the top's flow, whose first half runs mostly on one core. The top is judged after its flow,
+# beside the own checks, on pinned core counts (10 and 4 of the 15). `make signoff` fails at its end when the lane's
+# verdict failed. Each level's run writes its figures to runs/signoff.csv (--record), so the table there is always
+# that of the last `make signoff` in this checkout.
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_FLAGS ?= --record
+LANE_SIGNOFF_FAILED := build/signoff/rdo_lane.failed
 signoff:
-	$(MAKE) flow
-	$(MAKE) -k -j 2 signoff-levels own-checks
+	$(MAKE) lane-flow
+	$(MAKE) -j 2 signoff-lane-beside top-flow
+	$(MAKE) -k -j 2 signoff-top own-checks
+	@if [ -e $(LANE_SIGNOFF_FAILED) ]; then echo "the lane's signoff run failed"; exit 1; fi
+
+# The lane's verdict, kept as a marker so that the top's flow goes on beside it
+signoff-lane-beside:
+	rm -f $(LANE_SIGNOFF_FAILED)
+	$(MAKE) signoff-lane || { mkdir -p $(dir $(LANE_SIGNOFF_FAILED)) && touch $(LANE_SIGNOFF_FAILED); }
 
 signoff-levels:
 	status=0; $(MAKE) signoff-lane || status=1; $(MAKE) signoff-top || status=1; exit $$status

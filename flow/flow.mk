@@ -57,7 +57,7 @@ copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v && \
   cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views \
+.PHONY: lane-flow top-flow lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views \
   top-synth top-floorplan top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
   check-floorplan-wire-case
 
@@ -259,9 +259,15 @@ pin-plan-case:
 	grep "FAIL: lane pin cmd_done has no shape" $(FLOW_BUILD)/tests/pin_plan_case.log
 	echo "pin_plan rejected both pins as expected"
 
-# Both levels from synthesis to GDS
+# Both levels from synthesis to GDS: the lane, then the top on the lane's views
 flow:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-flow
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-flow
+
+lane-flow:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views
+
+top-flow:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth top-floorplan top-place top-cts top-route top-final views
 
 # Continuous integration: the lane through global placement
