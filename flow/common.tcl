@@ -10,7 +10,8 @@ file mkdir $report_dir
 source $flow_dir/$level/settings.tcl
 
 # Read a stage database with the libraries of one or more corners, the SDC of one mode and the wire model
-proc load_stage {stage {corners SS} {mode func}} {
+# With defer_sdc set, the SDC is read later by read_stage_sdc, once the session's parasitics are in place.
+proc load_stage {stage {corners SS} {mode func} {defer_sdc 0}} {
   global build_dir platform_dir macro_libs project_root level
   source $platform_dir/liberty_suppressions.tcl
   if {[llength $corners] > 1} {
@@ -33,18 +34,40 @@ proc load_stage {stage {corners SS} {mode func}} {
   # With several corners loaded, OpenSTA gives a generated clock one corner's latency up to its source at every
   # corner, which showed 220 ps of false setup and hold misses in the AXI domain, so the SDC leaves it out.
   set ::flow_core_clock_only [expr {[llength $corners] > 1}]
-  read_sdc $project_root/constraints/$level.$mode.sdc
+  set ::stage_mode $mode
+  set ::stage_sdc_deferred $defer_sdc
+  if {!$defer_sdc} {
+    read_stage_sdc
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFL* DHL* DLL*}
+}
+
+# Read the SDC of the loaded stage's mode
+# With the tree built, at_mean_arrival takes as its reference the register nearest the mean clock arrival when the
+# SDC is read. Read before any parasitics, it picks that register on cell delays alone: the lane of run 48 was then
+# repaired against a register that sign-off does not choose, and missed setup by 15.1 ps at SS and hold by 16.1 ps
+# at FF on its port paths. Sessions on a built tree therefore read the SDC after their parasitics, and set the
+# parasitics again afterwards, since port loads set after them are timed wrongly until they are.
+proc read_stage_sdc {{parasitics {}}} {
+  global project_root level
+  read_sdc $project_root/constraints/$level.$::stage_mode.sdc
   # Free scan_en again, so that its net is buffered and the shift paths are repaired with the functional ones.
   unset_case_analysis [get_ports scan_en]
   # scan_en is constant in every mode, so its own buffer tree is left out of setup and hold repair.
   set_false_path -from [get_ports scan_en]
-  source $platform_dir/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFL* DHL* DLL*}
+  set ::stage_sdc_deferred 0
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
 }
 
 # Write a stage database
 proc save_stage {stage} {
   global build_dir
+  if {[info exists ::stage_sdc_deferred] && $::stage_sdc_deferred} {
+    error "save_stage: the session never read its SDC (read_stage_sdc)"
+  }
   write_db $build_dir/$stage.odb
   puts "wrote $build_dir/$stage.odb"
 }

@@ -4,7 +4,7 @@
 # leaves were made smaller (a timer pin without its instance, run 21).
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage cts_tree {SS FF}
+load_stage cts_tree {SS FF} func 1
 # Stitch the chains again by clock leaf, now that the leaves exist
 if {[info exists scan_restitch_by_leaf] && $scan_restitch_by_leaf} {
   source $flow_dir/scan_restitch.tcl
@@ -12,8 +12,15 @@ if {[info exists scan_restitch_by_leaf] && $scan_restitch_by_leaf} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+# Estimate every net on the clock's wire first, since no net is known as a clock before the SDC is read
+set_wire_rc -signal -layer M5
 estimate_parasitics -placement
+read_stage_sdc {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -2,13 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage cts {SS FF}
+load_stage cts {SS FF} func 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 
 # Keep the abstract's pin cutouts clear, where the settings ask for it
 if {[info exists pin_cutout_keepout] && $pin_cutout_keepout} {
@@ -21,6 +20,8 @@ pin_access
 # lane's router stayed in iteration 23 for over ten minutes (run 13).
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_stage_sdc {estimate_parasitics -global_routing}
+set_propagated_clock [all_clocks]
 puts [format "after global route: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair slew and capacitance, then setup and hold

@@ -14,14 +14,12 @@ set ::clock_tree_built 1
 # With eco_slew_margin set, the SS session repairs slew on the extracted route and saves route_slew.odb, which the
 # other sessions read instead of route.odb.
 set slew_repair [expr {[info exists eco_slew_margin]}]
-load_stage [expr {$slew_repair && $corner ne "SS" ? "route_slew" : "route"}] $corner $mode
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+load_stage [expr {$slew_repair && $corner ne "SS" ? "route_slew" : "route"}] $corner $mode 1
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_propagated_clock [all_clocks]
 
 # Extract the routed database
 define_process_corner -ext_model_index 0 X
@@ -35,6 +33,9 @@ if {$slew_repair && $corner eq "SS"} {
   estimate_parasitics -placement
 }
 read_spef $spef
+read_stage_sdc {read_spef $spef}
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+set_propagated_clock [all_clocks]
 # The SS session's second slew pass reads the file again
 if {!($slew_repair && $corner eq "SS")} {
   file delete $spef

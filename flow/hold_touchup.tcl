@@ -11,10 +11,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage route_setup FF func
-set_case_analysis 0 [get_ports scan_en]
+load_stage route_setup FF func 1
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 # Extraction rewrites the database's wires (flow/setup_eco.tcl): saved after it, a trial of this stage on run 37's
 # lane lost the router's patches and sign-off read 8,106 Min_Area markers on M2. So the extraction runs in a session
@@ -31,6 +29,9 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route_se
   error "hold_touchup: $spef is missing or older than route_setup.odb, run the extract step first"
 }
 read_spef $spef
+read_stage_sdc {read_spef $spef}
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 # The share that sign-off adds: the early derate's cut of the latest reference pin's latency
 # constraints/<level>.func.sdc sets -early 0.95 on cell and net delays.

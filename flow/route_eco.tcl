@@ -7,13 +7,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage route {SS FF}
+load_stage route {SS FF} func 1
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_propagated_clock [all_clocks]
 
 # Extract once and read the parasitics into each corner
 # With several corners loaded, parasitics read without -corner serve one corner only.
@@ -24,7 +23,13 @@ write_spef $spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
+read_stage_sdc {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
 file delete $spef
+set_propagated_clock [all_clocks]
 puts [format "extracted: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Balance the clock branches on the routed clock, where the settings ask for it

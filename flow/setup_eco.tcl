@@ -13,10 +13,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage route_hold SS func
-set_case_analysis 0 [get_ports scan_en]
+load_stage route_hold SS func 1
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 set spef [file join $build_dir setup_eco_ss.spef]
 if {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "extract"} {
@@ -30,6 +28,9 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route_ho
   error "setup_eco: $spef is missing or older than route_hold.odb, run the extract step first"
 }
 read_spef $spef
+read_stage_sdc {read_spef $spef}
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
 puts [format "extracted at SS in func: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] \
   [sta::worst_slack -min]]
 

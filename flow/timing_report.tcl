@@ -8,29 +8,40 @@ set corner $::env(FLOW_CORNER)
 # Load one corner, with port budgets from the tree once it exists
 # A generated clock's latency mixes the corners when several are loaded, so each corner has a session of its own.
 set ::clock_tree_built [expr {$stage ni {place}}]
-load_stage $stage $corner $mode
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+load_stage $stage $corner $mode $::clock_tree_built
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layer M5
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # Annotate parasitics as far as the stage allows
 set spef_dir $build_dir/spef
 switch $stage {
   place - cts {
-    estimate_parasitics -placement
+    set annotate {estimate_parasitics -placement}
     set parasitics "placement estimate"
   }
   groute {
-    estimate_parasitics -global_routing
+    set annotate {estimate_parasitics -global_routing}
     set parasitics "global route estimate"
   }
   default {
-    read_spef $spef_dir/${level}_[string tolower $corner].spef
+    set annotate [list read_spef $spef_dir/${level}_[string tolower $corner].spef]
     set parasitics "extracted"
   }
+}
+if {!$::clock_tree_built} {
+  eval $annotate
+} elseif {$stage eq "cts"} {
+  # Estimate every net on the clock's wire first, since no net is known as a clock before the SDC is read
+  set_wire_rc -signal -layer M5
+  eval $annotate
+  read_stage_sdc "source $platform_dir/setRC.tcl; set_wire_rc -clock -layer M5; $annotate"
+} else {
+  eval $annotate
+  read_stage_sdc $annotate
+}
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # Write the paths and the summary

@@ -8,15 +8,26 @@ set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "final"}
 set corner $::env(FLOW_CORNER)
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built [expr {$stage ne "place"}]
-load_stage $stage $corner
-set_case_analysis 0 [get_ports scan_en]
+load_stage $stage $corner func $::clock_tree_built
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layer M5
 if {$stage eq "final"} {
-  read_spef $build_dir/spef/${level}_[string tolower $corner].spef
+  set annotate [list read_spef $build_dir/spef/${level}_[string tolower $corner].spef]
 } else {
-  estimate_parasitics -placement
+  set annotate {estimate_parasitics -placement}
 }
+if {$::clock_tree_built && $stage ne "final"} {
+  # Estimate every net on the clock's wire first, since no net is known as a clock before the SDC is read
+  set_wire_rc -signal -layer M5
+  eval $annotate
+  read_stage_sdc "source $platform_dir/setRC.tcl; set_wire_rc -clock -layer M5; $annotate"
+} elseif {$::clock_tree_built} {
+  eval $annotate
+  read_stage_sdc $annotate
+} else {
+  eval $annotate
+}
+set_case_analysis 0 [get_ports scan_en]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
