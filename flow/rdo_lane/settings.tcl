@@ -71,10 +71,10 @@ set cts_cluster_diameter 18
 # Largest half perimeter of a leaf's registers in um, above which the leaf is split (flow/clock_leaves.tcl): the
 # lane rebuilt from a clean checkout at the commit of run 30 read 61.8 ps of clock-pin slew at TT on one pin.
 set cts_leaf_max_span 20
-# No leaf buffer of its own (cts_leaf_buffer, flow/cts.tcl): the tree's 631 BUFx12 take 147 um2, and BUFx4 leaves on
-# the placement of trial run 46 brought the lane to 56.2% at global route with register-to-register setup at
-# +39.1 ps and hold at -4.7 ps before the repair at global route (trial run 47), but the port paths then read 45 ps
-# short at SS against the SDC's reference register, which sat 60 ps after the registers' mean arrival.
+# Leaf buffers of their own size (flow/cts.tcl): the tree's 631 BUFx12 took 147 um2 in run 44, and BUFx4 leaves
+# take the lane from 57.0% to 56.3% at global route (trial run 49 on run 48's placement). Their port paths read
+# 45 ps short at SS in trial run 47 only because the SDC was read before the parasitics (flow/common.tcl).
+set cts_leaf_buffer BUFx4_ASAP7_75t_R
 # Clock taps of their own for the leaves east of the SRAM row
 set east_clock_taps 2
 # Every SRAM clock pin gets a tap of its own (flow/cts.tcl). Hung on the nearest leaf, an SRAM's two clock pins
