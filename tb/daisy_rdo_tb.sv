@@ -404,6 +404,34 @@ module daisy_rdo_tb;
     end
   end
 
+  // Check that each lane returns one rate a decision
+  // A lane starts no candidate after its last one has ended until a command has completed, so two rates of one
+  // lane must have a completed command between them. A command taken in the first cycle of a core reset is
+  // cleared and completes nothing.
+  bit       command_open = 0;
+  bit [3:0] rate_in_decision = '0;
+  logic     cmd_ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rates_armed && rate_valid[lane]) begin
+        if (rate_in_decision[lane]) begin
+          fail($sformatf("lane %0d returned a second rate with no command completed since its last", lane));
+        end
+        rate_in_decision[lane] = 1'b1;
+      end
+    end
+    if (!rst_n) begin
+      command_open = 0;
+    end else if (cmd_valid && cmd_ready) begin
+      command_open = 1;
+    end else if (command_open && cmd_ready && !cmd_ready_before) begin
+      command_open = 0;
+      rate_in_decision = '0;
+    end
+    cmd_ready_before = cmd_ready;
+  end
+
   bit abort_replay = 0;
 
   // Access registers and check the response
@@ -1203,6 +1231,53 @@ module daisy_rdo_tb;
              release_take - core_release_edge, rate_cycle(0) - command_release_edge);
   endtask
 
+  // Release alone after a core reset, then fork
+  // A lane that took the release for its fork would run its queued candidate on the states from before the
+  // reset, so no rate may arrive until the fork-only command has completed.
+  task automatic release_alone_after_reset(int round);
+    longint release_take;
+    $display("protocol: release alone after a core reset, then a fork-only command, round %0d", round);
+    context_label = $sformatf("release alone after reset, round %0d", round);
+    core_reset(8);
+    recover();
+    for (int index = 0; index < 64; index++) begin
+      master_image[index] = own_state(index + 400 + 64 * round);
+      axi_write(16'h1000 + 16'(4 * index), master_image[index]);
+    end
+    fork_model();
+    for (int lane = 0; lane < 4; lane++) begin
+      wide_candidate(lane);
+      expect_rate(lane, model_lane(lane));
+      stream_own(lane);
+    end
+    core_cycles(16);
+    while (((cycle - core_release_edge) % 2) != round) begin
+      core_slot();
+    end
+    send_command(8'h00);
+    release_take = command_take_edge;
+
+    // Wait well past the time a released lane takes to return its rate
+    core_cycles(150);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rate_cycle(lane) >= release_take) begin
+        fail($sformatf("lane %0d returned a rate in cycle %0d after a release with no fork since the reset",
+                       lane, rate_cycle(lane)));
+      end
+    end
+
+    send_command(8'h08);
+    wait_rates(2000);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rate_cycle(lane) <= command_release_edge) begin
+        fail($sformatf("lane %0d returned its rate in cycle %0d, before the fork completed in cycle %0d", lane,
+                       rate_cycle(lane), command_release_edge));
+      end
+    end
+    $display("protocol: release taken %0d cycles after the reset, no lane started before the fork, lane 0 rate %0d cycles after it",
+             release_take - core_release_edge, rate_cycle(0) - command_release_edge);
+  endtask
+
   task automatic protocol_test();
     longint release_edge;
     logic [7:0] command;
@@ -1219,6 +1294,11 @@ module daisy_rdo_tb;
     // that the lanes see cmd_done in both phases.
     for (int round = 0; round < 2; round++) begin
       release_then_fork(round);
+    end
+
+    // Release alone after a core reset, in both phases
+    for (int round = 0; round < 2; round++) begin
+      release_alone_after_reset(round);
     end
 
     // Release while lane 0 runs, then commit lane 0

@@ -67,10 +67,12 @@ var
 
   -- lane to top
   commit_data: array [Lane] of WordMessage;
+  idle_fall: array [Lane] of boolean;
   idle_rise: array [Lane] of boolean;
 
   -- top
-  busy: array [Lane] of boolean;
+  shadow: array [Lane] of boolean;
+  idle_low: array [Lane] of boolean;
   lookup: array [Lane] of boolean;
   cmd_mode: CmdMode;
   cmd: Command;
@@ -107,6 +109,13 @@ begin
   return lanes[l].mode = LOOKUP | lanes[l].mode = RUN;
 end;
 
+-- The top counts a lane as running while its grant shadow is set or while
+-- it sees the lane's lane_idle low.
+function busy(l: Lane): boolean;
+begin
+  return shadow[l] | idle_low[l];
+end;
+
 -- Every lane input has the same one-cycle register, so the lane sees the
 -- top's signals in the order in which the top drives them. The top sends
 -- nothing new to a lane until the lane has taken what was sent before.
@@ -124,7 +133,7 @@ function settled(): boolean;
 begin
   return cmd_mode = CMD_IDLE & axi_mode = AXI_IDLE
     & forall l: Lane do
-        quiet(l) & !commit_data[l].valid & !idle_rise[l] & !busy[l] & !lookup[l]
+        quiet(l) & !commit_data[l].valid & !idle_fall[l] & !idle_rise[l] & !busy(l) & !lookup[l]
         & (lanes[l].mode = WAIT_FORK | lanes[l].mode = READY | lanes[l].mode = WAIT_CMD)
       end;
 end;
@@ -174,8 +183,10 @@ ruleset v: Value; t: Tag do
       commit_data[l].valid := false;
       undefine commit_data[l].word;
       undefine commit_data[l].data;
+      idle_fall[l] := false;
       idle_rise[l] := false;
-      busy[l] := false;
+      shadow[l] := false;
+      idle_low[l] := false;
       lookup[l] := false;
     end;
     cmd_mode := CMD_IDLE;
@@ -279,6 +290,7 @@ ruleset l: Lane do
     assert lanes[l].mode = REQUEST "grant to a lane that is not requesting";
     assert lanes[l].forked "candidate granted before a fork";
     lanes[l].mode := LOOKUP;
+    idle_fall[l] := true;
     clear_dirty(l);
   end;
 
@@ -368,11 +380,12 @@ end;
 
 ruleset l: Lane do
   rule "grant lookup"
-    lanes[l].mode = REQUEST & quiet(l) & !busy[l] & cmd_mode = CMD_IDLE
+    lanes[l].mode = REQUEST & quiet(l) & cmd_mode = CMD_IDLE
   ==>
   begin
+    assert !busy(l) "lane granted while the top counts it as running";
     grant[l] := true;
-    busy[l] := true;
+    shadow[l] := true;
     lookup[l] := true;
     lanes[l].expect := neighbor_ref;
   end;
@@ -388,14 +401,26 @@ ruleset l: Lane do
     response[l].tag := neighbor_store;
   end;
 
-  -- The top counts a lane as running from its grant until lane_idle rises.
-  rule "see lane_idle rise"
-    idle_rise[l]
+  -- lane_idle reaches the top through the lane's output register and the
+  -- top's arrival register, so its edges arrive late but in order. The
+  -- grant shadow holds from the grant until the top sees lane_idle low.
+  rule "see lane_idle fall"
+    idle_fall[l]
   ==>
   begin
-    assert busy[l] "lane_idle rise from a lane that the top counts as idle";
+    assert shadow[l] "lane_idle fall from a lane that the top has not granted";
+    idle_fall[l] := false;
+    shadow[l] := false;
+    idle_low[l] := true;
+  end;
+
+  rule "see lane_idle rise"
+    idle_rise[l] & !idle_fall[l]
+  ==>
+  begin
+    assert idle_low[l] "lane_idle rise from a lane that the top counts as idle";
     idle_rise[l] := false;
-    busy[l] := false;
+    idle_low[l] := false;
   end;
 end;
 
@@ -403,7 +428,7 @@ end;
 
 rule "start command"
   cmd_mode = CMD_WAIT & axi_mode != AXI_WRITE_MERGE & axi_mode != AXI_WRITE_LAND
-  & forall l: Lane do !busy[l] end
+  & forall l: Lane do !busy(l) end
 ==>
 begin
   issued := 0;
@@ -553,10 +578,13 @@ invariant "master words are from before or after the commit"
 -- Cases that the checks above must reach
 
 cover "command waits for a granted lane"
-  cmd_mode = CMD_WAIT & exists l: Lane do busy[l] end;
+  cmd_mode = CMD_WAIT & exists l: Lane do busy(l) end;
+
+cover "command waits for a lane whose lane_idle fall is on its way"
+  cmd_mode = CMD_WAIT & exists l: Lane do shadow[l] & lanes[l].mode = LOOKUP end;
 
 cover "command waits for an AXI write"
-  cmd_mode = CMD_WAIT & axi_mode = AXI_WRITE_LAND & forall l: Lane do !busy[l] end;
+  cmd_mode = CMD_WAIT & axi_mode = AXI_WRITE_LAND & forall l: Lane do !busy(l) end;
 
 cover "AXI write waits for a command"
   axi_mode = AXI_WRITE & cmd_in_steps();

@@ -43,6 +43,7 @@ module rdo_cmd_unit (
   cmd_state_t state;
   cmd_state_t state_next;
   logic [4:0] command;
+  logic [3:0] lane_idle_seen;
   logic [3:0] grant_shadow;
   logic [3:0] lane_running;
   logic       all_idle;
@@ -62,19 +63,38 @@ module rdo_cmd_unit (
 
   assign winner = command[1:0];
 
-  // Count a lane as running from the cycle of its grant until lane_idle is seen low.
-  // lane_idle falls three cycles after the grant at the lane's ports, so a fixed window is not used.
+  // Register lane_idle on arrival
+  // No top logic may sit before this register, since the lane_idle paths leave the top no room for it at SS
+  // and no room for hold delay at FF.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_idle_seen <= '1;
+    end else begin
+      lane_idle_seen <= lane_idle;
+    end
+  end
+
+  // Count a lane as running from the cycle of its grant until lane_idle_seen is low.
+  // lane_idle_seen falls four cycles after the grant, so the shadow bridges them instead of a fixed window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_shadow <= '0;
     end else begin
-      grant_shadow <= (grant_shadow & lane_idle) | lane_grant;
+      grant_shadow <= (grant_shadow & lane_idle_seen) | lane_grant;
     end
   end
 
-  assign lane_running   = ~lane_idle | lane_grant | grant_shadow;
+  assign lane_running   = ~lane_idle_seen | lane_grant | grant_shadow;
   assign lane_idle_view = ~lane_running;
   assign all_idle       = ~|lane_running;
+
+  // Check that a grant finds its lane counted as idle
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((lane_grant & (grant_shadow | ~lane_idle_seen)) == '0)
+        else $error("lane granted while the command unit counts it as running");
+    end
+  end
 
   // Advance when the current step has ended
   always_comb begin
