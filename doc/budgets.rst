@@ -68,7 +68,7 @@ On the east edge the lane now carries 10 ps, and the 30 ps handed to the top fre
 
 rounded up to the next 5 ps, and the top's budget is 813 ps less the lane's. The west-edge groups take the larger of 20 ps and half the room that the lane's part and the top's part of run 16 leave of the 813 ps, so that both levels keep the same margin there.
 
-``lane_idle`` keeps no margin. Its two measured parts, 169.5 ps in the lane (run 18) and 639.5 ps at the top (run 16), sum to 809 of the 813 ps. It therefore stays combinational inside a budget that both parts meet, with no margin left on either side (0.5 ps in the lane and 3.5 ps at the top).
+``lane_idle`` keeps no margin. Its two measured parts, 169.5 ps in the lane (run 18) and 639.5 ps at the top (run 16), sum to 809 of the 813 ps, with no margin left on either side (0.5 ps in the lane and 3.5 ps at the top). Those parts were measured while ``lane_idle`` still fed the command unit's grant logic before any top register. The command unit now registers it on arrival (design review B3), so the top's part ends at that register. No layout with the register has been measured yet, so the budget stays as derived.
 
 .. list-table::
    :header-rows: 1

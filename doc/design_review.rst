@@ -90,8 +90,8 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - B3
      - ``lane_idle`` leaves 0.5 ps in the lane and 3.5 ps at the top, so the top can add only about 1.5 ps of hold delay at FF on it.
      - high
-     - Proposed: register ``lane_idle`` on arrival at the top. It is then seen 4 cycles after the grant instead of 3, and the decision rules are checked again with that latency. Failing that, ``lane_idle`` keeps the 40/40 hold split.
-     - open
+     - The command unit registers all four ``lane_idle`` bits on arrival (reset value idle), so no top logic sits before a top flip-flop on those paths. It sees a lane's ``lane_idle`` fall 4 cycles after the grant instead of 3, and its grant shadow holds the lane as running until that fall is seen. ``STATUS`` reads the command unit's own view, as before.
+     - decision model ``decision.m``, which now carries the fall of ``lane_idle`` to the top as a message of its own, delayed like the rise; the assertion in ``rdo_cmd_unit`` that a grant finds its lane counted as idle and the bench's check of one rate per lane and decision, in every bench run; bench run ``test=latency`` (the grant sweep). The top's part of the paths on a layout with the register is open until the next ``make signoff`` measures it (``lane_budgets``).
    * - B4
      - The measured parts of ``rst_n`` sum to 852.4 ps and fit only if the lane sheds 69 ps and the top's hold part is already 65.9 ps at FF. ``cu_record`` and ``commit_request`` fit only with top hold parts of at least 52.8 and 33.4 ps.
      - medium

@@ -534,7 +534,7 @@ The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses mus
    * - 0x0004
      - ``STATUS``
      - RO
-     - bits 3:0 lane idle, bit 4 command waiting or running, bit 5 AXI master-table access in progress
+     - bits 3:0 lane idle as the command unit counts it (low from the lane's lookup grant until the top has seen its ``lane_idle`` rise), bit 4 command waiting or running, bit 5 AXI master-table access in progress
    * - 0x0008
      - ``CONTROL``
      - WO
@@ -634,6 +634,6 @@ Handshakes between the top and a lane, as seen at the lane's ports (cycle t is t
 * Fork: the lane registers the word at the end of cycle t and writes it to its current snapshot in cycle t+1.
 * Commit: ``commit_data`` holds the merged word of the request made in cycle t during cycle t+3. The top issues at most one request a cycle, for words 0 to 127 in order.
 * Lookup: ``nbr_req_valid`` stays high, with ``nbr_req_data`` stable, until the lane has registered a cycle in which ``nbr_req_ready`` was high. ``nbr_req_ready`` is a one-cycle grant. The top gives a lane no second grant until it has seen that lane's request low. ``nbr_rsp_valid`` is a one-cycle pulse with the response.
-* ``cmd_done`` is a one-cycle pulse to every lane at once. ``lane_idle`` falls at the lane's port three cycles after the grant, because the grant passes the lane's input register, its state machine and its output register. The top therefore counts a lane as running from the cycle of its grant until it sees ``lane_idle`` low, and starts a command only when no lane counts as running.
+* ``cmd_done`` is a one-cycle pulse to every lane at once. ``lane_idle`` falls at the lane's port three cycles after the grant, because the grant passes the lane's input register, its state machine and its output register. The top registers ``lane_idle`` on arrival and drives no logic from the port before that register, so it sees the fall one cycle later, four cycles after the grant. It therefore counts a lane as running from the cycle of its grant until it has seen ``lane_idle`` low and then high again, and starts a command only when no lane counts as running.
 * A lookup response reaches the lane's ports after the lane has registered its grant, and ``cmd_done`` follows the last fork word. The lane registers every input from the top with the same latency, so it sees grants, responses, fork words, commit requests and ``cmd_done`` in the order in which the top drives them.
 * ``cu_record`` and ``lane_idle`` are levels. ``cu_record`` does not change while the lane is idle.

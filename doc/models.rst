@@ -40,9 +40,9 @@ Measured with two threads on the shared build machine:
      - Rules fired
      - Time
    * - ``decision``
-     - 8,237,784
-     - 27,823,452
-     - 106 to 124 s
+     - 9,770,664
+     - 35,068,092
+     - 145 to 152 s
    * - ``update_pipeline``
      - 5,421,184
      - 37,930,336
@@ -72,7 +72,7 @@ Mode decision offers a command whenever ``cmd_ready`` is high, with commit, fork
      - one message for each commit request
    * - ``lane_idle``
      - lane to top
-     - its rising edge is a message; the top counts a lane as running from its grant until it takes that message
+     - its falling edge, sent when the lane registers its grant, and its rising edge are messages, taken in that order and each after any delay, as through the lane's output register and the top's arrival register; the grant shadow counts the lane as running from its grant until the top takes the fall, and the seen level from then until it takes the rise
    * - master-table port
      - AXI and command unit
      - one arbiter; an AXI write reads the word in one step, is answered with OKAY in the next and writes the merged word in a third
@@ -87,7 +87,7 @@ A neighbor update moves the neighbor store to a new tag, and the arbiter records
    * - Kind
      - Check
    * - Ownership
-     - No fork word, commit request or ``cmd_done`` reaches a lane while it runs a candidate. No grant reaches a lane that is not requesting or was never forked. Fork words are the only writes to a current snapshot, and the command unit and the AXI port the only writers of the master table, so a write out of turn shows in the data checks.
+     - No fork word, commit request or ``cmd_done`` reaches a lane while it runs a candidate. No grant reaches a lane that is not requesting or was never forked, and the arbiter grants no lane that the top still counts as running. The top sees a ``lane_idle`` fall only from a lane whose grant shadow is set, and a rise only from a lane that it has seen low. Fork words are the only writes to a current snapshot, and the command unit and the AXI port the only writers of the master table, so a write out of turn shows in the data checks.
    * - Data
      - After every fork each lane's current snapshot equals the master table, and after commit and fork both equal the winner's merged states. The master table equals every AXI write that got OKAY and every completed commit, and during a commit each master word holds its state from before or after the commit. An AXI read returns the state from before or after a command.
    * - Order
@@ -95,7 +95,7 @@ A neighbor update moves the neighbor store to a new tag, and the arbiter records
    * - Progress
      - At any point the offers can stop, after which every command, AXI access, lookup and candidate must complete and the model must settle with no message in flight. A state in which nothing can move is reported as a deadlock.
 
-The cover cases show that the run reaches a command that waits for a granted lane, a command that waits for an AXI write, an AXI write that waits for a command, a lookup that waits for a command, a fork-only command sent while both lanes are released and idle, and a commit of a lane that was forked after its candidate.
+The cover cases show that the run reaches a command that waits for a granted lane, a command that waits for a lane that has registered its grant while its ``lane_idle`` fall has not yet reached the top, a command that waits for an AXI write, an AXI write that waits for a command, a lookup that waits for a command, a fork-only command sent while both lanes are released and idle, and a commit of a lane that was forked after its candidate.
 
 Rules that the model needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +104,7 @@ The specification must state each of these rules, since the model passes only wi
 
 1. The lane registers every input from the top with the same latency, so it sees grants, lookup responses, fork words, commit requests and ``cmd_done`` in the order in which the top drives them. The top drives ``cmd_done`` after the last fork word, so a lane writes its last fork word no later than the cycle in which it registers ``cmd_done``.
 2. A lookup response reaches the lane's ports after the lane has registered its grant.
-3. The top counts a lane as running from the cycle of its grant until ``lane_idle`` rises again, and a command starts its first step only when no lane counts as running. Where the top bridges the cycles between the grant and the fall of ``lane_idle`` with a fixed count, the specification must give the cycle, counted from the grant at the lane's ports, by which ``lane_idle`` has fallen there.
+3. The top counts a lane as running from the cycle of its grant until ``lane_idle`` rises again, and a command starts its first step only when no lane counts as running. The top bridges the cycles between the grant and the fall of ``lane_idle`` as it sees it with a grant shadow that holds until that fall, not with a fixed count, so the rule holds however late ``lane_idle`` reaches the command unit. It is seen four cycles after the grant in the RTL, three at the lane's ports and one in the top's arrival register.
 4. No lookup is granted while a command waits or runs, and the neighbor update has landed before ``cmd_ready`` rises.
 5. One arbiter gives the master-table port either to an AXI access or to the first step of a command. An AXI access is not granted while a command is in its steps, and a command does not start while an AXI write is between its read and its write. A command that still waits for its lanes does not hold off an AXI access.
 6. A commit copies the winner's merged states, which are its last candidate's adapted states over its current snapshot, also after a fork. Mode decision must not name a lane in a commit before its first fork after power-up, because its snapshots are then undefined.
@@ -113,7 +113,7 @@ The specification must state each of these rules, since the model passes only wi
 What the decision model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two lanes stand for four, so the round-robin order, its fairness and the longest lookup latency are not checked. Two words stand for the 256 words of the two banks, and cycle counts (fork and lookup latencies, ``cmd_ready`` timing) are not modelled. A candidate makes its writes in one step at its end, and adapts at most one context. AXI accesses go to context 0 only, every write changes the state, and the AXI clock, handshakes, responses, SLVERR and counters are left out. Resets are modelled only as the start state after a core reset, with the master table loaded and the lane snapshots undefined. The neighbor store holds a tag in place of entries. The progress check asks only that everything completes once offers stop, so a command that is delayed for ever by back-to-back AXI accesses is not found.
+Two lanes stand for four, so the round-robin order, its fairness and the longest lookup latency are not checked. Two words stand for the 256 words of the two banks, and cycle counts (fork and lookup latencies, ``cmd_ready`` timing, the latency of ``lane_idle`` to the top) are not modelled. A candidate makes its writes in one step at its end, and adapts at most one context. AXI accesses go to context 0 only, every write changes the state, and the AXI clock, handshakes, responses, SLVERR and counters are left out. Resets are modelled only as the start state after a core reset, with the master table loaded and the lane snapshots undefined. The neighbor store holds a tag in place of entries. The progress check asks only that everything completes once offers stop, so a command that is delayed for ever by back-to-back AXI accesses is not found.
 
 Pipeline model
 --------------
@@ -188,6 +188,9 @@ Each rule was broken once in a scratch copy of its model to confirm that Rumur r
      - commit request to a lane that runs a candidate
    * - decision
      - the top counts a lane as running from its ``lane_idle`` fall, not from its grant
+     - commit request to a lane that runs a candidate
+   * - decision
+     - the grant shadow ends when the lane registers its grant, before the top sees ``lane_idle`` low
      - commit request to a lane that runs a candidate
    * - decision
      - a command starts during an AXI write

@@ -142,7 +142,7 @@ Decisions:
 
 1. The lane registers every input from the top with the same latency, so it sees grants, lookup responses, fork words, commit requests and ``cmd_done`` in the order in which the top drives them. ``cmd_done`` follows the last fork word.
 2. A lookup response reaches the lane after the lane has registered its grant.
-3. The top counts a lane as running from the cycle of its grant until it sees ``lane_idle`` low, and starts a command only when no lane counts as running. ``lane_idle`` falls three cycles after the grant at the lane's ports, so a fixed window after the grant is not enough.
+3. The top counts a lane as running from the cycle of its grant until it has seen ``lane_idle`` low and then high again, and starts a command only when no lane counts as running. ``lane_idle`` falls three cycles after the grant at the lane's ports, and the command unit registers it on arrival, so it sees the fall four cycles after the grant. A grant shadow, not a fixed window, holds the lane as running until that fall is seen, so the rule holds for any latency of ``lane_idle`` to the command unit.
 4. No lookup is granted while a command waits or runs, and the neighbor update is written before ``cmd_ready`` rises.
 5. One arbiter gives the master-table port either to an AXI access or to a command's first step. A command that still waits for its lanes does not hold off AXI, and no command starts between the read and the write of an AXI write.
 6. A commit copies the winner's merged states, also after a fork. Mode decision must not name a lane in a commit before that lane's first fork after power-up.

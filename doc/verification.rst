@@ -32,7 +32,10 @@ Every run starts with both resets asserted (``rst_n`` for 16 core cycles, ``s_ax
 * ``s_axi_awready`` equals ``s_axi_wready`` whenever both valid signals are high;
 * no response arrives without an access outstanding, and a response is held until it is taken;
 * every rate matches the next expected rate of its lane, and no rate arrives unexpected;
+* a lane returns no second rate until a command has completed since its last one (a command taken in the first cycle of a core reset completes nothing);
 * ``cmd_ready`` falls after every command that it takes.
+
+The command unit also carries an assertion, which fails a run like a mismatch: a lookup grant must find its lane counted as idle. It is an immediate assertion, because Icarus Verilog, which runs the four-state simulation, takes no concurrent ones. Each check was seen to fail on a scratch copy of the RTL. With an arbiter that grants a lane again before it has seen the lane's request low, the assertion fails in ``smoke`` and ``latency``. With a grant shadow that ends two cycles after the grant, which fits ``lane_idle`` at the lane's ports but not through the top's arrival register, the grant sweep of ``latency`` fails on a rate. With a lane that leaves its wait for a command without ``cmd_done``, the rate check fails in ``latency``.
 
 A transfer in the first cycle of a reset is cleared with everything else, so that cycle is exempt. A run prints ``BENCH FAIL`` with the place of each mismatch, stops after 20 of them, and ends with ``BENCH PASS`` only when none was seen. A watchdog ends a run after 300,000 core cycles, and every wait has its own limit (an AXI access gives up after 200 AXI cycles without a response).
 
@@ -108,7 +111,7 @@ In ``axi_collide`` a write against commit and fork must leave either the committ
 Protocol cases
 --------------
 
-The ``latency`` run ends with three cases taken from the counterexamples of the decision model, which Protocol models lists under Counterexamples. Every candidate in them reads and adapts contexts 0 to 63 in order, one bin a cycle. A fork word that reached a running lane would change the state of a context before its bin reads it, so it would show in the rate, and a commit request would show in the master table.
+The ``latency`` run ends with three cases taken from the counterexamples of the decision model, which Protocol models lists under Counterexamples, and one case for rule 7 of the specification's decision rules. Every candidate in them reads and adapts contexts 0 to 63 in order, one bin a cycle. A fork word that reached a running lane would change the state of a context before its bin reads it, so it would show in the rate, and a commit request would show in the master table.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +124,10 @@ The ``latency`` run ends with three cases taken from the counterexamples of the 
      - 1
      - After a core reset, with contexts 0 to 63 of the master table changed over AXI and a candidate queued in every lane, ``0x00`` and then ``0x08`` offered in the cycle in which the release completes. The case runs twice, with the release taken an even and then an odd number of cycles after the reset ends.
      - ``0x08`` is taken in the first cycle after the release completes, every rate is the rate of the forked states, and no rate arrives before the fork completes.
+   * - Release alone after reset
+     - 7
+     - After a core reset, with contexts 0 to 63 of the master table changed over AXI and a candidate queued in every lane, ``0x00`` alone, then 150 cycles later ``0x08``. The case runs twice, with the release taken an even and then an odd number of cycles after the reset ends.
+     - No rate arrives between the release and the end of the fork, and every rate is the rate of the forked states.
    * - Command at a lookup grant
      - 3
      - Every lane waits with a candidate queued while a commit without fork (``0x04``) runs. The swept command, ``0x08`` and then ``0x0C`` naming each lane in turn, is offered 0 to 13 cycles after the commit completes, one offset per decision.
@@ -129,6 +136,8 @@ The ``latency`` run ends with three cases taken from the counterexamples of the 
      - 6
      - ``0x00`` offered while lane 0 runs a candidate, then a commit naming lane 0 (``0x04``).
      - The release is taken before lane 0's rate and completes no earlier than it, and contexts 0 to 65 of the master table equal lane 0's merged states.
+
+The release-alone case was added when the mutant ``forked`` inverted in ``u_lane3`` (``rdo_lane_core``) survived the other cases. A scratch copy whose ``forked`` flag flips in every cycle shows the failure that it stands for. The lane takes a release for its fork in one of the two phases after a reset. In the first case the fork-only command is taken in the next cycle and holds back that lane's lookup until the fork has completed, so only a release that stands alone shows it. The case fails on that copy in its second round, and the mutant is caught.
 
 The grant cycle is not seen at the ports, so the sweep finds it from the rates. Because the count of lanes on the old states goes from 0 to 4, the sweep holds the cycle of each lane's grant and the four cycles after it. Before the sweep, contexts 0 to 63 are given rate index 0, whose fast update moves a state far enough in one bin that the rates before and after a command always differ. A lane that started before a fork-only command runs one more candidate after it, so that every lane again waits for the next command with its header queued.
 
@@ -168,7 +177,7 @@ The bench prints ``bins_per_cycle`` and does not judge it. The goal of at least 
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks run the same twelve runs. Both levels reach every line and branch, so no exclusion is listed. The lane level runs the lane where it stands in the top, through all four instances.
+The sign-off coverage and mutant checks run the same twelve runs. Both levels reach every line and branch, so no exclusion is listed. The lane level runs the lane where it stands in the top, through all four instances. The figures below are from ``signoff run -j 2 ... --only lock,design,bench,coverage,mutants`` at each level on commit 04b4744, which registers ``lane_idle`` on arrival in the command unit.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +188,8 @@ The sign-off coverage and mutant checks run the same twelve runs. Both levels re
      - Mutants, all modules
      - Mutants, control logic
    * - ``daisy_rdo``
-     - 1188 of 1188
-     - 589 of 589
+     - 1194 of 1194
+     - 592 of 592
      - 29 of 30
      - 20 of 20
    * - ``rdo_lane``
@@ -193,9 +202,9 @@ These survivors remain. None of them was seen to change a port, and the reasons 
 
 * ``rdo_cmd_unit``, ``fork_next`` without ``~commit_next``. A command with commit and fork then also starts a fork together with the commit. The commit reads each lane word about two cycles before the early fork writes it, and the real fork that follows rewrites every word, so nothing changes at the ports.
 * ``rdo_decision_fsm``, the ``state == RUN && nbr_rsp_valid`` term of ``neighbors_valid`` stuck at 0 or inverted. In every run the first element reaches the decode stage only after the lookup response, so the term that lets it pass in the response cycle is not needed, and every rate and latency stays the same.
-* ``rdo_lane``, reset value of the ``lane_idle`` output register. It only changes ``lane_idle`` in the first cycle after the lane's reset, when the command unit is itself held and ``STATUS`` cannot be read.
+* ``rdo_lane``, reset value of the ``lane_idle`` output register. It changes ``lane_idle`` only while the lane is in reset, which ends one cycle after the top's. The command unit's arrival register takes that value once, at the first edge after its own reset, and holds it for one cycle. No command taken after the reset can wait for the lanes that early, so only a ``STATUS`` read in exactly that cycle could show it, and the bench makes none.
 
-A mutant run of ``daisy_rdo`` takes 7 to 10 minutes on four cores and about 17 minutes on two. One of ``rdo_lane`` takes about 5 minutes on four cores and 7 minutes on two.
+A mutant run of ``daisy_rdo`` takes 7 to 10 minutes on four cores and 16 to 18 minutes on two. One of ``rdo_lane`` takes about 5 minutes on four cores and 7 to 10 minutes on two.
 
 Running the bench
 -----------------
