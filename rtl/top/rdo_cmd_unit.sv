@@ -89,8 +89,16 @@ module rdo_cmd_unit (
   assign all_idle       = ~|lane_running;
 
   // Check that a grant finds its lane counted as idle
+  // The check waits for the first reset, since the gate-level runs start every register at random values. The flag
+  // has no load once synthesis has removed the assertion.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ((lane_grant & (grant_shadow | ~lane_idle_seen)) == '0)
         else $error("lane granted while the command unit counts it as running");
     end
