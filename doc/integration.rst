@@ -365,6 +365,7 @@ Estimates and open items
 * No path from ``scan_en`` is timed in either mode.
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41, 42 and 44 it met setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
+* The register that ``at_mean_arrival`` takes as that reference depends on the parasitics loaded when the SDC is read. Up to commit 4e17879 the flow read the SDC before them, and in run 48 (a clean ``make signoff`` on 4e17879) the lane was repaired against another register than sign-off's and failed sign-off on its port paths by 15.1 ps of setup and 16.1 ps of hold (``runs/48-clean-make-signoff.rst``). Since commit e42946d every flow session on a built tree reads the SDC after its parasitics. If you time these SDCs in a session of your own, read the SPEF first.
 * Open items, as listed in ``signoff/pending`` after run 44 (the latest clean ``make signoff``); both are the project's own checks, and ``signoff`` passes at both levels:
 
   * the lane budget check: 49 parts outside their split, all on the top's side (46 hold, whose paths meet hold in flat timing, and 3 setup, up to 45.8 ps over), and 4 unmeasured ``scan_input`` placements;

@@ -63,3 +63,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 45,2026-12-27,rdo_lane,groute,-8.0,-13.5,-20.5,0,,3902.9,24788,"trial, not a clean run: run 42's lane tree with the chains stitched again by clock leaf (flow/scan_restitch.tcl): 4,360 of 4,902 shift paths inside a leaf (536 before); hold buffers after the tree 1,034 -> 281, hold endpoints at global route 284 -> 106; 58.1% at global route (run 42: 59.1%); setup at SS and hold at FF from single-corner reports at global route (run 42: -7.7 and -10.9 ps)"
 46,2026-12-27,rdo_lane,groute,-10.8,-16.5,-15.3,0,,3813.2,24621,"trial, not a clean run: run 45's change and the scan enable's tree at placement (flow/fanout_tree.tcl, 272 BUFx4 at up to 24 loads in place of global placement's 391 buffers) from run 42's global placement; 57.0% at global route; hold TNS -294.3 ps at FF (run 42: -86.5)"
 47,2026-12-27,rdo_lane,groute,-45.4,-604.4,-27.9,0,,3738.7,24587,"trial, not a clean run: run 46 with BUFx4 leaf buffers (519, and 111 BUFx12 above; tree 147.4 -> 79.2 um2); 56.2% at global route; register-to-register setup +39.1 ps at SS, the misses on port paths, whose SDC reference register sat 60 ps after the registers' mean; detailed route done, stopped at the route change to free the cores; not adopted"
+48,2026-12-27,rdo_lane,signoff,-15.1,-96.1,-16.1,0,0,3823.2,24744,"make signoff from a clean clone at 4e17879 (14 threads): the lane of d8b0e7a (chains by clock leaf, scan-enable tree) 57.1%, 630 delay cells; SIGNOFF FAIL, 26 passed, slack failed on port paths only (rate_value setup at SS, se_data hold at FF), since the flow read the SDC before the parasitics and repaired against another reference register than sign-off's; the top's flow was stopped in its power grid"
+49,2026-12-27,rdo_lane,signoff,3.8,0.0,9.6,0,0,3759.1,24802,"trial, not a clean run: run 48's placement with the SDC read after the parasitics (e42946d) and BUFx4 leaf buffers (833f638), 6 threads; 56.3% at global route, 56.4% final; 698 delay cells; tree 79.2 um2; sign-off passes every check but gatesim (the B3 assertion before the first reset; 24 of 24 once fixed in 17e698f) and record (changed figures, run without --record)"
+50,2026-12-27,daisy_rdo,route_eco,8.3,,1.0,,,,,"trial, not a clean run: the top's sessions of e42946d on run 44's databases: the route change's two-corner session reads +8.3/+1.0 ps after extraction (run 44: -85.4/-43.7 ps); the hold change's SS session and the setup change repeat run 44's figures; no error"

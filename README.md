@@ -17,7 +17,13 @@ Run 44 is `make signoff FLOW_THREADS=12` on a fresh clone of commit 947ae13 (`ru
 - `signoff run --release`: **SIGNOFF PASS** at both levels on the same databases (lane 28 checks, top 30): release 1.0.
 - Own checks: scan shift, the four-state simulation, flat timing (setup +12.6 ps at SS; hold +14.9 ps at SS, +7.7 ps at FF), reserved M7 and the SLVT share pass. The lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%) fail; both stand in `signoff/pending` with their causes and the attempts made.
 
-Since release 1.0 the lane's flow stitches the scan chains again by clock leaf after the tree and builds the scan enable's buffer tree at placement (commit d8b0e7a). On run 42's lane databases (trials, not a clean run) the two changes took the lane from 59.1% to 57.0% at global route (run 46), and the new chains alone took the hold buffers after the tree from 1,034 to 281 (run 45). No routed or signed-off figure of them exists yet: the next clean `make signoff` is to show their effect on the lane and on the top.
+Since release 1.0 the flow and the RTL have changed, and no clean run of both levels has yet been signed off on them:
+
+- The lane's flow stitches the scan chains again by clock leaf after the tree and builds the scan enable's buffer tree at placement (d8b0e7a). Run 48, a clean `make signoff` on 4e17879 (`runs/48-clean-make-signoff.rst`), brought the lane to 57.1% with 630 delay cells (run 44: 59.3%, 1,661), but the lane failed sign-off on its port paths (setup -15.1 ps at SS, hold -16.1 ps at FF), and its top was stopped before placement.
+- The cause was the flow's, not the lane's: flow sessions read the SDC before their parasitics, so the port budgets' reference register was not the one that sign-off chooses. Since e42946d they read it after. The lane also takes `BUFx4` leaf buffers (833f638). On run 48's placement (trial 49, not a clean run) the lane then reads 56.4%, inside the floorplan check's band, and its sign-off passes `slack` with the flow's own figures (setup +3.8 ps at SS, hold +9.6 ps at FF) and every other check but `record`, whose figures a changed lane moves (`gatesim` passed when run again with the assertion fix of 17e698f).
+- The command unit registers the four `lane_idle` inputs on arrival (design review B3, 7eff474 and 17e698f), so that no top logic lies on the `lane_idle` paths that run 44 finds over the top's budget. This is an RTL change after the freeze, made for that report. The bench, the decision model, the gate-level runs and the four-state simulation pass with it; no top has yet been laid out with it.
+
+The table below therefore still gives run 44's figures.
 
 ## Targets and results
 
@@ -67,7 +73,7 @@ You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts
 | `make views` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, each corner and mode) under `build/handoff`, refused unless they come from one run. |
 | `make pin-plan` | The pin plan of both levels, `doc/pin_plan.csv`, from the final databases. |
 | `make run-b-ctx-proof` | The proof that the lane's run-B context keeps bit 8 set after the first element, and its failing case. |
-| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff --record` on `signoff/rdo_lane.toml` and `signoff/daisy_rdo.toml` (each run writes its figures to `runs/signoff.csv`, which is generated), and runs the project's own checks (`make own-checks`). |
+| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff --record` on `signoff/rdo_lane.toml` as soon as the lane is built, beside the top's flow, and on `signoff/daisy_rdo.toml` after it (each run writes its figures to `runs/signoff.csv`, which is generated), and runs the project's own checks (`make own-checks`). |
 | `make release` | `signoff --release` on both levels' databases from `make signoff`, reports under `build/signoff/release`: nothing may be open. |
 
 The build folder `build/` may be a link to a larger disk. Every result is rebuilt from the committed files.
