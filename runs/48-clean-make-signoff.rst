@@ -114,7 +114,48 @@ The change also moves the top's sessions. Run on run 44's top databases in a scr
 change's two-corner session reads setup +8.3 ps and hold +1.0 ps after extraction, where run 44's read -85.4 and
 -43.7 ps; the hold change's SS session (+8.3 and +7.9 ps) and the setup change (9 cells to SLVT, -50.4 to +11.1 ps)
 repeat run 44's figures; the single-corner report at global route reads -28.8 ps at SS (run 44: -23.3 ps). Each
-session ran without an error. No top has yet been built through this flow to its end: trial 51 (below) is the first.
+session ran without an error.
+
+Trial 51: the top on trial 49's lane
+------------------------------------
+
+``make lane-views`` and ``make top-flow FLOW_THREADS=12`` in trial 49's scratch copy, with the fix and the
+registered ``lane_idle`` (design review B3) in its RTL, from 09:52; stopped at 12:14 at the end of the session, in
+the hold change's FF session. Figures against run 44's top at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 44
+     - Trial 51
+   * - Synthesis
+     - (no such register)
+     - 4 ``lane_idle_seen`` flip-flops; no assertion cell in the netlist
+   * - Repair after the tree
+     - 762 hold endpoints, 72 hold buffers; setup +4.4 ps
+     - 647 hold endpoints, 401 hold buffers; setup +6.1 ps
+   * - Global route (single corner), setup at SS, hold at FF
+     - -23.3 ps, no overflow
+     - -32.8 ps (register to the neighbor store's SRAM), -3.3 ps at FF; no overflow
+   * - First detailed route
+     - 0 markers
+     - 0 markers
+   * - Route change, extracted (two corners)
+     - setup -85.4 ps, hold -43.7 ps; after its repair +10.3 and +10.0 ps (122 buffers, 218 hold buffers)
+     - setup -70.9 ps, hold -2.8 ps; after its repair +13.6 and +10.0 ps (164 buffers, 185 hold buffers)
+   * - Route change's detailed route
+     - 0 markers after 12 iterations
+     - 0 markers after 21 iterations (1 from the 11th to the 19th)
+   * - Hold change's SS session, extracted
+     - setup +8.3 ps, hold +7.9 ps; 35 endpoints behind lane outputs under 40 ps of hold slack
+     - setup -14.1 ps, hold +24.8 ps; none behind lane outputs under 40 ps
+   * - Hold change's scan_shift session at FF
+     - hold -17.9 ps, 1,042 endpoints under 24 ps
+     - hold -7.5 ps, 1,139 endpoints under 24 ps
+
+Where the 401 hold buffers after the tree went was not traced. The setup change, which took run 44's top from -50.4 to
++11.1 ps, the hold change's FF session, the route repair, sign-off and flat timing were not reached, and ``lane_budgets`` has not measured the registered ``lane_idle``.
 
 What was not run
 ----------------

@@ -66,3 +66,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 48,2026-12-27,rdo_lane,signoff,-15.1,-96.1,-16.1,0,0,3823.2,24744,"make signoff from a clean clone at 4e17879 (14 threads): the lane of d8b0e7a (chains by clock leaf, scan-enable tree) 57.1%, 630 delay cells; SIGNOFF FAIL, 26 passed, slack failed on port paths only (rate_value setup at SS, se_data hold at FF), since the flow read the SDC before the parasitics and repaired against another reference register than sign-off's; the top's flow was stopped in its power grid"
 49,2026-12-27,rdo_lane,signoff,3.8,0.0,9.6,0,0,3759.1,24802,"trial, not a clean run: run 48's placement with the SDC read after the parasitics (e42946d) and BUFx4 leaf buffers (833f638), 6 threads; 56.3% at global route, 56.4% final; 698 delay cells; tree 79.2 um2; sign-off passes every check but gatesim (the B3 assertion before the first reset; 24 of 24 once fixed in 17e698f) and record (changed figures, run without --record)"
 50,2026-12-27,daisy_rdo,route_eco,8.3,,1.0,,,,,"trial, not a clean run: the top's sessions of e42946d on run 44's databases: the route change's two-corner session reads +8.3/+1.0 ps after extraction (run 44: -85.4/-43.7 ps); the hold change's SS session and the setup change repeat run 44's figures; no error"
+51,2026-12-27,daisy_rdo,route_eco,13.6,,10.0,0,0,,,"trial, not a clean run: the top flow of e42946d with the registered lane_idle (B3) on trial 49's lane views, 12 threads; repair after the tree 401 hold buffers (run 44: 72); global route -32.8 ps at SS, no overflow; route change extracted -70.9/-2.8 ps (run 44: -85.4/-43.7), +13.6/+10.0 after its repair, 0 markers after 21 iterations; hold change's SS session -14.1 ps setup; stopped at the end of the session in the hold change's FF session"
