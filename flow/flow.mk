@@ -41,23 +41,30 @@ report_timing = for mode in func scan_shift; do for corner in SS FF; do \
 
 # Stream the final DEF with the platform's layer map, cells kept as instances
 # The .lyt names its LEFs relative to the DEF's folder, so it is written there and the DEF is read by its real path.
+# The step fails when a GDS that it merges is missing, when either command exits non-zero, when the log holds an
+# ERROR line (a cell without GDS that GDS_ALLOW_EMPTY does not match, an orphan cell) or when no GDS is written; an
+# earlier final.gds is removed first and a failed one after, so no later step can read either.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-stream_gds = cd $(FLOW_BUILD)/$(1) && \
+stream_gds = cd $(FLOW_BUILD)/$(1) && mkdir -p logs && rm -f final.gds final.lyt logs/gds.log && \
+  for gds in $(CELL_GDS) $(3); do [ -f $$gds ] || { echo "gds: $$gds is missing" | tee logs/gds.log; exit 1; }; done && \
   python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-    --output $$(realpath .)/final.lyt --reference-dir $$(realpath .) --lef-files $(CELL_LEFS) $(2) && \
+    --output $$(realpath .)/final.lyt --reference-dir $$(realpath .) --lef-files $(CELL_LEFS) $(2) > logs/gds.log 2>&1 && \
   GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(realpath final.def) \
     -rd in_files="$(CELL_GDS) $(3)" -rd seal_file= -rd out_file=$$(realpath .)/final.gds \
-    -rd tech_file=$$(realpath .)/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && \
-  grep -E "ERROR|WARN|All LEF cells" logs/gds.log; echo "wrote $(FLOW_BUILD)/$(1)/final.gds"
+    -rd tech_file=$$(realpath .)/final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> logs/gds.log 2>&1; \
+  status=$$?; grep -E "ERROR|WARN|All LEF cells|missing" logs/gds.log; \
+  if [ $$status -ne 0 ] || grep -q ERROR logs/gds.log || [ ! -s final.gds ]; then \
+    rm -f final.gds; echo "gds: streaming $(1) failed (exit status $$status), see $(FLOW_BUILD)/$(1)/logs/gds.log"; exit 1; fi; \
+  echo "wrote $(FLOW_BUILD)/$(1)/final.gds"
 
 copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb $(FLOW_BUILD)/$(1)/synth.odb && \
   cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v && \
   cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 
-.PHONY: lane-flow top-flow lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views \
+.PHONY: lane-flow top-flow lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-gds top-gds lane-views \
   top-synth top-floorplan top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
   check-floorplan-wire-case
 
@@ -121,6 +128,9 @@ lane-final: | $(LANE_BUILD)/route_touchup.odb
 	$(call run_stage,rdo_lane,final_cells,cell_report.tcl,FLOW_STAGE=final)
 	$(call run_stage,rdo_lane,parasitics,parasitics.tcl)
 	$(call report_timing,rdo_lane,final)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-gds
+
+lane-gds:
 	$(call stream_gds,rdo_lane,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,)
 
 $(LANE_BUILD)/final.odb:
@@ -192,6 +202,9 @@ top-final: | $(TOP_BUILD)/route_setup.odb
 	$(call run_stage,daisy_rdo,final_cells,cell_report.tcl,FLOW_STAGE=final)
 	$(call run_stage,daisy_rdo,parasitics,parasitics.tcl)
 	$(call report_timing,daisy_rdo,final)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-gds
+
+top-gds:
 	$(call stream_gds,daisy_rdo,$(foreach sram,fakeram7_128x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(sram).lef) $(LANE_BUILD)/views/rdo_lane.lef,$(LANE_BUILD)/final.gds)
 
 $(TOP_BUILD)/final.odb:
