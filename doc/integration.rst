@@ -308,7 +308,7 @@ Both resets are active low and synchronous. ``rst_n`` is registered at the bound
      - Ready again
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - every register of the core domain: the lanes (queues, pipelines, dirty vectors, decision state), the command unit, the commit and fork paths, the neighbor arbiter and the counters
+     - the control state of the core domain: the lanes (queues, pipelines, dirty vectors, decision state), the command unit, the commit and fork paths, the neighbor arbiter and the counters. Data registers are not reset, so ``cu_record`` keeps its value, unknown after power-up, until the lane starts its next candidate.
      - ``seN_ready`` and ``cmd_ready`` at most 4 cycles of ``clk`` after ``rst_n`` rises
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk`` (8 cycles of ``clk``)

@@ -43,20 +43,20 @@ The AXI clock ``axi_clk`` is made inside the block by a clock gate on ``clk``. T
      - Clears
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - every register of the core domain: lanes (queues, pipelines, dirty vectors, decision state), command unit, commit and fork paths, neighbor arbiter and the counters
+     - the control state of the core domain: lanes (queues, pipelines, dirty vectors, decision state), command unit, commit and fork paths, neighbor arbiter and the counters. Data registers are not reset, so ``cu_record`` keeps its value, unknown after power-up, until the lane starts its next candidate.
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk`` (8 cycles of ``clk``)
      - the AXI slave: handshake state, outstanding responses, and the AXI side of the request to the core domain
 
 Memories are not reset. The master table, the neighbor store (above row and left column) and the lanes' snapshots keep their contents through either reset.
 
-A core reset alone clears the lanes and the command unit. A transfer taken in the cycle in which the reset is first seen low at the port is cleared with everything else. While it is asserted, and until ``seN_ready`` and ``cmd_ready`` rise again, no element or command is taken and no rate is returned. The AXI slave accepts no transfer while the core domain is in reset (its registers and the master table live there). A transfer that was accepted before the core reset completes with SLVERR. A write that is cut this way may or may not have reached the master table, and a cut read returns 0. After a core reset every lane waits for a fork (see `Decisions`_).
+A core reset alone clears the lanes and the command unit. A transfer taken in the cycle in which the reset is first seen low at the port is cleared with everything else. From the second cycle of ``rst_n`` low until ``seN_ready`` and ``cmd_ready`` rise again, no element or command is taken and no rate is returned. The AXI slave accepts no transfer while the core domain is in reset (its registers and the master table live there). A transfer that was accepted before the core reset completes with SLVERR. A write that is cut this way may or may not have reached the master table, and a cut read returns 0. A commit that a core reset cuts leaves each context of the master table with its old or its committed state. After a core reset every lane waits for a fork (see `Decisions`_).
 
-An AXI reset alone clears the slave. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while it is asserted and in the first ``axi_clk`` cycle after it is released. A master-table access that the core domain had already started completes there, and its response is dropped. Commands, candidates and rates are not affected.
+An AXI reset alone clears the slave. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low after every ``axi_clk`` edge that samples ``s_axi_aresetn`` low and after the first edge that samples it high again. A master-table access that the core domain had already started completes there, and its response is dropped. Commands, candidates and rates are not affected.
 
 With both resets asserted together each domain is cleared as above. ``axi_clk`` keeps running.
 
-After a reset the ports take transfers again within a fixed number of cycles: ``seN_ready`` and ``cmd_ready`` rise at most 4 cycles of ``clk`` after ``rst_n`` rises, and the AXI slave takes an access at most 2 cycles of ``axi_clk`` after ``s_axi_aresetn`` rises and the core domain is out of reset. A transfer offered in the first cycle after a reset ends is taken in the first cycle in which its ready signal is high.
+After a reset the ports take transfers again within a fixed number of cycles: ``seN_ready`` and ``cmd_ready`` rise at most 4 cycles of ``clk`` after ``rst_n`` rises, and the AXI slave takes an access at most 2 cycles of ``axi_clk`` after ``s_axi_aresetn`` rises and at most 4 cycles of ``clk`` after ``rst_n`` rises. A transfer offered in the first cycle after a reset ends is taken in the first cycle in which its ready signal is high.
 
 Element stream
 --------------
@@ -93,7 +93,7 @@ Each lane N (0 to 3) has one valid/ready stream from mode decision.
 
 The element queue holds ``SE_QUEUE_DEPTH`` elements. ``seN_ready`` depends only on the queue's fill. The lane registers the port's handshake, so an element taken at the port reaches the queue two cycles later, and ``seN_ready`` is high only while the elements held and those on their way still leave room for one more. Mode decision must keep ``seN_data`` stable while ``seN_valid`` is high and ``seN_ready`` is low. ``rateN_valid`` has no ready: mode decision always takes a rate.
 
-Every element word has its kind in bits 63:60 and ``last`` in bit 59. ``last`` marks the final element of a candidate. Reserved bits are ignored. An element other than a header that reaches the head of the queue between candidates is dropped, and a header inside a candidate is taken as an element without bins.
+Every element word has its kind in bits 63:60 and ``last`` in bit 59. ``last`` marks the final element of a candidate. Reserved bits are ignored. An element other than a header that reaches the head of the queue between candidates is dropped when a command releases the lane, or at once if the lane is already released. Until then it holds its entry in the queue. A header inside a candidate is taken as an element without bins.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ Mode decision sends a ``SUBBLOCK`` for every subblock whose flag VVC codes, and 
      - ``level``
      - absolute level
 
-Mode decision sends one ``COEF`` for every position that VVC visits: in a coded subblock all 16 positions (from the last position, in the last subblock), and in a subblock whose flag is 0 none. A ``SUBBLOCK`` element, or a ``COEF`` whose subblock ``(x >> 2, y >> 2)`` differs from the current one, ends the current subblock and starts the named one. A subblock started by a ``COEF`` has its flag inferred as 1.
+Mode decision sends one ``COEF`` for every position that VVC visits, in that order: in a coded subblock all 16 positions (from the last position, in the last subblock), and in a subblock whose flag is 0 none. A ``SUBBLOCK`` element, or a ``COEF`` whose subblock ``(x >> 2, y >> 2)`` differs from the current one, ends the current subblock and starts the named one. A subblock started by a ``COEF`` has its flag inferred as 1.
 
 Template
 ~~~~~~~~
@@ -440,14 +440,14 @@ A context-coded bin of value b costs ``COST[i]`` in units of 1/256 bit, where ``
 
 Each bin is costed and updated with the state that every earlier bin of the candidate has left, however close together bins of one context come. A bypass group of n bins costs 256 n.
 
-Elements whose fields lie outside the ranges above (a block size outside 2 to 5, a last position outside the block, a coefficient before any ``TB_START``) give an undefined rate.
+Elements whose fields lie outside the ranges above (a block size outside 2 to 5, a last position outside the block, a coefficient before any ``TB_START``) and ``SUBBLOCK`` or ``COEF`` elements out of the order in which VVC visits them give an undefined rate.
 
 The rate is the sum of all the candidate's costs, rounded once to 1/32 bit as ``(sum + 4) >> 3`` and saturated at ``2^24 - 1``.
 
 Lane timing
 ~~~~~~~~~~~
 
-The lane costs one context-coded bin or one bypass group in each cycle. An element with no bins (a zero-count ``BYPASS``, an empty ``REGULAR`` or a reserved kind) takes one cycle. ``rateN_valid`` is high for one cycle, 2 cycles after the cycle in which the candidate's last bin is costed, and 1 cycle later for a candidate without bins. Candidates of one lane return their rates in order.
+In each cycle the lane costs at most one context-coded bin or one bypass group. An element without bins (a zero-count ``BYPASS``, an empty ``REGULAR``, a reserved kind or a header inside a candidate) and a header marked ``last`` each take one cycle without bins. ``rateN_valid`` is high for one cycle, 2 cycles after the candidate's last cycle, with or without bins. Candidates of one lane return their rates in order.
 
 Decisions
 ---------
@@ -501,7 +501,7 @@ After a core reset a lane starts no candidate until a command with the fork bit 
 Neighbor store
 ~~~~~~~~~~~~~~
 
-The top keeps an above row of 2048 entries for each tree (one for each 4-sample column of a frame up to 8,192 samples wide) and a left column of 32 entries for each tree (one for each 4-sample row of a CTU). When a candidate starts, its lane sends one lookup with ``{tree, row, col}``, and the lookup returns ``above[tree][col]`` and ``left[tree][row]``. A neighbor update writes the winning lane's header entry into ``above[tree][c]`` for each c from ``col`` to ``col + 2^(log2w - 2) - 1`` (ending at 2047) and into ``left[tree][r]`` for each r from ``row`` to ``row + 2^(log2h - 2) - 1`` (ending at 31). An entry that was never written reads as an unknown value, so mode decision clears ``avail_above`` and ``avail_left`` where there is no neighbor.
+The top keeps an above row of 2048 entries for each tree (one for each 4-sample column of a frame up to 8,192 samples wide) and a left column of 32 entries for each tree (one for each 4-sample row of a CTU). When a candidate starts, its lane sends one lookup with ``{tree, row, col}``, and the lookup returns ``above[tree][col]`` and ``left[tree][row]``. A neighbor update writes the winning lane's header entry into ``above[tree][c]`` for each c from ``col`` to ``col + 2^(log2w - 2) - 1`` (ending at 2047) and into ``left[tree][r]`` for each r from ``row`` to ``row + 2^(log2h - 2) - 1`` (ending at 31). Mode decision must not request a neighbor update from a lane that has started no candidate since the last core reset. An entry that was never written reads as an unknown value, so mode decision clears ``avail_above`` and ``avail_left`` where there is no neighbor.
 
 Lookups of the four lanes are granted one a cycle, in round-robin order from the lane after the last one granted. With no other lookups waiting, a lookup takes 4 cycles from the lane's request register to its response register, and a lookup that waits for the three others takes 7.
 
@@ -518,7 +518,7 @@ These bounds are seen at the top's ports, with the lanes idle and no AXI access 
 AXI4-Lite
 ---------
 
-The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses must be 32-bit aligned. ``s_axi_awaddr`` and ``s_axi_wdata`` are taken together: ``s_axi_awready`` and ``s_axi_wready`` rise together, in a cycle in which both valid signals are high. One access is handled at a time; when a read and a write are offered in the same cycle, the write is taken first. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) for a mapped address and SLVERR (2) for an unmapped one, where a write is ignored and a read returns 0. A write to a read-only register is ignored with OKAY. ``s_axi_wstrb`` selects the bytes written.
+The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses must be 32-bit aligned. ``s_axi_awaddr`` and ``s_axi_wdata`` are taken together: ``s_axi_awready`` and ``s_axi_wready`` rise together, in a cycle in which both valid signals are high. One access is handled at a time. The slave chooses the next access in the ``axi_clk`` cycle before it raises its ready signals. A write offered in that cycle (``s_axi_awvalid`` and ``s_axi_wvalid`` high) goes before a read, and an access offered later waits until the chosen one has completed. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) for a mapped address and SLVERR (2) for an unmapped one, where a write is ignored and a read returns 0. A write to a read-only register is ignored with OKAY. ``s_axi_wstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,7 @@ The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses mus
    * - 0x0008
      - ``CONTROL``
      - WO
-     - writing 1 to bit 0 clears the counters; reads 0
+     - writing 1 to bit 0 clears ``CMD_COUNT``, ``COMMIT_COUNT``, ``FORK_COUNT`` and every ``LANE_PERF`` (a count in the same cycle as the clear is lost); reads 0
    * - 0x0010
      - ``CMD_COUNT``
      - RO
@@ -554,13 +554,13 @@ The slave has 16-bit byte addresses and 32-bit data on ``axi_clk``. Accesses mus
    * - 0x0020 + 4N
      - ``LANE_PERF``
      - RO
-     - for lane N's last returned candidate: bits 15:0 the span (cycles from its first to its last costed bin, inclusive), bits 31:16 the costing cycles among them; each saturates at 0xFFFF
+     - for lane N's last returned candidate: bits 15:0 the span (cycles from its first to its last costed bin, inclusive), bits 31:16 the costing cycles among them; each saturates at 0xFFFF, and both read 0 after a candidate without bins
    * - 0x1000 + 4c
      - ``MASTER``
      - RW
      - state word of context c (0 to 511) in the master table
 
-The master table keeps all 32 bits of a state as written; the lanes ignore bits 31:28 and write them as 0. A write to the master table is a read of the 64-bit word that holds two contexts, followed by a write of the merged word two cycles later. It waits for a running command, and a command waits for it (both halves). When a command and an AXI access to the master table are offered together, the order is free, but exactly one runs first and the other waits until it has completed; the AXI access returns the state from before the command or after it, never a mix.
+The master table keeps all 32 bits of a state as written; the lanes ignore bits 31:28 and write them as 0 in every state that a candidate adapts. A fork copies all 32 bits, so a commit returns bits 31:28 as forked for a context that the last candidate did not adapt. A write to the master table is a read of the 64-bit word that holds two contexts, followed by a write of the merged word two cycles later. It waits for a running command, and a command waits for it (both halves). When a command and an AXI access to the master table are offered together, the order is free, but exactly one runs first and the other waits until it has completed; the AXI access returns the state from before the command or after it, never a mix.
 
 Lane ports
 ----------
@@ -593,7 +593,7 @@ Lane ports
    * - ``bin_costed``
      - out
      - 1
-     - high for one cycle for each costing cycle, 1 cycle after it, so the last pulse of a candidate comes one cycle before its ``rate_valid`` when its last costing cycle has bins; the top's ``LANE_PERF`` counts it
+     - high for one cycle, 1 cycle after each cycle that costs a bin or a bypass group, so a candidate's last pulse comes one cycle before its ``rate_valid`` when its last cycle costs bins; the top's ``LANE_PERF`` counts it
    * - ``fork_valid``, ``fork_addr``, ``fork_data``
      - in
      - 1, 7, 128

@@ -5,7 +5,7 @@ daisy-rdo estimates the CABAC rate of mode-decision candidates for one VVC encod
 
 Everything that is seen at the ports and registers (element words, bins, contexts, costs, the decision protocol, resets and the AXI4-Lite map) is specified in ``doc/interface.rst``. This page describes the structure that implements it, the floorplan, the power and clock plans, and derives the main sizes and margins. The lane port budgets are derived in ``doc/budgets.rst``.
 
-Each lane costs one context-coded bin or one group of bypass bins in every cycle, so the design sustains four bins per cycle while candidates of 256 bins or more run. Commit and fork stall the lanes between decisions.
+Each lane costs one context-coded bin or one group of bypass bins in every cycle, so the design sustains four bins per cycle while candidates of 256 bins or more run. This also holds when each stream pauses for at most 7 cycles and each pause starts only after the stream's ``seN_ready`` has fallen. Commit and fork stall the lanes between decisions.
 
 The design is built in the ASAP7 PDK for a 943 ps clock (1.06 GHz) at the SS corner (0.63 V, 100 C) with 5% OCV. Hold is also met at FF.
 
