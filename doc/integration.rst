@@ -313,7 +313,7 @@ Both resets are active low and synchronous. ``rst_n`` is registered at the bound
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk`` (8 cycles of ``clk``)
      - the AXI slave: handshake state, outstanding responses and the AXI side of the request to the core domain
-     - an access is taken at most 2 cycles of ``axi_clk`` after ``s_axi_aresetn`` rises, once the core domain is out of reset
+     - an access is taken at most 2 cycles of ``axi_clk`` after ``s_axi_aresetn`` rises and at most 4 cycles of ``clk`` after ``rst_n`` rises
 
 The AXI slave takes no transfer while the core domain is in reset. After a core reset every lane waits for a fork, so mode decision must send a command with the fork bit before the first candidate. ``axi_clk`` keeps running through both resets.
 
