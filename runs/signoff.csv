@@ -25,15 +25,15 @@ rdo_lane,bench_lookup_start_cycles,20
 rdo_lane,bench_lookup_start_four_cycles,23
 rdo_lane,bench_null_command_cycles,1
 rdo_lane,bench_raw_bins_per_cycle,2.754
-rdo_lane,cell_area_um2,4011.38
+rdo_lane,cell_area_um2,3759.09
 rdo_lane,core_area_um2,8748
 rdo_lane,die_area_um2,9306.71
 rdo_lane,excepted_endpoints,0
 rdo_lane,exceptions,2
-rdo_lane,hold_slack_ns,0.002076
+rdo_lane,hold_slack_ns,0.009578
 rdo_lane,period_ns,0.943
-rdo_lane,power_mw,49.745
-rdo_lane,setup_slack_ns,0.011367
+rdo_lane,power_mw,47.1171
+rdo_lane,setup_slack_ns,0.003779
 rdo_lane,synth_cells,23526
 rdo_lane,timed_endpoints,20960
-rdo_lane,wire_length_um,187957
+rdo_lane,wire_length_um,177946

@@ -4,41 +4,35 @@ daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical la
 
 ![daisy_rdo layout](runs/daisy_rdo_small.png)
 
-The top `daisy_rdo` as routed in run 44 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 44.
+The top `daisy_rdo` as routed in run 44 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 52.
 
 ## Status
 
-Both levels pass `signoff` (**SIGNOFF PASS**) in one `make signoff` from a clean checkout, run 44, but the design is **not signed off** in full: two of the project's own checks fail, the lane budget check and the floorplan check (lane utilization). The RTL is frozen (see the specification's RTL freeze section), and the reference model, the Murphi models, the self-checking top-level bench and the constraints are complete. Release 1.0 rests on run 44 (`doc/release-1.0.rst`).
+The design is **not signed off** on its current RTL and flow. Run 52, one `make signoff FLOW_THREADS=14` from a clean clone of commit 41cfe49 (`runs/52-clean-make-signoff.rst`), signed off the lane:
 
-Run 44 is `make signoff FLOW_THREADS=12` on a fresh clone of commit 947ae13 (`runs/44-clean-make-signoff.rst`), fast-forwarded once, before the top's sign-off, to ef52d8b, which takes the `daisy_rdo:routing` row out of `signoff/pending` once the top had routed clean. It ran to its end without a stop and without a step by hand. The verdicts:
+- `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 38.3 ps, IR drop 0.207%, and 56.4% utilization, which the floorplan check's lane half passes.
+- `daisy_rdo`: not judged in run 52. Its flow was still in the route change's detailed route when the run was stopped, so the top's sign-off, flat timing, the lane budget check and the other own checks have no figures from run 52.
 
-- `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +11.4 ps at SS, hold +2.1 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 28.0 ps, IR drop 0.207% (every figure as in runs 38 to 42).
-- `daisy_rdo`: **SIGNOFF PASS**, 29 checks: the route repair, one round a session (commit fa4e77e), took the router's markers from 6 to 3, 2 and 0, and `routing`, `drc` and `lvs` pass; `slack` setup +12.6 ps at SS, hold +7.7 ps at FF; `levels`, `clocks`, `electrical` and `ir` (1.455% with the lanes' power) pass.
-- `signoff run --release`: **SIGNOFF PASS** at both levels on the same databases (lane 28 checks, top 30): release 1.0.
-- Own checks: scan shift, the four-state simulation, flat timing (setup +12.6 ps at SS; hold +14.9 ps at SS, +7.7 ps at FF), reserved M7 and the SLVT share pass. The lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%) fail; both stand in `signoff/pending` with their causes and the attempts made.
+Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
 
-Since release 1.0 the flow and the RTL have changed, and no clean run of both levels has yet been signed off on them:
+The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). The top has not been laid out since on the changed lane or RTL.
 
-- The lane's flow stitches the scan chains again by clock leaf after the tree and builds the scan enable's buffer tree at placement (d8b0e7a). Run 48, a clean `make signoff` on 4e17879 (`runs/48-clean-make-signoff.rst`), brought the lane to 57.1% with 630 delay cells (run 44: 59.3%, 1,661), but the lane failed sign-off on its port paths (setup -15.1 ps at SS, hold -16.1 ps at FF), and its top was stopped before placement.
-- The cause was the flow's, not the lane's: flow sessions read the SDC before their parasitics, so the port budgets' reference register was not the one that sign-off chooses. Since e42946d they read it after. The lane also takes `BUFx4` leaf buffers (833f638). On run 48's placement (trial 49, not a clean run) the lane then reads 56.4%, inside the floorplan check's band, and its sign-off passes `slack` with the flow's own figures (setup +3.8 ps at SS, hold +9.6 ps at FF) and every other check but `record`, whose figures a changed lane moves (`gatesim` passed when run again with the assertion fix of 17e698f).
-- The command unit registers the four `lane_idle` inputs on arrival (design review B3, 7eff474 and 17e698f), so that no top logic lies on the `lane_idle` paths that run 44 finds over the top's budget. This is an RTL change after the freeze, made for that report. The bench, the decision model, the gate-level runs and the four-state simulation pass with it; no top has yet been laid out with it.
-
-The table below therefore still gives run 44's figures.
+The table gives run 52's figures for the lane and run 44's for the top, and each row names its run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 943 ps | 943 ps in every SDC | |
-| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +11.4 ps at SS, hold +2.1 ps at FF with the hold touch-up (-0.3 ps without it in run 37) | run 44, commit 947ae13 (the same figures since run 38) |
-| Lane port registers from the mean clock arrival | ≤ 47.2 ps | 17.7 ps (`clocks`) | run 44 |
-| Lane clock-pin slew at TT | ≤ 60 ps | 28.0 ps worst, with every SRAM clock pin on its own tap (run 35: 61.9 ps on 3 pins of a leaf that also drove an SRAM) | run 44 |
-| Lane routing | no violation | `routing` and `drc` pass | run 44 |
-| Lane cells, routed | about 24,000 | 25,871 (25,901 in run 35, 27,493 in run 17) | run 44 |
-| Lane hold cells | as few as the budgets allow | 1,661 delay cells in the final netlist (1,718 in run 35, 3,518 hold cells in run 17); 1,086 of them on scan inputs (read in run 42's netlist, which run 44 repeats) | run 44 |
-| Lane utilization | 54% | 54% as floorplanned, 59.3% routed (59.3% since run 35, 59.8% in run 17) | run 44, `scripts/check_floorplan.tcl` |
-| Lane power | | 49.7 mW at the bench workload, TT (35.3 mW of it SRAM; `doc/integration.rst`, Power consumption) | run 44 |
-| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout; `--release` PASS, 28 checks | run 44, commit 947ae13 |
+| Lane setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +3.8 ps at SS (`commit_addr[1]`), hold +9.6 ps at FF, with the hold touch-up (`flow/hold_touchup.tcl`) | run 52, commit 41cfe49 |
+| Lane port registers from the mean clock arrival | ≤ 47.2 ps | 14.7 ps (`clocks`) | run 52 |
+| Lane clock-pin slew at TT | ≤ 60 ps | 38.3 ps worst, with `BUFx4` leaf buffers and every SRAM clock pin on its own tap (run 44: 28.0 ps with `BUFx12` leaves) | run 52 |
+| Lane routing | no violation | `routing` and `drc` pass | run 52 |
+| Lane cells | about 24,000 | 23,377 at placement, 24,802 routed (run 44: 25,871 routed); `signoff`'s size check counts 21,387 logic cells, buffers and ties aside (bar 36,000, 1.5 times the planned 24,000) | run 52 |
+| Lane hold cells | as few as the budgets allow | 698 delay cells in the final netlist, 76 of them driving a scan input (run 44: 1,661, and 1,086 on scan inputs in run 42's netlist, which run 44 repeats) | run 52 |
+| Lane utilization | 54% | 54% as floorplanned, 55.7% at global placement, 56.4% routed, inside the floorplan check's 54% +/- 3% (run 44: 59.3%) | run 52, `scripts/check_floorplan.tcl` on the lane |
+| Lane power | | 47.1 mW at the bench workload, TT (35.3 mW of it SRAM, 4.1 mW clock tree; `doc/integration.rst`, Power consumption, gives run 44's breakdown) | run 52 |
+| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout; `--release` not run on it (run 44: PASS, 28 checks) | run 52, commit 41cfe49 |
 | Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +12.6 ps at SS, hold +7.7 ps at FF, +25.6 ps at SS | run 44 |
 | Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 17.3 ps, 36.6 ps | run 44 |
 | Top slew and capacitance | within Liberty's limits | `electrical` passes | run 44 |
@@ -48,15 +42,15 @@ The table below therefore still gives run 44's figures.
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload`, run 44 |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
-| All cells | about 109,000 | 108,092 at synthesis | runs 13 and 14 |
+| All cells | about 109,000 as placed | at placement 4 x 23,377 + 14,490 = 107,998 (1% under), the top's own 14,490 **11% above its planned 13,000** (run 52); routed, the top's own 17,325 are **33% above 13,000**, and 4 x 25,871 + 17,325 = 120,809 in all, **11% above 109,000** (run 44; run 52's lane routes at 24,802) | runs 52 and 44 |
 | Die area | ≤ 64,652 um2 | 321.84 x 200.88 um (64,651 um2) | floorplan |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
-| SLVT share per level | ≤ 25% | lane 5.8%, top 9.3% routed | run 44, `make -f flow/signoff.mk slvt-share` |
+| SLVT share per level | ≤ 25% | lane 6.0% of its routed cells (run 52's cell report; the check was not run on run 52), top 9.3% routed (run 44, `make -f flow/signoff.mk slvt-share`) | runs 52 and 44 |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
 | Lane budgets in all four places, routed | every part within its budget | 49 parts over their split (46 top hold parts; 3 top setup parts: `lane_idle` of `u_lane0` 688.8 ps and of `u_lane1` 653.6 ps against 643, `fork` of `u_lane0` 423.6 ps against 403) and 4 `scan_input` placements without a path in `func`; `doc/budgets.rst`, As built | run 44 |
 | Scan shift through every chain | no error | 8 top chains and the lane's 2, no error | run 44, `scripts/signoff/scan_shift_sim.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.207%; top 1.455% with the lanes' power | run 44 |
-| Power at TT, bench workload | | lane 49.7 mW, top 230.8 mW with its four lanes (`doc/integration.rst`, Power consumption) | run 44 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.207% (run 52); top 1.455% with run 44's lanes' power (run 44) | runs 52 and 44 |
+| Power at TT, bench workload | | lane 47.1 mW (run 52); top 230.8 mW with its four lanes of run 44 (run 44; `doc/integration.rst`, Power consumption) | runs 52 and 44 |
 | Flat setup and hold, both corners and modes | ≥ 0 | setup +12.6 ps at SS; hold +14.9 ps at SS, +7.7 ps at FF; paths in `runs/44-flat-timing.rst` | run 44, `make -f flow/signoff.mk flat-timing` |
 | Reserved M7 tracks | none used by the top | no M7 shape on a reserved track (96,812 checked) | run 44, `make -f flow/signoff.mk reserved-m7` |
 
