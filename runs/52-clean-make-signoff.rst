@@ -21,9 +21,11 @@ How the run went
   repair to 20:38, global route to 20:54, the first detailed route to 21:44 (0 markers after 15 iterations), then
   the route change,
   whose detailed route routes every signal net again on its guides. That route started with 12,064 markers and read
-  3,110, 936, 514, 268, 182 and 130 after its later iterations, 4 to 10 minutes each (run 44's ended at 0 after 12
-  iterations). It had not ended at 23:13, 13 iterations in, and the run was stopped there for the end of the session.
-* A CI run (``.ci/run`` with an empty ``HOME``, on 15f1aff) ran beside the top's flow, niced: 17 passed, 0 failed.
+  3,110, 936, 514, 268, 182, 130 and 104 after its later iterations, 4 to 24 minutes each (run 44's ended at 0
+  after 12 iterations). It had not ended at 00:01, 15 iterations in, and the run was stopped there for the end of
+  the session.
+* Two CI runs (``.ci/run`` with an empty ``HOME``, on 15f1aff and 2f8d4c9) ran beside the top's flow, niced: 17
+  passed, 0 failed each.
 
 The lane
 --------
@@ -98,7 +100,7 @@ The top, as far as it ran
      - -11.2 / -13.3 ps; +8.5 / +10.0 ps (125 buffers, 200 hold buffers; 650 nets with changed pins)
    * - Route change's detailed route
      - 0 markers after 12 iterations
-     - 130 markers after 13 iterations (12,064 after the first), where the run was stopped
+     - 104 markers after 15 iterations (12,064 after the first), where the run was stopped
 
 The 464 hold buffers after the tree (trial 51: 401) were traced only to their first sink: 110 end at the master
 table's SRAM pins, 53 at the neighbor store's, 22 in the AXI slave and 9 in the neighbor arbiter; the cause of the

@@ -68,4 +68,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 50,2026-12-27,daisy_rdo,route_eco,8.3,,1.0,,,,,"trial, not a clean run: the top's sessions of e42946d on run 44's databases: the route change's two-corner session reads +8.3/+1.0 ps after extraction (run 44: -85.4/-43.7 ps); the hold change's SS session and the setup change repeat run 44's figures; no error"
 51,2026-12-27,daisy_rdo,route_eco,13.6,,10.0,0,0,,,"trial, not a clean run: the top flow of e42946d with the registered lane_idle (B3) on trial 49's lane views, 12 threads; repair after the tree 401 hold buffers (run 44: 72); global route -32.8 ps at SS, no overflow; route change extracted -70.9/-2.8 ps (run 44: -85.4/-43.7), +13.6/+10.0 after its repair, 0 markers after 21 iterations; hold change's SS session -14.1 ps setup; stopped at the end of the session in the hold change's FF session"
 52,2026-12-27,rdo_lane,signoff,3.8,0.0,9.6,0,0,3759.1,24802,"make signoff from a clean clone at 41cfe49 (14 threads): every change since release 1.0 (d8b0e7a chains by leaf and scan-enable tree, e42946d SDC after the parasitics, 833f638 BUFx4 leaves, B3, the failing GDS stream, the planned cell bars); lane SIGNOFF PASS 27 passed with --record; 56.4% (floorplan check's lane half passes), 698 delay cells, clock-pin slew 38.3 ps, 47.1 mW; the same figures as trial 49"
-52,2026-12-27,daisy_rdo,route_eco,8.5,,10.0,0,,,,"same run: 14,490 cells at placement; repair after the tree 464 hold buffers; global route -0.4 ps at SS, no overflow; first detailed route 0 markers; route change extracted -11.2/-13.3 ps, +8.5/+10.0 after its repair; its detailed route (every signal net again) stopped at 130 markers after 13 iterations (12,064 after the first)"
+52,2026-12-27,daisy_rdo,route_eco,8.5,,10.0,0,,,,"same run: 14,490 cells at placement; repair after the tree 464 hold buffers; global route -0.4 ps at SS, no overflow; first detailed route 0 markers; route change extracted -11.2/-13.3 ps, +8.5/+10.0 after its repair; its detailed route (every signal net again) stopped at 104 markers after 15 iterations (12,064 after the first) at the end of the session"
