@@ -218,9 +218,26 @@ proc repair_routed_slew {spef} {
   # the driver in two groups, and a trial with no cap inserted no buffer on any of the seven nets it listed.
   set max_wire [expr {[info exists eco_slew_pass2_max_wire] ? $eco_slew_pass2_max_wire : 20}]
   global_route -start_incremental
+  # A net whose global route no longer reaches its pins stops the repair with RSZ-0074: on the top of trial 54, after
+  # the route change's global route from scratch, net4341 (62 loads) was found routed to 1 pin. Such a net is
+  # repaired after the others on the placement estimate.
+  set unrouted {}
   dict for {name slew} $over {
     puts "slew repair pass 2: $name, $slew ps"
-    rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $max_wire] $eco_slew_margin 20
+    if {[catch {rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $max_wire] $eco_slew_margin 20} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      lappend unrouted $name
+      puts "slew repair pass 2: $name has no global route to its pins ($message)"
+    }
+  }
+  if {[llength $unrouted]} {
+    estimate_parasitics -placement
+    foreach name $unrouted {
+      rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $max_wire] $eco_slew_margin 20
+      puts "slew repair pass 2: $name repaired on the placement estimate"
+    }
   }
   puts "slew repair pass 2: [place_repaired $masters] cells added or resized"
   global_route -end_incremental

@@ -3,7 +3,8 @@
 # The routed lane of run 15 missed hold by 8.8 ps at FF on 6 scan-in pins and left 23 data pins over the 320 ps
 # slew limit at SS, figures that only extraction shows. This stage extracts the routed database, reads the
 # parasitics for each corner, repairs slew, setup and hold, places only the new and resized cells, and routes every
-# signal net again on the guides of the old global route and of the incremental one.
+# signal net again: on the guides of the old global route and of the incremental one, or, where the settings set
+# eco_fresh_global_route (the top), on a global route from scratch.
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
@@ -160,6 +161,7 @@ foreach net [$block getNets] {
   }
 }
 puts "stripped the wires of $stripped nets"
+eco_global_route route_eco
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir/logs/route_eco_maze.log -verbose 1 \
   {*}$iterations
