@@ -69,3 +69,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 51,2026-12-27,daisy_rdo,route_eco,13.6,,10.0,0,0,,,"trial, not a clean run: the top flow of e42946d with the registered lane_idle (B3) on trial 49's lane views, 12 threads; repair after the tree 401 hold buffers (run 44: 72); global route -32.8 ps at SS, no overflow; route change extracted -70.9/-2.8 ps (run 44: -85.4/-43.7), +13.6/+10.0 after its repair, 0 markers after 21 iterations; hold change's SS session -14.1 ps setup; stopped at the end of the session in the hold change's FF session"
 52,2026-12-27,rdo_lane,signoff,3.8,0.0,9.6,0,0,3759.1,24802,"make signoff from a clean clone at 41cfe49 (14 threads): every change since release 1.0 (d8b0e7a chains by leaf and scan-enable tree, e42946d SDC after the parasitics, 833f638 BUFx4 leaves, B3, the failing GDS stream, the planned cell bars); lane SIGNOFF PASS 27 passed with --record; 56.4% (floorplan check's lane half passes), 698 delay cells, clock-pin slew 38.3 ps, 47.1 mW; the same figures as trial 49"
 52,2026-12-27,daisy_rdo,route_eco,8.5,,10.0,0,,,,"same run: 14,490 cells at placement; repair after the tree 464 hold buffers; global route -0.4 ps at SS, no overflow; first detailed route 0 markers; route change extracted -11.2/-13.3 ps, +8.5/+10.0 after its repair; its detailed route (every signal net again) stopped at 104 markers after 15 iterations (12,064 after the first) at the end of the session"
+53,2026-12-28,daisy_rdo,route_eco,,,,,,,,"trial, not a clean run: the route change keeping the wires of unchanged nets (not kept) on run 52's route.odb: 575,859 markers at 60% of the router's first iteration with their guides, 941,597 and 2,430 checkConnectivity breaks with them set aside; dropped. A clean make signoff with it started at 00:26 was stopped at 00:59 in the lane's detailed route, no figures"
+54,2026-12-28,daisy_rdo,route_eco,8.5,,10.0,,0,,,"trial, not a clean run: run 52's route change with the stripped top routed globally from scratch (34a3f90): 0 markers after 13 iterations, 48 minutes on 8 threads (run 52: 104 after 15); the hold change's SS session then stopped on RSZ-0074 (net4341)"
+55,2026-12-28,daisy_rdo,signoff,6.0,,-23.2,,1,,16986,"trial, not a clean run: run 52's first detailed route with no route change, the hold change routed on a global route from scratch (not kept); SIGNOFF FAIL, 24 passed: hold -23.2 ps at FF into u_master_table.u_lower.u_macro/wd_in[11] (2 endpoints), 17 lane input pins over slew at SS (285.8 ps), one M4 short of _09783_ with a VDD via stack (routing, lvs, drc); IR 1.378%, 220.3 mW"
+56,2026-12-28,daisy_rdo,route_repair,,,,,17,,,"trial, not a clean run: trial 55's route_hold.odb, route repair round 2 with a blockage over the supply marker (not kept): 183 -> 17 markers after six iterations, stopped"
+57,2026-12-28,daisy_rdo,route_repair,,,,,18,,,"trial, not a clean run: as trial 56 with the blockage from round 1 alone: 130 -> 18 markers after four iterations, stopped"
+58,2026-12-28,daisy_rdo,hold_eco,31.5,,,,,,,"trial, not a clean run: trial 54's route with the hold change of 34a3f90: SS session setup +31.5 ps, hold +21.6 ps at SS, net4341 repaired on the placement estimate after RSZ-0074; FF session: 212 delay cells, 2 endpoints left, its routing at 5,078 markers after two iterations"

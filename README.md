@@ -13,6 +13,13 @@ The design is **not signed off** on its current RTL and flow. Run 52, one `make 
 - `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 38.3 ps, IR drop 0.207%, and 56.4% utilization, which the floorplan check's lane half passes.
 - `daisy_rdo`: not judged in run 52. Its flow was still in the route change's detailed route when the run was stopped, so the top's sign-off, flat timing, the lane budget check and the other own checks have no figures from run 52.
 
+No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's route change, which routes every signal net again, had 104 markers after 15 iterations and over two hours in run 52. Since commit 34a3f90 it routes the stripped top globally from scratch first, and on run 52's databases the same edits then routed clean in 13 iterations and 48 minutes on 8 threads (trial 54, `runs/53-top-eco-routing.rst`). Trials 53 to 58 on copies of run 52's build folder found that:
+- keeping the wires of unchanged nets multiplies the router's markers;
+- without the route change the top fails sign-off (trial 55: hold -23.2 ps at FF, 17 lane pins over their slew limit, one short);
+- the hold change's routing after the new route change had not ended when trial 58 was stopped.
+
+No run has judged the top on 34a3f90, and that commit changes nothing in the lane's flow.
+
 Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
 
 The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). The top has not been laid out since on the changed lane or RTL.
