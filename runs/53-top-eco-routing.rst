@@ -1,11 +1,11 @@
-Trials 53 to 58: the top's routing after its edits on the routed database
+Trials 53 to 59: the top's routing after its edits on the routed database
 ===========================================================================
 
 In run 52 (``runs/52-clean-make-signoff.rst``) the route change of the top stripped every signal wire and routed
 the top again on its old guides and on the incremental router's guides for the changed nets. Its detailed route
 had 104 markers after 15 iterations of 4 to 24 minutes, where the top's first detailed route had reached 0 in 15
-iterations and 50 minutes, and the run did not end in its session. The hold change's FF session routes the whole
-top again after it, so a clean ``make signoff`` of both levels took longer than a session. Six trials ran on copies
+iterations and 50 minutes, and run 52 was stopped there, 5 h 25 min after its start. The hold change's FF session
+routes the whole top again after it, so a clean ``make signoff`` of both levels takes longer. Seven trials ran on copies
 of run 52's build folder (its signed-off lane and its top's databases up to the first detailed route, commit
 41cfe49), none of them a clean run. Times are wall-clock times on this machine with other trials beside them.
 
@@ -76,9 +76,9 @@ change, 14 after it:
   without ``--record``. Setup and hold at SS, clocks, IR drop (1.378%), power (220.3 mW) and the other 24 checks
   pass.
 
-The global route from scratch in the hold change's FF session moves every net off the route that its SS session
-extracted and repaired slew on, and the slew misses at the lane pins and the hold misses into the SRAM arrived
-after it. Without the route change the top misses sign-off; the route change stays.
+The global route from scratch in the hold change's FF session moves nets off the routes on which its SS session
+repaired slew. The slew misses at the lane pins and the hold misses into the SRAM were read after that routing; where
+they arose was not traced. Without the route change the top misses sign-off, so the route change stays.
 
 Trials 56 and 57: a blockage over the supply marker
 ---------------------------------------------------
@@ -103,8 +103,16 @@ a comment in ``flow/route_eco.tcl`` was reworded):
   repaired on the placement estimate; ``route_slew.odb`` saved;
 * scan_shift session at FF: hold -35.0 ps, 1,231 endpoints under the 24 ps target;
 * FF session: hold -35.0 ps at FF in func, 212 delay cells, 2 endpoints left; every signal wire stripped and the
-  top routed on the old guides and the incremental router's: 14,517 and 5,078 markers after its first two
-  iterations (trial 55, on a global route from scratch: 11,248 and 2,699).
+  top routed on the old guides and the incremental router's: 14,517, 5,078, 4,785, 2,265, 1,665, 1,375, 1,185,
+  1,154 and 1,104 markers after its first nine iterations, about an hour on 10 threads, where the trial was stopped
+  (trial 55, on a global route from scratch: 413 after five iterations).
+
+Trial 59: the same edits, the hold change routed on a global route from scratch
+-------------------------------------------------------------------------------
+
+Trial 58's ``route_slew.odb`` and the lists of its SS and scan_shift sessions, the FF session with a global route
+from scratch before its detailed route, 4 threads beside trial 58: the same 212 delay cells and 2 endpoints left;
+11,517 markers after the first iteration (trial 58: 14,517), where the trial was stopped.
 
 What this leaves
 ----------------
@@ -113,7 +121,11 @@ The top's flow since 34a3f90 is trial 54's route change (a global route from scr
 followed by the hold change as it was, with the fallback of trial 58's SS session. The top's later stages and its
 sign-off have not run on it, and the lane's flow is unchanged.
 
+The hold change's full reroute is now the longest step of the top's flow: on the old guides it converges slowly
+(trial 58), and on a global route from scratch it moves nets off the routes on which slew and hold were repaired
+(trial 55).
+
 A clean ``make signoff`` on it would take the lane's flow (1 h 38 min in run 52), the top's stages to its first
 detailed route (1 h 28 min in run 52), the route change (54 minutes in trial 54, 8 threads), the hold change, the
 route repair, the setup change, the final stage and views, and the top's sign-off (42 minutes in run 44). The hold
-change's routing on the old guides is the one figure not yet measured.
+change's routing on the old guides did not end in trial 58's hour.

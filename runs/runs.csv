@@ -74,4 +74,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 55,2026-12-28,daisy_rdo,signoff,6.0,,-23.2,,1,,16986,"trial, not a clean run: run 52's first detailed route with no route change, the hold change routed on a global route from scratch (not kept); SIGNOFF FAIL, 24 passed: hold -23.2 ps at FF into u_master_table.u_lower.u_macro/wd_in[11] (2 endpoints), 17 lane input pins over slew at SS (285.8 ps), one M4 short of _09783_ with a VDD via stack (routing, lvs, drc); IR 1.378%, 220.3 mW"
 56,2026-12-28,daisy_rdo,route_repair,,,,,17,,,"trial, not a clean run: trial 55's route_hold.odb, route repair round 2 with a blockage over the supply marker (not kept): 183 -> 17 markers after six iterations, stopped"
 57,2026-12-28,daisy_rdo,route_repair,,,,,18,,,"trial, not a clean run: as trial 56 with the blockage from round 1 alone: 130 -> 18 markers after four iterations, stopped"
-58,2026-12-28,daisy_rdo,hold_eco,31.5,,,,,,,"trial, not a clean run: trial 54's route with the hold change of 34a3f90: SS session setup +31.5 ps, hold +21.6 ps at SS, net4341 repaired on the placement estimate after RSZ-0074; FF session: 212 delay cells, 2 endpoints left, its routing at 5,078 markers after two iterations"
+58,2026-12-28,daisy_rdo,hold_eco,31.5,,,,,,,"trial, not a clean run: trial 54's route with the hold change of 34a3f90: SS session setup +31.5 ps, hold +21.6 ps at SS, net4341 repaired on the placement estimate after RSZ-0074; FF session: 212 delay cells, 2 endpoints left; its routing on the old guides at 1,104 markers after nine iterations (about an hour), stopped"
+59,2026-12-28,daisy_rdo,hold_eco,,,,,,,,"trial, not a clean run: trial 58's FF session with its routing on a global route from scratch, 4 threads: 11,517 markers after the first iteration (trial 58: 14,517), stopped"

@@ -13,10 +13,10 @@ The design is **not signed off** on its current RTL and flow. Run 52, one `make 
 - `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 38.3 ps, IR drop 0.207%, and 56.4% utilization, which the floorplan check's lane half passes.
 - `daisy_rdo`: not judged in run 52. Its flow was still in the route change's detailed route when the run was stopped, so the top's sign-off, flat timing, the lane budget check and the other own checks have no figures from run 52.
 
-No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's route change, which routes every signal net again, had 104 markers after 15 iterations and over two hours in run 52. Since commit 34a3f90 it routes the stripped top globally from scratch first, and on run 52's databases the same edits then routed clean in 13 iterations and 48 minutes on 8 threads (trial 54, `runs/53-top-eco-routing.rst`). Trials 53 to 58 on copies of run 52's build folder found that:
+No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's route change, which routes every signal net again, had 104 markers after 15 iterations and over two hours in run 52. Since commit 34a3f90 it routes the stripped top globally from scratch first, and on run 52's databases the same edits then routed clean in 13 iterations and 48 minutes on 8 threads (trial 54, `runs/53-top-eco-routing.rst`). Trials 53 to 59 on copies of run 52's build folder found that:
 - keeping the wires of unchanged nets multiplies the router's markers;
 - without the route change the top fails sign-off (trial 55: hold -23.2 ps at FF, 17 lane pins over their slew limit, one short);
-- the hold change's routing after the new route change had not ended when trial 58 was stopped.
+- the hold change's routing after the new route change converges slowly: 1,104 markers after nine iterations and about an hour, when trial 58 was stopped. It is now the longest step of the top's flow.
 
 No run has judged the top on 34a3f90, and that commit changes nothing in the lane's flow.
 
