@@ -8,8 +8,11 @@ if {![grt::have_routes]} {
 }
 
 # Route with the guides from global routing
-# The router gives up after droute_end_iter iterations where the settings give it
-set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
+# The router gives up after droute_end_iter iterations where the settings give it, or after droute_first_end_iter
+# where the next stage routes every net again.
+set end_iter [expr {[info exists droute_first_end_iter] ? $droute_first_end_iter :
+  [info exists droute_end_iter] ? $droute_end_iter : ""}]
+set iterations [expr {$end_iter ne "" ? [list -droute_end_iter $end_iter] : {}}]
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
   -drc_report_iter_step 5 -verbose 1 {*}$iterations
 

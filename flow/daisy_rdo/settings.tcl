@@ -78,6 +78,12 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # a pin without access (DRT-1231) on another net, and with that net stripped too it stalled at 41 markers, so a
 # marker left stays for sign-off to report.
 set droute_end_iter 24
+# The route change strips every signal wire and routes the top again from scratch, so the first detailed route only
+# gives it wires to extract, and it stops after four iterations. Run 52's first route read 10,694, 2,422, 2,055 and
+# 264 markers after them and 0 after 15 (50 minutes). Stopped after four (16 minutes on 14 threads, trial 64), its
+# extraction gave the route change the same slack (setup -11.2 ps, hold -13.6 ps against -13.3 ps) and the same
+# repair (330 cells added or resized against 329).
+set droute_first_end_iter 3
 # Rounds of the route repair after the hold change (flow/route_repair.tcl)
 set route_repair_rounds 3
 # The round of the route repair from which routing blockages stand on the M7 tracks between the lanes' M6 pin cut
