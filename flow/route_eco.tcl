@@ -162,7 +162,11 @@ foreach net [$block getNets] {
 }
 puts "stripped the wires of $stripped nets"
 eco_global_route route_eco
-set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
+# The router stops after droute_eco_end_iter iterations where the settings give it, since the hold change routes
+# every net again from scratch.
+set end_iter [expr {[info exists droute_eco_end_iter] ? $droute_eco_end_iter :
+  [info exists droute_end_iter] ? $droute_end_iter : ""}]
+set iterations [expr {$end_iter ne "" ? [list -droute_end_iter $end_iter] : {}}]
 detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir/logs/route_eco_maze.log -verbose 1 \
   {*}$iterations
 set antennas [check_antennas -report_file $report_dir/route_eco_antennas.rpt]
