@@ -411,14 +411,13 @@ proc buffer_block_outputs {target buffer_cell} {
   return $count
 }
 
-# Global route again from scratch once every signal wire is stripped, where the setting that the stage names is set
-# (eco_fresh_global_route for the route change, eco_hold_fresh_global_route for the hold change). On the old guides
-# and those that the incremental router adds for the changed nets, the top's route change of run 52 still had 104
-# markers after 15 detailed-route iterations of 4 to 24 minutes; on a route from scratch the same edits routed clean
-# in 13 iterations, 48 minutes on 8 threads (trial 54).
-proc eco_global_route {name {setting eco_fresh_global_route}} {
-  global report_dir
-  if {![info exists ::$setting] || ![set ::$setting]} {
+# Global route again from scratch once every signal wire is stripped, where the settings ask for it
+# (eco_fresh_global_route). On the old guides and those that the incremental router adds for the changed nets, the
+# top's route change of run 52 still had 104 markers after 15 detailed-route iterations of 4 to 24 minutes; on a
+# route from scratch the same edits routed clean in 13 iterations, 48 minutes on 8 threads (trial 54).
+proc eco_global_route {name} {
+  global eco_fresh_global_route report_dir
+  if {![info exists eco_fresh_global_route] || !$eco_fresh_global_route} {
     return
   }
   grt::clear_route_guides

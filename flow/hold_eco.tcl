@@ -5,9 +5,7 @@
 # and 11.3 ps at FF from rst_n into the AXI slave at the top (run 23). This change runs one corner a session, with
 # every clock as sign-off defines it. The SS session lists the endpoints with little setup slack. The FF session
 # puts one delay cell in front of each endpoint short of the hold target whose setup slack can carry the cell,
-# places the new cells and routes every signal net again. The route change is timed in func only, so the scan_shift
-# hold misses of the top's se*_data inputs into lanes 1 to 3 (-19.2 ps at FF on trial 54's route) get their delay
-# cells here: 190 of the 212 in trial 58.
+# places the new cells and routes the touched nets again.
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_CORNER)
@@ -621,10 +619,9 @@ fix_row_orientation
 check_placement -verbose
 global_connect
 
-# Route every signal net again
+# Route every signal net again on its guides
 # With only the touched nets' wires stripped, the router's first pass found close to a million markers against
-# the wires it kept (run 27), so every signal wire goes, as in the route change. The guides stay, unless the settings
-# set eco_hold_fresh_global_route.
+# the wires it kept (run 27), so every signal wire goes, as in the route change, and the guides stay.
 global_route -end_incremental -congestion_report_file $report_dir/hold_eco_congestion.rpt
 set stripped 0
 foreach net [$block getNets] {
@@ -638,7 +635,6 @@ foreach net [$block getNets] {
   }
 }
 puts "stripped the wires of $stripped nets"
-eco_global_route hold_eco eco_hold_fresh_global_route
 set iterations [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 detailed_route -output_drc $report_dir/hold_eco_drc.rpt -output_maze $build_dir/logs/hold_eco_maze.log -verbose 1 \
   {*}$iterations

@@ -112,11 +112,9 @@ set block_output_slew_target 256
 set block_output_buffer BUFx4f_ASAP7_75t_R
 set eco_hold_margin 10
 set eco_clock_balance 0
-# The route change and the hold change route the stripped top again from scratch before their detailed routes
-# (flow/common.tcl, eco_global_route). On the old guides, the hold change's routing after trial 54's route change had
-# 1,104 markers after nine iterations (trial 58). From scratch it had 353 after nine and 14 after 25 (trial 60).
+# The route change routes the stripped top again from scratch before its detailed route (flow/common.tcl,
+# eco_global_route). The hold change's routing keeps the guides of the route that its SS session extracted.
 set eco_fresh_global_route 1
-set eco_hold_fresh_global_route 1
 
 # Hold change with every clock as defined, one corner a session (flow/hold_eco.tcl): hold target at FF in ps, and
 # the setup slack at SS in ps above which an endpoint is not listed. At 3 ps, sign-off read -1.3 ps where the
