@@ -223,6 +223,12 @@ proc repair_routed_slew {spef} {
   # repaired after the others on the placement estimate.
   set unrouted {}
   dict for {name slew} $over {
+    # A clock net is left to the tree: on trial 64's top the pass buffered clk between its port and the tree's root,
+    # and sign-off then read 142.7 ps of port skew against 47.2 and setup -46.9 ps at SS.
+    if {[[sta::sta_to_db_net [get_nets $name]] getSigType] eq "CLOCK"} {
+      puts "slew repair pass 2: $name, $slew ps, is a clock net and is left to the tree"
+      continue
+    }
     puts "slew repair pass 2: $name, $slew ps"
     if {[catch {rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $max_wire] $eco_slew_margin 20} message]} {
       if {![string match *RSZ-0074* $message]} {

@@ -162,8 +162,8 @@ foreach net [$block getNets] {
 }
 puts "stripped the wires of $stripped nets"
 eco_global_route route_eco
-# The router stops after droute_eco_end_iter iterations where the settings give it, since the hold change routes
-# every net again from scratch.
+# The router stops after droute_eco_end_iter iterations where the settings give it, since the hold change strips
+# every signal wire and routes the top again.
 set end_iter [expr {[info exists droute_eco_end_iter] ? $droute_eco_end_iter :
   [info exists droute_end_iter] ? $droute_end_iter : ""}]
 set iterations [expr {$end_iter ne "" ? [list -droute_end_iter $end_iter] : {}}]

@@ -84,11 +84,11 @@ set droute_end_iter 24
 # extraction gave the route change the same slack (setup -11.2 ps, hold -13.6 ps against -13.3 ps) and the same
 # repair (330 cells added or resized against 329).
 set droute_first_end_iter 3
-# The hold change routes every net again from scratch as well, so the route change's detailed route stops after four
-# iterations too. On trial 64's first route, stopped so (511 markers, trial 68), the hold change's sessions read the
-# same slack as after trial 64's route change to 0 markers in 22 iterations (65 minutes): SS setup +22.5 ps against
-# +22.8 ps, scan_shift hold at FF -17.5 ps against -17.4 ps, 269 and 59 cells of slew repair against 270 and 59, and
-# 204 delay cells against 208.
+# The hold change strips every signal wire and routes the top again as well, so the route change's detailed route
+# stops after four iterations too. On trial 64's first route, stopped so (511 markers, trial 68), the hold change's
+# sessions read the same slack as after trial 64's route change to 0 markers in 22 iterations (65 minutes): SS setup
+# +22.5 ps against +22.8 ps, scan_shift hold at FF -17.5 ps against -17.4 ps, 269 and 59 cells of slew repair against
+# 270 and 59, and 204 delay cells against 208.
 set droute_eco_end_iter 3
 # Rounds of the route repair after the hold change (flow/route_repair.tcl)
 set route_repair_rounds 3
