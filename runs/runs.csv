@@ -76,3 +76,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 57,2026-12-28,daisy_rdo,route_repair,,,,,18,,,"trial, not a clean run: as trial 56 with the blockage from round 1 alone: 130 -> 18 markers after four iterations, stopped"
 58,2026-12-28,daisy_rdo,hold_eco,31.5,,,,,,,"trial, not a clean run: trial 54's route with the hold change of 34a3f90: SS session setup +31.5 ps, hold +21.6 ps at SS, net4341 repaired on the placement estimate after RSZ-0074; FF session: 212 delay cells, 2 endpoints left; its routing on the old guides at 1,104 markers after nine iterations (about an hour), stopped"
 59,2026-12-28,daisy_rdo,hold_eco,,,,,,,,"trial, not a clean run: trial 58's FF session with its routing on a global route from scratch, 4 threads: 11,517 markers after the first iteration (trial 58: 14,517), stopped"
+60,2026-12-28,daisy_rdo,hold_eco,,,,,14,,,"trial, not a clean run: trial 58's SS and scan_shift sessions, the FF session's 212 delay cells routed on a global route from scratch (kept in 40ae5a5): 11,517, 3,087, 3,169, 782 ... 353 after nine, 14 after 25 iterations, all 14 at the east ends of u_lane1 and u_lane2 (x 225 to 229 um, y 95 to 104 um); route repair round 1 at 436, 125, 93 after three iterations, stopped"
+61,2026-12-28,rdo_lane,route,,,,,778,,,"trial, not a clean run: run 52's routed lane routed again with every wire kept, no edit: DRT-1231 on u_front.u_se_queue.entry[17][53]$_DFFE_PP_/SE at 20% of the first iteration; with the 256 scan-enable nets stripped, 3,014 and 778 markers after two iterations"
+63,2026-12-28,daisy_rdo,hold_eco,,,,,,,,"trial, not a clean run: trial 58's FF session keeping the wires of unedited nets (not kept): 1,823 checkConnectivity breaks and a segmentation fault after the router's first iteration"
+64,2026-12-28,daisy_rdo,signoff,-46.9,-1037.3,-86.8,,20,,,"trial, not a clean run: run 52's global route at 14 threads, the first detailed route stopped after four iterations (264 markers, 16 minutes; kept in c062b3b); the route change extracted -11.2/-13.6 ps, +8.5/+10.0 ps after its repair (330 cells), its routing 0 markers after 22 iterations; hold change on a global route from scratch: 208 delay cells, 20 markers after 25 iterations at the mouth of the u_lane1/u_lane2 channel; top signoff without route repair stopped in drc: slack, clocks (port skew 142.7 ps) and electrical (15 pins, 521 ps) failed, clk buffered by the slew pass"
+65,2026-12-28,daisy_rdo,hold_eco,,,,,,,,"trial, not a clean run: as trial 63, with the nets on the 357 cells that the slew repair edited stripped too (not kept): 332,753 markers at 40% of the first iteration, stopped"
+66,2026-12-28,daisy_rdo,route_eco,,,-19.2,,,,,"trial, not a clean run: hold at FF of se1_data[40] into u_lane1 on trial 54's route: +9.3 ps in func (+9.8 ps with SS and FF loaded), -19.2 ps in scan_shift; 190 of trial 58's 212 delay cells are on the se_data pins of lanes 1 to 3"
+68,2026-12-28,daisy_rdo,hold_eco,22.5,,-17.5,,511,,,"trial, not a clean run: trial 64's first route with the route change's detailed route stopped after four iterations (511 markers; kept in 2bf4bcd): hold change SS setup +22.5 ps (trial 64: +22.8), slew repair 269 and 59 cells (270, 59), scan_shift hold -17.5 ps (-17.4), 204 delay cells (208); stopped in the FF session's routing"
+70,2026-12-28,daisy_rdo,hold_eco,22.8,,19.6,,,,,"trial, not a clean run: trial 64's route.odb, SS session with the slew pass leaving clock nets to the tree: clk (276.1 ps) left alone, 53 cells in pass 2"

@@ -13,16 +13,19 @@ The design is **not signed off** on its current RTL and flow. Run 52, one `make 
 - `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 38.3 ps, IR drop 0.207%, and 56.4% utilization, which the floorplan check's lane half passes.
 - `daisy_rdo`: not judged in run 52. Its flow was still in the route change's detailed route when the run was stopped, so the top's sign-off, flat timing, the lane budget check and the other own checks have no figures from run 52.
 
-No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's route change, which routes every signal net again, had 104 markers after 15 iterations and over two hours in run 52. Since commit 34a3f90 it routes the stripped top globally from scratch first, and on run 52's databases the same edits then routed clean in 13 iterations and 48 minutes on 8 threads (trial 54, `runs/53-top-eco-routing.rst`). Trials 53 to 59 on copies of run 52's build folder found that:
-- keeping the wires of unchanged nets multiplies the router's markers;
-- without the route change the top fails sign-off (trial 55: hold -23.2 ps at FF, 17 lane pins over their slew limit, one short);
-- the hold change's routing after the new route change converges slowly: 1,104 markers after nine iterations and about an hour, when trial 58 was stopped. It is now the longest step of the top's flow.
+No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's flow has since been shortened, each step tried on copies of run 52's build folder (`runs/53-top-eco-routing.rst`, `runs/60-top-flow-time.rst`):
+- the route change routes the stripped top globally from scratch before its detailed route (34a3f90), where on the old guides it had 104 markers after 15 iterations (run 52); the hold change still routes on the old guides, since from scratch it left 15 pins over their slew limit (trial 64, as trial 55);
+- the first detailed route (c062b3b) and the route change's (2bf4bcd) stop after four iterations, since the next stage strips every wire again; the next stage's slack stayed within 0.4 ps and its delay cells within 4 of 208 (trials 64 and 68).
 
-No run has judged the top on 34a3f90, and that commit changes nothing in the lane's flow.
+Trial 64 ran run 52's global route through these stages on 14 threads and signed off the top without the route repair: it failed `slack` (setup -46.9 ps at SS), `clocks` (port skew 142.7 ps) and `electrical` (15 pins, 521 ps against 320 ps), and 20 router markers were left. The timing and skew misses came from the hold change's second slew pass, which buffered the clock net `clk` as a data net; it now leaves clock nets to the tree (trial 70). That fault is in the flow since 34a3f90 on any routing.
+
+The top's routing is hardest in one place: the strip between the lanes' east edges (x = 225.1 um) and the master table's SRAMs (x = 241.5 um), most of all where the channel between `u_lane1` and `u_lane2` opens into it. In the hold change's routing of trial 69, 2,409 of the 3,189 markers after the second iteration stood in that strip, 1,278 of them at the channel's mouth, and all 14 markers that trial 60 left after 25 iterations stood there, as did 84 of the 91 of run 52's first route after six. The hold change's routing is the longest step of the top's flow: 1 h 46 min on 14 threads from scratch in trial 64 (25 iterations), longer on the old guides (trial 58).
+
+No clean run has judged the top on these commits, and none of them changes the lane's flow.
 
 Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
 
-The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). The top has not been laid out since on the changed lane or RTL.
+The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). No clean run has laid out the top since on the changed lane or RTL.
 
 The table gives run 52's figures for the lane and run 44's for the top, and each row names its run.
 
