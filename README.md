@@ -17,7 +17,7 @@ No clean `make signoff` of both levels has run to its end since run 44: run 52 w
 - the route change routes the stripped top globally from scratch before its detailed route (34a3f90), where on the old guides it had 104 markers after 15 iterations (run 52); the hold change still routes on the old guides, since from scratch it left 15 pins over their slew limit (trial 64, as trial 55);
 - the first detailed route (c062b3b) and the route change's (2bf4bcd) stop after four iterations, since the next stage strips every wire again; the next stage's slack stayed within 0.4 ps and its delay cells within 4 of 208 (trials 64 and 68).
 
-Trial 64 ran run 52's global route through these stages on 14 threads and signed off the top without the route repair: it failed `slack` (setup -46.9 ps at SS), `clocks` (port skew 142.7 ps) and `electrical` (15 pins, 521 ps against 320 ps), and 20 router markers were left. The timing and skew misses came from the hold change's second slew pass, which buffered the clock net `clk` as a data net; it now leaves clock nets to the tree (trial 70). That fault is in the flow since 34a3f90 on any routing.
+Trial 64 ran run 52's global route through these stages on 14 threads, without the route repair, and the top's sign-off (stopped in `drc`) failed `slack` (setup -46.9 ps at SS), `clocks` (port skew 142.7 ps) and `electrical` (15 pins, 521 ps against 320 ps), and 20 router markers were left. The timing and skew misses came from the hold change's second slew pass, which buffered the clock net `clk` as a data net; it now leaves clock nets to the tree (trial 70). That fault is in the flow since 34a3f90 on any routing.
 
 The top's routing is hardest in one place: the strip between the lanes' east edges (x = 225.1 um) and the master table's SRAMs (x = 241.5 um), most of all where the channel between `u_lane1` and `u_lane2` opens into it. In the hold change's routing of trial 69, 2,409 of the 3,189 markers after the second iteration stood in that strip, 1,278 of them at the channel's mouth, and all 14 markers that trial 60 left after 25 iterations stood there, as did 84 of the 91 of run 52's first route after six. The hold change's routing is the longest step of the top's flow: 1 h 46 min on 14 threads from scratch in trial 64 (25 iterations), longer on the old guides (trial 58).
 
