@@ -166,4 +166,33 @@ tapcell -distance 25 \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Keep the commit logic out of the channel between u_lane1 and u_lane2, and thin it out east of the lanes
+# Global placement had put 424 cells of the commit multiplexers and registers (63 flip-flops) into the channel's
+# east 20 um, whose nets to the lanes' east edges and the master table all leave through the channel's mouth. The
+# top's detailed routes converged slowest there: all 20 markers that the hold change's routing left in trial 64
+# stood at that mouth. Both blockages are soft: global placement keeps out of the channel's end and holds the strip
+# between the lanes' east edges and the master table's SRAMs, level with the SRAMs, to strip_max_density percent of
+# its target density; legalization and the repairs may still place cells there.
+if {[info exists channel_keepout_length]} {
+  set channel [list [expr {$lanes_east - $channel_keepout_length}] [expr {$lane_base + $lane_pitch + $lane_height + $macro_halo}] \
+    $lanes_east [expr {$lane_base + 2 * $lane_pitch - $macro_halo}]]
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $channel {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+  puts [format "soft blockage over the channel's east end %.3f %.3f %.3f %.3f" {*}$channel]
+}
+if {[info exists strip_max_density]} {
+  set strip_y1 1e9
+  set strip_y2 -1e9
+  foreach sram $masters {
+    set box [$sram getBBox]
+    set strip_y1 [expr {min($strip_y1, [$box yMin] / double($dbu) - $macro_halo)}]
+    set strip_y2 [expr {max($strip_y2, [$box yMax] / double($dbu) + $macro_halo)}]
+  }
+  set strip [list [expr {$lanes_east + $macro_halo}] $strip_y1 [expr {$master_x - $macro_halo}] $strip_y2]
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $strip {expr {round($value * $dbu)}}]]
+  $blockage setMaxDensity $strip_max_density
+  $blockage setSoft
+  puts [format "soft blockage at most %.0f%% dense over %.3f %.3f %.3f %.3f" $strip_max_density {*}$strip]
+}
+
 save_stage floorplan

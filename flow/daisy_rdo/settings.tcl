@@ -17,6 +17,11 @@ set lane_channel 9.0
 set port_column 5.4
 set fork_commit_width 16.0
 set neighbor_channel 10.8
+# Soft placement blockages (floorplan.tcl): the east end of the channel between u_lane1 and u_lane2 kept free of
+# cells over this many um, and the strip east of the lanes level with the master table held to this share of the
+# placement density, in percent
+set channel_keepout_length 30.0
+set strip_max_density 70
 
 # Pins
 set south_pins {clk rst_n axi_phase s_axi_aresetn s_axi_* scan_en scan_in[*] scan_out[*]}
