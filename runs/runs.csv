@@ -84,3 +84,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 66,2026-12-28,daisy_rdo,route_eco,,,-19.2,,,,,"trial, not a clean run: hold at FF of se1_data[40] into u_lane1 on trial 54's route: +9.3 ps in func (+9.8 ps with SS and FF loaded), -19.2 ps in scan_shift; 190 of trial 58's 212 delay cells are on the se_data pins of lanes 1 to 3"
 68,2026-12-28,daisy_rdo,hold_eco,22.5,,-17.5,,511,,,"trial, not a clean run: trial 64's first route with the route change's detailed route stopped after four iterations (511 markers; kept in 2bf4bcd): hold change SS setup +22.5 ps (trial 64: +22.8), slew repair 269 and 59 cells (270, 59), scan_shift hold -17.5 ps (-17.4), 204 delay cells (208); stopped in the FF session's routing"
 70,2026-12-28,daisy_rdo,hold_eco,22.8,,19.6,,,,,"trial, not a clean run: trial 64's route.odb, SS session with the slew pass leaving clock nets to the tree: clk (276.1 ps) left alone, 53 cells in pass 2"
+71,2026-12-28,daisy_rdo,groute,-41.6,,1.0,48,,,,"trial, not a clean run: run 52's pdn.odb with a soft blockage holding the strip east of the lanes (level with the master table) to 40% of the placement density: 48 overflowing edges at the channel mouth, 1,707 guides across the mouth (run 52: 1,283); not kept"
+72,2026-12-28,daisy_rdo,groute,3.4,,-2.6,79,,,,"trial, not a clean run: as trial 71 with a hard blockage at the mouth of the u_lane1/u_lane2 channel: 79 overflowing edges at the mouth, 1,864 guides across it; not kept"
+73,2026-12-28,daisy_rdo,groute,-89.8,,-28.3,0,,,,"trial, not a clean run: run 52's pdn.odb with a soft blockage over the east 30 um of the u_lane1/u_lane2 channel: 0 overflow, 448 guides across the mouth; not kept"
+74,2026-12-28,daisy_rdo,route,2.8,,-0.5,0,0,,,"trial, not a clean run: as trial 73 with the strip east of the lanes at 70% of the placement density (kept in e89d69d): 0 overflow, 410,131 wire units (run 52: 419,148), 397 guides across the mouth; first detailed route 0 markers after 7 iterations (run 52: 15), 47 minutes on 4 threads; timing figures at global route"
