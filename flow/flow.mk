@@ -273,19 +273,23 @@ pin-plan-case:
 	echo "pin_plan rejected both pins as expected"
 
 # Both levels from synthesis to GDS: the lane, then the top on the lane's views
+# Each level's stages run one after another (-j 1) whatever the calling make's job count: each stage's rule makes
+# the stage before it when that stage's database is missing, so under `make -j 2` (as `make signoff` runs top-flow
+# beside the lane's sign-off) the next stage in the list started the one still running a second time, and two
+# sessions wrote the same databases and logs at once.
 flow:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-flow
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-flow
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) lane-flow
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-flow
 
 lane-flow:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views
 
 top-flow:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth top-floorplan top-place top-cts top-route top-final views
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-synth top-floorplan top-place top-cts top-route top-final views
 
 # Continuous integration: the lane through global placement
 ci-flow:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) lane-synth lane-floorplan lane-global-place
 	$(call run_stage,rdo_lane,ci_check_func,ci_check.tcl,FLOW_MODE=func)
 	$(call run_stage,rdo_lane,ci_check_scan_shift,ci_check.tcl,FLOW_MODE=scan_shift)
 
