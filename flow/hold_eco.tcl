@@ -193,14 +193,17 @@ proc repair_routed_slew {spef} {
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-      }
-      if {$pin eq ""} {
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        # get_nets takes pins only (STA-0100 on a port in trial 74's SS session), so a port's net comes from its
+        # block terminal
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm ne "NULL" && [$bterm getNet] ne "NULL" ? [get_nets -quiet [[$bterm getNet] getName]] : ""}]
+      } else {
         puts "WARNING hold_eco: slew report names '$name', which is neither a pin nor a port; not repaired"
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {$net ne "" && ![dict exists $over [get_full_name $net]]} {
         dict set over [get_full_name $net] $slew
       }
