@@ -8,26 +8,24 @@ The top `daisy_rdo` as routed in run 44 (321.84 x 200.88 um): the four lanes (re
 
 ## Status
 
-The design is **not signed off** on its current RTL and flow. Run 52, one `make signoff FLOW_THREADS=14` from a clean clone of commit 41cfe49 (`runs/52-clean-make-signoff.rst`), signed off the lane:
+The design is **not signed off** on its current RTL and flow. No clean `make signoff` of both levels has run to its end since run 44.
 
-- `rdo_lane`: **SIGNOFF PASS**, 27 checks: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), clock-pin slew 38.3 ps, IR drop 0.207%, and 56.4% utilization, which the floorplan check's lane half passes.
-- `daisy_rdo`: not judged in run 52. Its flow was still in the route change's detailed route when the run was stopped, so the top's sign-off, flat timing, the lane budget check and the other own checks have no figures from run 52.
+Run 75 (`runs/75-clean-make-signoff.rst`), `make signoff FLOW_THREADS=10` from a clean clone of commit 60ea446, fast-forwarded to e89d69d (the top's floorplan only) before the top's flow started, signed off the lane again:
 
-No clean `make signoff` of both levels has run to its end since run 44: run 52 was stopped 5 h 25 min in, in the top's route change. The top's flow has since been shortened, each step tried on copies of run 52's build folder (`runs/53-top-eco-routing.rst`, `runs/60-top-flow-time.rst`):
-- the route change routes the stripped top globally from scratch before its detailed route (34a3f90), where on the old guides it had 104 markers after 15 iterations (run 52); the hold change still routes on the old guides, since from scratch it left 15 pins over their slew limit (trial 64, as trial 55);
-- the first detailed route (c062b3b) and the route change's (2bf4bcd) stop after four iterations, since the next stage strips every wire again; the next stage's slack stayed within 0.4 ps and its delay cells within 4 of 208 (trials 64 and 68).
+- `rdo_lane`: **SIGNOFF PASS**, 27 checks, every figure that the run records equal to run 52's: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), 23,526 cells at synthesis, 3,759.09 um2 of cells, 47.1 mW. The lane rows of the table give run 52's reports (clock-pin slew 38.3 ps, IR drop 0.207%, 56.4% utilization), which run 75 was not read for.
+- `daisy_rdo`: not judged. `make signoff` runs the top's flow beside the lane's sign-off under `make -j 2`, and the flow's sub-make ran the top's stages twice at once (synthesis, the routing stages and the route change wrote the same databases); run 52's log shows the same. The run was stopped in the route change, and commit e4c4232 runs each level's stages one after another.
 
-Trial 64 ran run 52's global route through these stages on 14 threads, without the route repair, and the top's sign-off (stopped in `drc`) failed `slack` (setup -46.9 ps at SS), `clocks` (port skew 142.7 ps) and `electrical` (15 pins, 521 ps against 320 ps), and 20 router markers were left. The timing and skew misses came from the hold change's second slew pass, which buffered the clock net `clk` as a data net; it now leaves clock nets to the tree (trial 70). That fault is in the flow since 34a3f90 on any routing.
-
-The top's routing is hardest in one place: the strip between the lanes' east edges (x = 225.1 um) and the master table's SRAMs (x = 241.5 um), most of all where the channel between `u_lane1` and `u_lane2` opens into it. In the hold change's routing of trial 69, 2,409 of the 3,189 markers after the second iteration stood in that strip, 1,278 of them at the channel's mouth, and all 14 markers that trial 60 left after 25 iterations stood there, as did 84 of the 91 of run 52's first route after six. The hold change's routing is the longest step of the top's flow: 1 h 46 min on 14 threads from scratch in trial 64 (25 iterations), longer on the old guides (trial 58).
-
-No clean run has judged the top on these commits, and none of them changes the lane's flow.
+Since run 52 the top's flow has changed in these steps, each tried on copies of run 52's build folder (`runs/53-top-eco-routing.rst`, `runs/60-top-flow-time.rst`, `runs/71-channel-mouth.rst`), none of them judged by a clean run:
+- the route change routes the stripped top globally from scratch before its detailed route (34a3f90); the hold change still routes on the old guides, since from scratch it left 15 pins over their slew limit (trials 55 and 64);
+- the first detailed route (c062b3b) and the route change's (2bf4bcd) stop after four iterations, since the next stage strips every wire again;
+- the hold change's second slew pass leaves clock nets to the tree (8d0105b; in trial 64 it had buffered `clk`, and sign-off read setup -46.9 ps and 142.7 ps of port skew) and finds a port's net through its block terminal (8a01128);
+- two soft placement blockages keep the commit logic out of the east end of the channel between `u_lane1` and `u_lane2` and thin out the strip east of the lanes (e89d69d). Global placement had put 424 commit cells into that channel, whose nets all left through its mouth, where the top's detailed routes converged slowest. On run 52's netlist (trial 74) the global route needed 2% less wire with 397 guides across the mouth against 1,283, and the first detailed route reached 0 markers after 7 iterations against 15.
 
 Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
 
 The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). No clean run has laid out the top since on the changed lane or RTL.
 
-The table gives run 52's figures for the lane and run 44's for the top, and each row names its run.
+The table gives run 52's figures for the lane (run 75 repeats those it records) and run 44's for the top, and each row names its run.
 
 ## Targets and results
 
@@ -42,7 +40,7 @@ The table gives run 52's figures for the lane and run 44's for the top, and each
 | Lane hold cells | as few as the budgets allow | 698 delay cells in the final netlist, 76 of them driving a scan input (run 44: 1,661, and 1,086 on scan inputs in run 42's netlist, which run 44 repeats) | run 52 |
 | Lane utilization | 54% | 54% as floorplanned, 55.7% at global placement, 56.4% routed, inside the floorplan check's 54% +/- 3% (run 44: 59.3%) | run 52, `scripts/check_floorplan.tcl` on the lane |
 | Lane power | | 47.1 mW at the bench workload, TT (35.3 mW of it SRAM, 4.1 mW clock tree; `doc/integration.rst`, Power consumption, gives run 44's breakdown) | run 52 |
-| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout; `--release` not run on it (run 44: PASS, 28 checks) | run 52, commit 41cfe49 |
+| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout, in run 52 and again in run 75 with the same recorded figures; `--release` not run on either (run 44: PASS, 28 checks) | run 52, commit 41cfe49; run 75, commit 60ea446 (e89d69d changes only the top) |
 | Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +12.6 ps at SS, hold +7.7 ps at FF, +25.6 ps at SS | run 44 |
 | Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 17.3 ps, 36.6 ps | run 44 |
 | Top slew and capacitance | within Liberty's limits | `electrical` passes | run 44 |
