@@ -467,17 +467,32 @@ dict for {name slack} $hold_slack {
   set chosen ""
   foreach {cell delay} $delay_cells {cell_ss delay_ss} $delay_cells_ss {
     if {$delay >= $need && $delay_ss >= $need_ss} {
-      set chosen $cell
+      set chosen [list $cell]
+      set chosen_delay $delay
       break
+    }
+  }
+  # Where eco_delay_chain is set, an endpoint that one cell cannot mend gets the longest cell and the shortest one
+  # that covers the rest, in series: on the top of trial 74, after the commit logic had moved next to the master
+  # table's SRAMs, eight of their wd_in pins read -28.2 to -36.5 ps at FF against a target of 24 ps.
+  if {$chosen eq "" && [info exists eco_delay_chain] && $eco_delay_chain} {
+    lassign [lrange $delay_cells end-1 end] long long_delay
+    lassign [lrange $delay_cells_ss end-1 end] long_ss long_delay_ss
+    foreach {cell delay} $delay_cells {cell_ss delay_ss} $delay_cells_ss {
+      if {$long_delay + $delay >= $need && $long_delay_ss + $delay_ss >= $need_ss} {
+        set chosen [list $long $cell]
+        set chosen_delay [expr {$long_delay + $delay}]
+        break
+      }
     }
   }
   set room [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $eco_setup_guard}]
   set pin [sta::find_pin $name]
   if {$chosen eq ""} {
-    lappend left "$name: hold slack $slack ps needs more than one delay cell"
+    lappend left "$name: hold slack $slack ps needs more delay cells than the change places"
   } elseif {$pin eq "NULL" || $pin eq ""} {
     lappend left "$name: no such pin"
-  } elseif {$room < 2.3 * $delay + 5} {
+  } elseif {$room < 2.3 * $chosen_delay + 5} {
     lappend left "$name: hold slack $slack ps, setup slack $room ps at SS cannot carry $chosen"
   } else {
     lappend edits [list $name $pin $chosen $slack $room]
@@ -578,7 +593,7 @@ close $stream
 # Put each cell next to its load pin
 set count 0
 foreach edit $edits {
-  lassign $edit name pin cell slack room
+  lassign $edit name pin cells slack room
   # An output port takes the cell between its driver and the port, next to the port
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm ne "NULL"} {
@@ -596,13 +611,16 @@ foreach edit $edits {
     error "hold_eco: pin $name has no shape"
   }
   set dbu [$block getDbUnitsPerMicron]
-  incr count
-  unset_dont_use [get_lib_cells $cell]
-  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name hold_eco_$count -net_name hold_eco_net_$count
-  set_dont_use [get_lib_cells $cell]
-  puts [format "hold_eco_%d: %s before %s (hold %.1f ps at FF, setup %.1f ps at SS)" $count $cell $name $slack $room]
+  # Each cell goes between the last one and the load pin
+  foreach cell $cells {
+    incr count
+    unset_dont_use [get_lib_cells $cell]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+    set_dont_use [get_lib_cells $cell]
+    puts [format "hold_eco_%d: %s before %s (hold %.1f ps at FF, setup %.1f ps at SS)" $count $cell $name $slack $room]
+  }
 }
 puts "$count delay cells, [llength $left] endpoints left, [llength $swapped] delay cells made smaller"
 if {$count == 0 && [llength $swapped] == 0} {

@@ -133,6 +133,11 @@ set eco_block_output_hold_extra 18
 # paths 27.6 to 31.6 ps better than flat timing at SS in run 40 (request_data[18]: +14.4 ps against -16.5 ps), so a
 # path that reaches 40 ps here reads about 8 ps in flat timing.
 set eco_block_output_hold_target_ss 40
-set eco_setup_guard 150
+# Setup slack at SS in ps under which the hold change's SS session lists an endpoint; an endpoint not listed is
+# taken to have this much. At 180 it covers the longest two-cell chain below, two HB4 cells (2.3 times 72 ps at FF,
+# plus 5 ps).
+set eco_setup_guard 180
+# Two delay cells in series where one cannot mend an endpoint's hold (flow/hold_eco.tcl)
+set eco_delay_chain 1
 # Setup slack at SS in ps that the setup change (flow/setup_eco.tcl) swaps cells to reach
 set eco_setup_target 3
