@@ -71,3 +71,47 @@ the lane's flow of the clean run and a CI run). Run 52's first detailed route of
 
 Commit e89d69d keeps trial 74's two blockages in the top's floorplan (``channel_keepout_length``,
 ``strip_max_density``).
+
+Trial 74 to the top's sign-off
+------------------------------
+
+Trial 74's routed top (0 markers) then ran the route change and every later stage of the flow at 8a01128 on 14
+threads (``make -f flow/flow.mk`` with a trial make file, alone on the machine but for short probes), run 52's
+signed-off lane beside it, and the top's sign-off without ``--record``. It is not a clean run: the first detailed
+route went to 0 markers where the flow stops it after four iterations, and its netlist is run 52's.
+
+* Route change, 18 minutes: setup -15.6 ps and hold -14.2 ps extracted, +20.1 ps and +10.0 ps after its repair
+  (340 cells added or resized), then 9,461, 1,508, 1,142 and 33 markers in its four iterations.
+* SS session: setup -33.2 ps and hold +15.8 ps at SS, seven setup misses in ``u_cmd_unit`` and
+  ``u_nbr_arbiter`` (worst ``u_cmd_unit.state[0]``); slew repair 277 cells in pass 1, and pass 2 listed ``clk``
+  (334.6 ps, left to the tree) and three data nets (8 cells). The pass had first stopped with ``STA-0100``
+  (unsupported object type Port) on the port ``clk``, fixed in 8a01128.
+* scan_shift session: hold -36.5 ps at FF, 1,177 endpoints under 24 ps.
+* FF session: 102 delay cells, 9 endpoints left: eight ``wd_in`` pins of the master table's SRAMs at -28.2 to
+  -36.5 ps, each needing more than one delay cell, and ``u_cmd_unit.cmd_ready`` (hold -19.0 ps, setup -28.2 ps at
+  SS). Its routing on the old guides went 10,740, 2,123, 1,790, 130, 11, 3, 2, 2 and 0 markers, 0 after nine
+  iterations in 16 minutes (trial 58 on run 52's placement: 1,104 after nine), so the route repair had nothing to do.
+* Setup change: setup +2.9 ps and hold +7.7 ps at SS extracted, 5 cells swapped to SLVT, setup +13.5 ps; one pin
+  within 2% of its slew limit, ``clkbuf_0_clk/A`` at 319.75 ps against 320 ps.
+
+The same FF session, run again at 8a915d2 on the SS session's ``route_slew.odb`` with its detailed route stubbed
+out, put an HB4 and an HB1 cell before each of the eight ``wd_in`` pins: 118 delay cells, 1 endpoint left
+(``cmd_ready``). That session's routing was not run.
+
+The flow from the route change to the views took 62 minutes (18:16 to 19:18, the SS session's stop and rerun
+included). ``signoff run signoff/daisy_rdo.toml -j 10`` then judged the top:
+
+* ``slack`` failed: hold -18.6 ps at FF in func and in scan_shift, ``u_master_table.write_word[13]`` to
+  ``u_master_table.u_lower.u_macro/wd_in[13]``, 7 of 8,887 endpoints short by 85.1 ps in all: the ``wd_in`` pins
+  that the FF session had left. Setup +13.5 ps at SS.
+* ``clocks`` failed: port skew 49.3 ps against 47.15 ps at SS (func), 2 of 21 port registers over, worst
+  ``u_nbr_store.gen_left_tree[1].gen_left_row[17].entry[7]`` at 748.3 ps against a mean of 698.9 ps; it is clocked
+  through its row's clock gate. In a probe on the final database the port ``clk`` drove 34.0 fF to
+  ``clkbuf_0_clk`` at SS, which the setup change had listed at 319.75 ps of slew against 320 ps.
+* ``record`` failed against run 44's figures in ``runs/signoff.csv`` (the run had no ``--record``): 13,671 cells
+  at synthesis against 13,988, 220.42 mW against 230.78 mW, and the hold slack.
+* The other 27 checks passed, ``routing`` (0 markers), ``drc`` (35 minutes), ``lvs``, ``ir``, ``electrical`` and
+  ``levels`` among them::
+
+     SIGNOFF FAIL daisy_rdo (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen,
+     antenna, rebuilt, faults
