@@ -115,3 +115,21 @@ included). ``signoff run signoff/daisy_rdo.toml -j 10`` then judged the top:
 
      SIGNOFF FAIL daisy_rdo (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen,
      antenna, rebuilt, faults
+
+Trial 78: the hold change's two-cell chains routed
+--------------------------------------------------
+
+Trial 74's database again from the SS session's ``route_slew.odb``, with the flow at 586e952 (8a915d2's chains and
+setup guard; the guard file from trial 74's SS session, written at 150 ps), 14 threads: the FF session placed 118
+delay cells with 1 endpoint left (``cmd_ready``), and its routing went 10,696, 2,128, 1,937, 201, 27, 17 and 0
+markers (0 after seven iterations); the setup change read setup +1.9 ps and hold +11.1 ps at SS, swapped 5 cells
+and left +13.2 ps. ``signoff run --only slack,clocks,electrical,routing`` (own ``--out``):
+
+* ``slack`` and ``routing`` passed;
+* ``clocks`` failed as in trial 74: port skew 50.3 ps against 47.15 ps at SS, 2 of 21 port registers over (the same
+  ``u_nbr_store`` register, 751.2 ps against a mean of 700.9 ps);
+* ``electrical`` failed: slew at SS of ``clkbuf_0_clk/A`` 323.5 ps against 320 ps (the port ``clk``'s unbuffered
+  net to the tree's root, from the port at x = 226.5 um on the south edge to the root at y = 116.1 um; run 52's
+  root stood at y = 109.6 um) and of ``u_lane3/fork_data[103]`` 101.8 ps against 100 ps (driver ``wire5751``,
+  ``BUFx2`` without an SLVT twin), both listed by the setup change as left to sign-off.
+
