@@ -23,7 +23,7 @@ Since run 52 the top's flow has changed in these steps, each tried on copies of 
 
 Trial 74 (`runs/71-channel-mouth.rst`) took run 52's netlist with those blockages through the rest of the flow at 8a01128 on 14 threads and through the top's sign-off (without `--record`); it is not a clean run, and its first detailed route ran to 0 markers where the flow stops it after four iterations. The hold change's routing on the old guides reached 0 markers after nine iterations in 16 minutes (trial 58 on run 52's placement: 1,104 after nine), so the route repair had nothing to do, and the flow from the route change to the views took 62 minutes. The sign-off (`SIGNOFF FAIL`, 27 checks passed) passed `routing`, `drc`, `lvs`, `ir`, `electrical` and `levels` among them, and failed three:
 - `slack`: hold -18.6 ps at FF in both modes on seven `wd_in` pins of `u_master_table.u_lower` (-85.1 ps in all), which the hold change had left because each needed more than one delay cell. Since 8a915d2 the top's hold change puts two in series there; on the same database (trial 78) the session placed an HB4 and an HB1 cell before each of the eight pins that it had left, routed to 0 markers, and `slack` passed (setup +13.2 ps at SS). Trial 74's setup: +13.5 ps at SS.
-- `clocks`: port skew 49.3 ps against 47.15 ps at SS, 2 of the 21 port registers over (worst `u_nbr_store.gen_left_tree[1].gen_left_row[17].entry[7]`, behind its row's clock gate, 748.3 ps against a mean of 698.9 ps). Not yet mended; trial 78 read 50.3 ps, and its `electrical` failed on two pins within 2% of their slew limits in trial 74: `clkbuf_0_clk/A` at 323.5 ps against 320 ps, on the port `clk`'s unbuffered net to the tree's root, and `u_lane3/fork_data[103]` at 101.8 ps against 100 ps.
+- `clocks`: port skew 49.3 ps against 47.15 ps at SS, 2 of the 21 port registers over (worst `u_nbr_store.gen_left_tree[1].gen_left_row[17].entry[7]`, behind its row's clock gate, 748.3 ps against a mean of 698.9 ps). Not yet mended; trial 78 read 50.3 ps, and its `electrical` (passed in trial 74) failed on two pins over their slew limits at SS: `clkbuf_0_clk/A` at 323.5 ps against 320 ps, on the port `clk`'s unbuffered net to the tree's root, and `u_lane3/fork_data[103]` at 101.8 ps against 100 ps.
 - `record`: the figures differ from those recorded in `runs/signoff.csv` by run 44 (13,671 cells at synthesis against 13,988, 220.4 mW against 230.8 mW, and the hold slack); a `make signoff` records its own.
 
 Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
