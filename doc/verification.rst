@@ -75,7 +75,7 @@ Runs
      - reserved and empty elements, both binarizations, truncated unary values 0 to 16, every neighbor rule, edge field values, commit without fork, release without steps, and every left-column entry of both trees written and read back
    * - ``+test=template``
      - ``template``
-     - residual template, including the diagonal neighbor, budget exhaustion and transform skip
+     - residual template, including the diagonal neighbor (also where the subblock between it and the coded position is uncoded and the lane holds it as a row's corner entry, with corner levels of 32 to 63), budget exhaustion and transform skip
    * - ``+test=hazard``
      - ``hazard``
      - one context back to back, one and two apart, both halves of one word, adapted states that must not outlive a release

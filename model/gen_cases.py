@@ -461,6 +461,21 @@ def diagonal_blocks():
     return [regular_block(*case) for case in cases]
 
 
+def corner_blocks():
+    # The below-right neighbor (x+1, y+1) of a subblock's (3,3) position lies in the diagonal subblock. When the
+    # subblock between them in that row is uncoded, the lane keeps the diagonal subblock's (0,0) level as the row's
+    # corner entry. Corner levels of 32 and above set the entry's top bit: 32 alone moves the sum of the first pass
+    # (and so the significance context), and with a (3,3) level above 3 the total picks the Rice parameter.
+    cases = []
+    places = ((3, 3, (0, 0)), (4, 4, (0, 0)), (4, 4, (1, 1)), (4, 4, (2, 1)), (5, 5, (3, 4)), (5, 5, (6, 6)),
+              (5, 5, (0, 5)), (5, 3, (4, 0)), (3, 5, (0, 6)))
+    for index, (log2w, log2h, (sx, sy)) in enumerate(places):
+        for corner, level in ((32, 1), (40, 9), (63, -12), (33, 2), (5000, 6)):
+            levels = {(4 * sx + 4, 4 * sy + 4): corner, (4 * sx + 3, 4 * sy + 3): level, (0, 0): 1}
+            cases.append((log2w, log2h, index & 1, levels))
+    return [regular_block(*case) for case in cases]
+
+
 def gap_blocks():
     cases = [
         # Code, skip and code along a subblock row and a subblock column
@@ -532,7 +547,7 @@ def make_template():
     rng = scenario.random
     scenario.master_load()
     estimator = scenario.estimator
-    blocks = diagonal_blocks() + gap_blocks() + budget_blocks(rng)
+    blocks = diagonal_blocks() + corner_blocks() + gap_blocks() + budget_blocks(rng)
     blocks += size_blocks(rng) + transform_skip_cases(rng)
     print(f"template: {len(blocks)} blocks")
 
