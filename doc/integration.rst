@@ -320,7 +320,7 @@ The AXI slave takes no transfer while the core domain is in reset. After a core 
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge, all shifted by ``scan_clk`` with ``scan_en`` at 1. Top chain k passes through chain k mod 2 of lane k / 2 (rounded down), so chains 0 and 1 pass through ``u_lane0``, and it holds one share of the top's own scan flip-flops. Inside a lane, each of its two chains runs from its ``scan_in`` pin west along a horizontal slice of the lane and back east to its ``scan_out`` pin. ``flow/scan_stitch.tcl`` sets the order of the top's flip-flops on each chain and prints each chain's make-up in ``build/flow/daisy_rdo/logs/global_place.log``. The figures below are from run 33's placement, which runs 30, 31 and 34 share in make-up.
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge, all shifted by ``scan_clk`` with ``scan_en`` at 1. Top chain k passes through chain k mod 2 of lane k / 2 (rounded down), so chains 0 and 1 pass through ``u_lane0``, and it holds one share of the top's own scan flip-flops. Inside a lane, each of its two chains runs from its ``scan_in`` pin west along a horizontal slice of the lane and back east to its ``scan_out`` pin. ``flow/scan_stitch.tcl`` sets the order of the top's flip-flops on each chain and prints each chain's make-up in ``build/flow/daisy_rdo/logs/global_place.log``. The last flip-flop of each top chain drives ``scan_out[k]`` and is therefore a port register, so it is taken from the core clock's own net, not from behind a clock gate: where a chain's run ends on a gated flip-flop, the nearest flip-flop on the core clock's net is moved to its end from wherever it stood, and chains can differ in length by a few flip-flops. The figures below are from run 33's placement, which runs 30, 31 and 34 share in make-up.
 
 .. list-table::
    :header-rows: 1

@@ -241,15 +241,69 @@ if {$level eq "rdo_lane"} {
   }
   set assignment [lindex [dict get $best [expr {(1 << $scan_chains) - 1}]] 1]
 
-  # Thread each chain from the lane's scan_out through its run to scan_out[k]
+  # Each chain's cells in threading order
+  set chain_cells {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set lane [$block findInst "u_lane[expr {$chain / 2}]"]
-    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
     set run [lindex $assignment $chain]
     set cells [lmap entry [lindex $runs $run] {lindex $entry 0}]
     if {[dict get $reversed $chain $run]} {
       set cells [lreverse $cells]
     }
+    lappend chain_cells $cells
+  }
+
+  # End every chain on a cell of the core clock's own net
+  # The last cell drives scan_out[k] and is a port register, which must be clocked within the port skew of the
+  # registers' mean. A cell behind a clock gate (a left-column row of the neighbor store, or the AXI registers
+  # behind the clock divider's gate) keeps its gated branch, which the tree's balancing can only delay as a whole,
+  # so such a last cell is replaced by the nearest cell on the core clock's net, taken out of its place in any chain.
+  set core_clock_net [[$block findBTerm clk] getNet]
+  set tails {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set cells [lindex $chain_cells $chain]
+    set last [lindex $cells end]
+    if {[[$last findITerm CLK] getNet] eq $core_clock_net} {
+      dict set tails [$last getName] 1
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set cells [lindex $chain_cells $chain]
+    set last [lindex $cells end]
+    if {[[$last findITerm CLK] getNet] eq $core_clock_net} {
+      continue
+    }
+    lassign [lrange [lindex [cell_points [list $last]] 0] 1 2] last_x last_y
+    set best ""
+    for {set other 0} {$other < $scan_chains} {incr other} {
+      set index 0
+      foreach inst [lindex $chain_cells $other] {
+        if {[[$inst findITerm CLK] getNet] eq $core_clock_net && ![dict exists $tails [$inst getName]]} {
+          lassign [lrange [lindex [cell_points [list $inst]] 0] 1 2] x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $other $index $inst]
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: no cell on the core clock's net is left to end chain $chain"
+    }
+    lassign $best other index inst
+    lset chain_cells $other [lreplace [lindex $chain_cells $other] $index $index]
+    lset chain_cells $chain [concat [lindex $chain_cells $chain] [list $inst]]
+    dict set tails [$inst getName] 1
+    puts [format "chain %d ends on %s in place of the gated %s, %.1f um away" $chain [$inst getName] [$last getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # Thread each chain from the lane's scan_out through its cells to scan_out[k]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane [$block findInst "u_lane[expr {$chain / 2}]"]
+    set lane_output [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set cells [lindex $chain_cells $chain]
 
     set port_net [$lane_output getNet]
     $lane_output disconnect
