@@ -41,7 +41,7 @@ By default the checks read the routed database (``final.odb``), the final netlis
      - at most 25% SLVT cells a level
    * - ``floorplan-check``
      - ``scripts/check_floorplan.tcl``
-     - lane utilization of 54% and channels of at most 12 um
+     - lane utilization of 54% and channels of at most 12 um; every scan chain whole, each ending on a flip-flop clocked from ``clk`` through buffers alone
    * - ``clock-slew-grep``
      - none
      - no clock-path slew limit in the constraints
@@ -124,7 +124,9 @@ Floorplan and clock slew
 
 Lane utilization and the channel widths between lanes are checked by ``scripts/check_floorplan.tcl``, which the target ``floorplan-check`` runs on both levels of the chosen stage. The script also walks every signal and clock wire with the wire decoder and fails when any step of it lies above the level's top routing layer (M6 in the lane, M7 at the top).
 
-Bad inputs: ``tests/cases/floorplan_west_pin_on_east_edge.tcl`` moves the lane port ``se_valid`` to the east edge, and ``make check-floorplan-case`` runs it on the lane at global placement. ``tests/cases/floorplan_lane_wire_on_m7.tcl`` adds a 10 um M7 wire to the lane's ``scan_en`` in the middle of the die, and the script reports ``FAIL: 3 signal wire shapes lie above M6``. The count is of decoder steps (the new path and its two points), not of shapes. The target ``floorplan-check-case`` runs this case on the lane of the chosen stage, and ``make check-floorplan-wire-case`` runs it on the routed lane. ``WIRE_CASE_ODB`` and ``WIRE_CASE_BUILD`` name another database and output folder for the latter.
+The script follows every scan chain from ``scan_in[k]`` to ``scan_out[k]`` and fails when a chain breaks or leaves a scan flip-flop out. The last flip-flop of a chain drives ``scan_out[k]``, so it is a port register, which sign-off's ``clocks`` check holds within 47.15 ps of the registers' mean clock arrival. Behind a clock gate it would keep its gated branch, which the tree's balancing moves only as a whole, so the script fails when a chain's last flip-flop is clocked from anything but the port ``clk`` through buffers and inverters. ``make test`` runs it on the top at global placement (step ``top_floorplan``), where the top's chains are stitched, on the views of the placed lane. No test of ``make test`` measures port skew itself: that needs the top's clock tree and routing, on the lane's routed views, which only ``make flow`` and ``make signoff`` build.
+
+Bad inputs: ``tests/cases/floorplan_west_pin_on_east_edge.tcl`` moves the lane port ``se_valid`` to the east edge, and ``make check-floorplan-case`` runs it on the lane at global placement. ``tests/cases/floorplan_lane_wire_on_m7.tcl`` adds a 10 um M7 wire to the lane's ``scan_en`` in the middle of the die, and the script reports ``FAIL: 3 signal wire shapes lie above M6``. The count is of decoder steps (the new path and its two points), not of shapes. The target ``floorplan-check-case`` runs this case on the lane of the chosen stage, and ``make check-floorplan-wire-case`` runs it on the routed lane. ``WIRE_CASE_ODB`` and ``WIRE_CASE_BUILD`` name another database and output folder for the latter. ``tests/cases/floorplan_scan_tail_gated.tcl`` moves the clock pin of the top's chain 0's last flip-flop to the output of a left-column row gate of the neighbor store, and ``make check-floorplan-top-case`` (step ``top_floorplan_bad_case`` of ``make test``) requires the script to fail on it with ``FAIL: chain 0 ends on ..., clocked from {cell ... GCLK}, not from the port clk``.
 
 The constraints set no slew limit on clock paths (``set_max_transition -clock_path``). If one is ever added, the target ``clock-slew-grep`` fails, since such a limit must then be measured at every pin of the clock tree.
 

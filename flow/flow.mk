@@ -65,8 +65,8 @@ copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
   cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
 
 .PHONY: lane-flow top-flow lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-gds top-gds lane-views \
-  top-synth top-floorplan top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
-  check-floorplan-wire-case
+  top-synth top-floorplan top-global-place top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
+  check-floorplan-wire-case check-floorplan-top check-floorplan-top-case
 
 # Lane
 # The stock flow's make tracks neither the settings nor the views that synthesis reads, so it starts afresh.
@@ -175,6 +175,13 @@ top-place: | $(TOP_BUILD)/pdn.odb
 
 $(TOP_BUILD)/place.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place
+
+# Global placement and scan stitching alone, for continuous integration
+top-global-place: | $(TOP_BUILD)/pdn.odb
+	$(call run_stage,daisy_rdo,global_place,global_place.tcl)
+
+$(TOP_BUILD)/global_place.odb:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-global-place
 
 top-cts: | $(TOP_BUILD)/place.odb
 	$(call run_stage,daisy_rdo,cts,cts.tcl)
@@ -311,6 +318,22 @@ check-floorplan-case: | $(LANE_BUILD)/global_place.odb
 	  echo "check_floorplan passed a lane with se_valid on the east edge"; exit 1; fi
 	grep "FAIL: port se_valid is on the east edge, not the west edge" $(FLOW_BUILD)/tests/check_floorplan_case.log
 	echo "check_floorplan rejected the moved port as expected"
+
+# The floorplan and scan target check on the top at global placement, where its chains are first stitched
+check-floorplan-top: | $(TOP_BUILD)/global_place.odb
+	$(call run_stage,daisy_rdo,check_floorplan,../scripts/check_floorplan.tcl,FLOW_STAGE=global_place)
+
+# It must fail on a top whose chain 0 ends on a flip-flop behind a clock gate
+check-floorplan-top-case: | $(TOP_BUILD)/global_place.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	CASE_INPUT=$(TOP_BUILD)/global_place.odb CASE_OUTPUT=$(FLOW_BUILD)/tests/floorplan_scan_tail_gated.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/tests/cases/floorplan_scan_tail_gated.tcl > $(FLOW_BUILD)/tests/floorplan_scan_tail_gated.log 2>&1
+	grep "^moved chain 0's last flip-flop" $(FLOW_BUILD)/tests/floorplan_scan_tail_gated.log
+	if FLOW_LEVEL=daisy_rdo FLOW_STAGE=global_place CHECK_ODB=$(FLOW_BUILD)/tests/floorplan_scan_tail_gated.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_DIR)/../scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_floorplan_top_case.log 2>&1; then \
+	  echo "check_floorplan passed a top whose chain 0 ends behind a clock gate"; exit 1; fi
+	grep "FAIL: chain 0 ends on .*, clocked from {cell .* GCLK}, not from the port clk" $(FLOW_BUILD)/tests/check_floorplan_top_case.log
+	echo "check_floorplan rejected the gated chain end as expected"
 
 # The floorplan check must fail on a routed lane with a signal wire on M7
 WIRE_CASE_ODB ?= $(LANE_BUILD)/final.odb

@@ -260,6 +260,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "chain $chain: $length elements from scan_in\[$chain\] to scan_out\[$chain\]"
   }
   incr chained $length
+
+  # The chain's last flip-flop drives scan_out[k], so it is a port register, held within the port skew of the
+  # registers' mean clock arrival. Behind a clock gate it keeps its gated branch, which the tree's balancing
+  # moves only as a whole, so it must be clocked from the clock port through buffers alone.
+  if {[lindex $end 0] eq "cell" && [string match SDFH* [[[$block findInst [lindex $end 1]] getMaster] getName]]} {
+    set clock_source [driver_of [[[$block findInst [lindex $end 1]] findITerm CLK] getNet]]
+    if {$clock_source ne [list port clk]} {
+      fail "chain $chain ends on [lindex $end 1], clocked from {$clock_source}, not from the port clk"
+    } else {
+      puts "chain $chain ends on [lindex $end 1], clocked from the port clk"
+    }
+  } elseif {$level eq "daisy_rdo"} {
+    fail "chain $chain ends on {$end}, not on a scan flip-flop of the top"
+  }
 }
 if {$scan_chains != [dict get $target chains]} {
   fail "the flow builds $scan_chains chains, not [dict get $target chains]"

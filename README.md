@@ -73,7 +73,7 @@ You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | The test suite that CI runs: model tests, budget check, `signoff run --only lock,design,bench` at both levels, the lane's flow through global placement with its constraint and supply checks, `signoff run --early` at both levels, the floorplan and scan target check with its bad input, and the lane abstract's cut (`flow/abstract_pin_cutouts.py`) on a small case and a bad input. It ends with a line `N passed, N failed`. |
+| `make test` | The test suite that CI runs: model tests, budget check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane's flow through global placement with its constraint and supply checks, `signoff run --early` at both levels, the floorplan and scan target check on the lane and on the top at global placement (on the placed lane's views), each with a bad input, and the lane abstract's cut (`flow/abstract_pin_cutouts.py`) on a small case and a bad input. It ends with a line `N passed, N failed`. It builds no clock tree and routes nothing, so no figure of a routed level (slack, port skew, slew, IR drop) comes from it: those come only from `make signoff`, whose top needs the lane's whole flow first. |
 | `make model` | The Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make cases` | Regenerates the scenario files in `tests/cases` from the reference model. |
 | `make flow` | Both levels from synthesis to GDS. |
