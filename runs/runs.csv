@@ -91,3 +91,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 75,2026-12-28,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=10 of 60ea446, fast-forwarded to e89d69d (top floorplan only) before the top's flow: lane SIGNOFF PASS, 27 checks, its recorded figures equal to run 52's; the top's stages ran twice at once under make -j 2 (fixed in e4c4232) and the run was stopped in the route change"
 74,2026-12-28,daisy_rdo,signoff,13.5,,-18.6,,0,2750.9,,"trial, not a clean run: trial 74's routed top through the flow at 8a01128 on 14 threads: route change 340 cells; hold change 102 delay cells, 9 endpoints left (8 SRAM wd_in pins needing two cells), its routing 0 markers after 9 iterations in 16 minutes; setup change 5 swaps; top signoff without --record: SIGNOFF FAIL, 27 passed (routing, drc, lvs, ir, electrical), slack (hold -18.6 ps FF on 7 wd_in pins), clocks (port skew 49.3 ps against 47.15) and record failed"
 78,2026-12-28,daisy_rdo,signoff,13.2,,,,0,,,"trial, not a clean run: trial 74's route_slew.odb, hold change FF session with two-cell chains (586e952): 118 delay cells, 1 left, routing 0 markers after 7 iterations; setup change +13.2 ps; signoff --only slack,clocks,electrical,routing: slack and routing pass, clocks fail (port skew 50.3 ps against 47.15), electrical fails (clkbuf_0_clk/A 323.5 ps against 320 on the clk port net, u_lane3/fork_data[103] 101.8 ps against 100)"
+79,2026-12-29,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 3963fc7, fast-forwarded to 74a53ba (checks, test steps and documents) during the lane's flow: lane SIGNOFF PASS, 27 checks, recorded figures equal to run 52's"
+79,2026-12-29,daisy_rdo,signoff,26.9,,5.3,,2,2760.6,17027,"same run: top chains end on core-clock flip-flops (7 of 8 moved); SIGNOFF FAIL, 28 passed, routing failed (2 M6 shorts of commit_data[262] with u_lane2's obstruction at x 224.851 um, left by the hold change's routing and the route repair); clocks pass (port skew 44.7 ps at SS against 47.15), electrical, slack, drc, lvs, ir pass"

@@ -4,33 +4,22 @@ daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical la
 
 ![daisy_rdo layout](runs/daisy_rdo_small.png)
 
-The top `daisy_rdo` as routed in run 44 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 52.
+The top `daisy_rdo` as routed in run 79 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 79 (the same layout as run 52).
 
 ## Status
 
-The design is **not signed off** on its current RTL and flow. No clean `make signoff` of both levels has run to its end since run 44.
+The design is **not signed off**: in run 79, the latest clean `make signoff`, the lane passed and the top failed one check, `routing`.
 
-Run 75 (`runs/75-clean-make-signoff.rst`), `make signoff FLOW_THREADS=10` from a clean clone of commit 60ea446, fast-forwarded to e89d69d (the top's floorplan only) before the top's flow started, signed off the lane again:
+Run 79 (`runs/79-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` from a clean clone of commit 3963fc7, fast-forwarded to 74a53ba (checks, test steps and documents, no flow stage) during the lane's flow:
 
-- `rdo_lane`: **SIGNOFF PASS**, 27 checks, every figure that the run records equal to run 52's: setup +3.8 ps at SS, hold +9.6 ps at FF (with the hold touch-up, `flow/hold_touchup.tcl`), 23,526 cells at synthesis, 3,759.09 um2 of cells, 47.1 mW. The lane rows of the table give run 52's reports (clock-pin slew 38.3 ps, IR drop 0.207%, 56.4% utilization), which run 75 was not read for.
-- `daisy_rdo`: not judged. `make signoff` runs the top's flow beside the lane's sign-off under `make -j 2`, and the flow's sub-make ran the top's stages twice at once (synthesis, the routing stages and the route change wrote the same databases); run 52's log shows the same. The run was stopped in the route change, and commit e4c4232 runs each level's stages one after another.
+- `rdo_lane`: **SIGNOFF PASS**, 27 checks, every recorded figure equal to run 52's.
+- `daisy_rdo`: **SIGNOFF FAIL**, 28 checks passed; `routing` failed on 2 M6 shorts between `commit_data[262]` and `u_lane2`'s obstruction at x = 224.851 um (y = 79.504 and 86.992 um), which the hold change's routing left and the route repair's three rounds did not remove. This is a miss of the routing target, not mended.
+- `clocks` passed: port skew 44.7 ps at SS against 47.15 ps, 0 of 21 port registers over (worst `u_cmd_unit.command[4]`, early). At commit 5b7fee4 a `make signoff` failed here at 50.7 ps, on a left-column entry of the neighbor store behind its row's clock gate that ended a scan chain and so drove `scan_out`. The top's chains now end on flip-flops of the core clock's own net (3963fc7); in run 79 the stitching moved 7 of the 8 chain ends, that entry's among them.
+- `slack` (setup +26.9 ps at SS, hold +5.3 ps at FF), `electrical` (worst slew `clkbuf_0_clk/A` 311.2 ps against 320 ps), `drc`, `lvs`, `ir`, `mutants`, `coverage`, `gatesim` and `levels` passed. Of the own checks only `lane-budgets` failed, as listed in `signoff/pending`.
 
-Since run 52 the top's flow has changed in these steps, each tried on copies of run 52's build folder (`runs/53-top-eco-routing.rst`, `runs/60-top-flow-time.rst`, `runs/71-channel-mouth.rst`), none of them judged by a clean run:
-- the route change routes the stripped top globally from scratch before its detailed route (34a3f90); the hold change still routes on the old guides, since from scratch it left 15 pins over their slew limit (trials 55 and 64);
-- the first detailed route (c062b3b) and the route change's (2bf4bcd) stop after four iterations, since the next stage strips every wire again;
-- the hold change's second slew pass leaves clock nets to the tree (8d0105b; in trial 64 it had buffered `clk`, and sign-off read setup -46.9 ps and 142.7 ps of port skew) and finds a port's net through its block terminal (8a01128);
-- two soft placement blockages keep the commit logic out of the east end of the channel between `u_lane1` and `u_lane2` and thin out the strip east of the lanes (e89d69d). Global placement had put 424 commit cells into that channel, whose nets all left through its mouth, where the top's detailed routes converged slowest. On run 52's netlist (trial 74) the global route needed 2% less wire with 397 guides across the mouth against 1,283, and the first detailed route reached 0 markers after 7 iterations against 15.
+What `make test` (CI) can and cannot show: it runs the bench, coverage and mutant checks of `signoff` on the RTL, the lane's flow through placement, and the top through floorplan and global placement on the placed lane's views, with the floorplan and scan target check (`scripts/check_floorplan.tcl`), which fails when a chain ends on a flip-flop that is not clocked from `clk` through buffers alone. It builds no clock tree and routes nothing, so port skew itself, slack, slew, IR drop and routing markers come only from `make signoff`. The bench's `test=template` run codes corner levels of 32 to 63 across an uncoded subblock, which the row's corner entry must carry in all six bits.
 
-Trial 74 (`runs/71-channel-mouth.rst`) took run 52's netlist with those blockages through the rest of the flow at 8a01128 on 14 threads and through the top's sign-off (without `--record`); it is not a clean run, and its first detailed route ran to 0 markers where the flow stops it after four iterations. The hold change's routing on the old guides reached 0 markers after nine iterations in 16 minutes (trial 58 on run 52's placement: 1,104 after nine), so the route repair had nothing to do, and the flow from the route change to the views took 62 minutes. The sign-off (`SIGNOFF FAIL`, 27 checks passed) passed `routing`, `drc`, `lvs`, `ir`, `electrical` and `levels` among them, and failed three:
-- `slack`: hold -18.6 ps at FF in both modes on seven `wd_in` pins of `u_master_table.u_lower` (-85.1 ps in all), which the hold change had left because each needed more than one delay cell. Since 8a915d2 the top's hold change puts two in series there; on the same database (trial 78) the session placed an HB4 and an HB1 cell before each of the eight pins that it had left, routed to 0 markers, and `slack` passed (setup +13.2 ps at SS). Trial 74's setup: +13.5 ps at SS.
-- `clocks`: port skew 49.3 ps against 47.15 ps at SS, 2 of the 21 port registers over (worst `u_nbr_store.gen_left_tree[1].gen_left_row[17].entry[7]`, behind its row's clock gate, 748.3 ps against a mean of 698.9 ps). Not yet mended; trial 78 read 50.3 ps, and its `electrical` (passed in trial 74) failed on two pins over their slew limits at SS: `clkbuf_0_clk/A` at 323.5 ps against 320 ps, on the port `clk`'s unbuffered net to the tree's root, and `u_lane3/fork_data[103]` at 101.8 ps against 100 ps.
-- `record`: the figures differ from those recorded in `runs/signoff.csv` by run 44 (13,671 cells at synthesis against 13,988, 220.4 mW against 230.8 mW, and the hold slack); a `make signoff` records its own.
-
-Run 52 is the first clean run of every change since release 1.0: the lane's scan chains stitched again by clock leaf after the tree and a planned scan-enable tree (d8b0e7a), the SDC read after the parasitics in every flow session on a built tree (e42946d), `BUFx4` leaf buffers (833f638), the command unit's `lane_idle` inputs registered on arrival (design review B3, 7eff474 and 17e698f), a GDS stream that fails on a bad input, and the locked cell bars at the planned 24,000 and 13,000 (41cfe49).
-
-The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`): both levels **SIGNOFF PASS** (lane 27 checks, top 29), `signoff run --release` PASS at both levels, and two of the project's own checks failed, the lane budget check (49 parts over their split and 4 unmeasured `scan_input` placements) and the floorplan check (lane utilization 59.3%). No clean run has laid out the top since on the changed lane or RTL.
-
-The table gives run 52's figures for the lane (run 75 repeats those it records) and run 44's for the top, and each row names its run.
+The last run that signed off both levels is run 44 (`runs/44-clean-make-signoff.rst`), `make signoff FLOW_THREADS=12` on commit 947ae13, on which release 1.0 rests (`doc/release-1.0.rst`). The table gives run 79's figures where the run measured them (the lane's also being run 52's), and each row names its run.
 
 ## Targets and results
 
@@ -45,25 +34,25 @@ The table gives run 52's figures for the lane (run 75 repeats those it records) 
 | Lane hold cells | as few as the budgets allow | 698 delay cells in the final netlist, 76 of them driving a scan input (run 44: 1,661, and 1,086 on scan inputs in run 42's netlist, which run 44 repeats) | run 52 |
 | Lane utilization | 54% | 54% as floorplanned, 55.7% at global placement, 56.4% routed, inside the floorplan check's 54% +/- 3% (run 44: 59.3%) | run 52, `scripts/check_floorplan.tcl` on the lane |
 | Lane power | | 47.1 mW at the bench workload, TT (35.3 mW of it SRAM, 4.1 mW clock tree; `doc/integration.rst`, Power consumption, gives run 44's breakdown) | run 52 |
-| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout, in run 52 and again in run 75 with the same recorded figures; `--release` not run on either (run 44: PASS, 28 checks) | run 52, commit 41cfe49; run 75, commit 60ea446 (e89d69d changes only the top) |
-| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +12.6 ps at SS, hold +7.7 ps at FF, +25.6 ps at SS | run 44 |
-| Top port registers from the mean, clock-pin slew | ≤ 47.2 ps, ≤ 60 ps at TT | 17.3 ps, 36.6 ps | run 44 |
-| Top slew and capacitance | within Liberty's limits | `electrical` passes | run 44 |
-| Top DRC and LVS | none beyond a stock block's | DRC clean; LVS trace clean; `routing`: no marker (6 after the hold change, 0 after the route repair's third round; 3 in runs 40 to 42, when the rounds shared one session) | run 44, commit 947ae13 |
-| Top whole `signoff` run | SIGNOFF PASS | **PASS**, 29 checks; `--release` PASS, 30 checks | run 44, commit 947ae13, fast-forwarded to ef52d8b before the top's sign-off |
-| Top hold buffers after the tree, delay cells final | as few as the chains allow | 72 hold buffers from the repair after the tree; the hold change placed 53 delay cells with its SS target behind the lanes' outputs; 17,325 cells (2,785.3 um2) in the final netlist | run 44 |
+| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout, in runs 52, 75 and 79 with the same recorded figures; `--release` not run on them (run 44: PASS, 28 checks) | run 79, commit 3963fc7 (74a53ba adds checks only) |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +26.9 ps at SS, hold +5.3 ps at FF | run 79 |
+| Top port registers from the mean, clock-pin slew | ≤ 47.15 ps, ≤ 60 ps at TT | 44.7 ps at SS (0 of 21 over), 42.1 ps | run 79 |
+| Top slew and capacitance | within Liberty's limits | `electrical` passes; worst slew `clkbuf_0_clk/A` 311.2 ps against 320 ps at SS | run 79 |
+| Top DRC and LVS | none beyond a stock block's | `drc` and `lvs` pass; **`routing` fails: 2 M6 shorts** of `commit_data[262]` with `u_lane2`'s obstruction at x = 224.851 um, left by the hold change's routing and the route repair | run 79 |
+| Top whole `signoff` run | SIGNOFF PASS | **FAIL**, 28 checks passed, `routing` failed (run 44: PASS, 29 checks; `--release` PASS, 30 checks, commit 947ae13) | run 79, commit 3963fc7 |
+| Top hold buffers after the tree, delay cells final | as few as the chains allow | the hold change placed 76 delay cells and left no endpoint; 17,027 cells (2,760.6 um2) in the final netlist | run 79 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload`, run 44 |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
-| All cells | about 109,000 as placed | at placement 4 x 23,377 + 14,490 = 107,998 (1% under), the top's own 14,490 **11% above its planned 13,000** (run 52); routed, the top's own 17,325 are **33% above 13,000**, and 4 x 25,871 + 17,325 = 120,809 in all, **11% above 109,000** (run 44; run 52's lane routes at 24,802) | runs 52 and 44 |
+| All cells | about 109,000 as placed | at placement 4 x 23,377 + 14,558 = 108,066 (1% under), the top's own 14,558 **12% above its planned 13,000**; routed 4 x 24,802 + 17,027 = 116,235, **7% above 109,000**, the top's own 17,027 **31% above 13,000** | run 79 (`build/flow/*/reports/place_cells.rpt`, `final_cells.rpt`) |
 | Die area | ≤ 64,652 um2 | 321.84 x 200.88 um (64,651 um2) | floorplan |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
 | SLVT share per level | ≤ 25% | lane 6.0% of its routed cells (run 52's cell report; the check was not run on run 52), top 9.3% routed (run 44, `make -f flow/signoff.mk slvt-share`) | runs 52 and 44 |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
 | Lane budgets in all four places, routed | every part within its budget | 49 parts over their split (46 top hold parts; 3 top setup parts: `lane_idle` of `u_lane0` 688.8 ps and of `u_lane1` 653.6 ps against 643, `fork` of `u_lane0` 423.6 ps against 403) and 4 `scan_input` placements without a path in `func`; `doc/budgets.rst`, As built | run 44 |
 | Scan shift through every chain | no error | 8 top chains and the lane's 2, no error | run 44, `scripts/signoff/scan_shift_sim.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.207% (run 52); top 1.455% with run 44's lanes' power (run 44) | runs 52 and 44 |
-| Power at TT, bench workload | | lane 47.1 mW (run 52); top 230.8 mW with its four lanes of run 44 (run 44; `doc/integration.rst`, Power consumption) | runs 52 and 44 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.207% (run 52); top 1.378% (VDD) and 1.166% (VSS) | runs 52 and 79 |
+| Power at TT, bench workload | | lane 47.1 mW; top 220.4 mW with its four lanes (`doc/integration.rst`, Power consumption, gives run 44's breakdown) | runs 79 |
 | Flat setup and hold, both corners and modes | ≥ 0 | setup +12.6 ps at SS; hold +14.9 ps at SS, +7.7 ps at FF; paths in `runs/44-flat-timing.rst` | run 44, `make -f flow/signoff.mk flat-timing` |
 | Reserved M7 tracks | none used by the top | no M7 shape on a reserved track (96,812 checked) | run 44, `make -f flow/signoff.mk reserved-m7` |
 
