@@ -36,6 +36,9 @@ By default the checks read the routed database (``final.odb``), the final netlis
    * - ``reserved-m7``
      - ``reserved_m7.tcl``
      - no top-level routing on a reserved M7 track
+   * - ``lane-obstructions``
+     - ``lane_obstructions.tcl``
+     - no top wire inside a lane's obstruction (no routing violation at the top)
    * - ``slvt-share``
      - ``slvt_share.tcl``
      - at most 25% SLVT cells a level
@@ -111,6 +114,13 @@ Reserved M7 tracks
 ``reserved_m7.tcl`` reads the routed top (``CHECK_ODB``, default ``build/flow/daisy_rdo/final.odb``) and checks every M7 wire and via shape of every net, special and regular, signal and supply, and every M7 pin shape. A shape fails when it overlaps the footprint of a reserved track, which is every third M7 track over the whole die. The pitch, the first track and the reserved phase come from ``flow/daisy_rdo/settings.tcl``. The script also reads the reserved track position that ``doc/specification.rst`` states and fails when the two disagree.
 
 Bad input: ``tests/cases/reserved_m7_wire_on_track.tcl`` adds one regular 10 um M7 wire to ``scan_en`` on the reserved track nearest the middle of the die, and the script reports that wire.
+
+Lane obstructions
+-----------------
+
+``lane_obstructions.tcl`` reads the routed top (``CHECK_ODB``, default ``build/flow/daisy_rdo/final.odb``) and fails when a wire or via shape of a top signal net overlaps an obstruction of a placed lane on the same layer. Such a shape shorts the lane's own wiring, which the lane's abstract hides from the top; the router reports it only where it gives up on it, and the check reads the shapes themselves. Each via counts with its boxes on both metal layers and its cut. The lane's pins are cut out of its obstructions (``flow/abstract_pin_cutouts.py``), so a wire that ends on a lane pin overlaps none. The SRAMs' views are the platform's, whose obstructions reach into their pins, so they are not read. The shape procedures are in ``flow/lane_obstructions.tcl``, which the top's routing stages also use: the route change, the hold change's routing and the setup change log the count, and the route repair routes every net with such a shape again (``flow/route_repair.tcl``). The script fails, as not run, on a database without signal wires or without a placed lane.
+
+Bad input: ``tests/cases/lane_obstruction_wire.tcl`` adds a 2 um wire of ``scan_en`` in the middle of ``u_lane0``'s largest M6 obstruction (on the highest layer below M6 that has one, where the lane's view has none on M6), and the script reports ``FAIL: 1 top wire shapes of 1 nets lie inside lane obstructions``. ``make check-lane-obstructions-top-case`` (step ``top_lane_obstructions_bad_case`` of ``make test``) runs it on the top at global placement, where that wire is the top's only one; ``lane-obstructions-case`` runs it on the top of the chosen stage.
 
 SLVT share
 ----------

@@ -8,6 +8,7 @@ set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
 source $flow_dir/$level/settings.tcl
+source $flow_dir/lane_obstructions.tcl
 
 # Read a stage database with the libraries of one or more corners, the SDC of one mode and the wire model
 # With defer_sdc set, the SDC is read later by read_stage_sdc, once the session's parasitics are in place.

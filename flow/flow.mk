@@ -66,7 +66,7 @@ copy_synth = mkdir -p $(FLOW_BUILD)/$(1)/reports && \
 
 .PHONY: lane-flow top-flow lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-gds top-gds lane-views \
   top-synth top-floorplan top-global-place top-place top-cts top-route top-final views pin-plan pin-plan-case flow layout-images ci-flow check-floorplan check-floorplan-placed check-floorplan-case \
-  check-floorplan-wire-case check-floorplan-top check-floorplan-top-case
+  check-floorplan-wire-case check-floorplan-top check-floorplan-top-case check-lane-obstructions-top-case
 
 # Lane
 # The stock flow's make tracks neither the settings nor the views that synthesis reads, so it starts afresh.
@@ -334,6 +334,19 @@ check-floorplan-top-case: | $(TOP_BUILD)/global_place.odb
 	  echo "check_floorplan passed a top whose chain 0 ends behind a clock gate"; exit 1; fi
 	grep "FAIL: chain 0 ends on .*, clocked from {cell .* GCLK}, not from the port clk" $(FLOW_BUILD)/tests/check_floorplan_top_case.log
 	echo "check_floorplan rejected the gated chain end as expected"
+
+# The lane obstruction check (scripts/signoff/lane_obstructions.tcl) must fail on a top with a wire of its own inside
+# u_lane0's obstruction. At global placement the top has no other wire, and the check refuses a top without any.
+check-lane-obstructions-top-case: | $(TOP_BUILD)/global_place.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	CASE_INPUT=$(TOP_BUILD)/global_place.odb CASE_OUTPUT=$(FLOW_BUILD)/tests/lane_obstruction_wire.odb \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/tests/cases/lane_obstruction_wire.tcl > $(FLOW_BUILD)/tests/lane_obstruction_wire.log 2>&1
+	grep "^added an M[2-6] wire of scan_en inside u_lane0's obstruction" $(FLOW_BUILD)/tests/lane_obstruction_wire.log
+	if CHECK_ODB=$(FLOW_BUILD)/tests/lane_obstruction_wire.odb openroad -exit -no_init -threads 1 \
+	  $(FLOW_ROOT)/scripts/signoff/lane_obstructions.tcl > $(FLOW_BUILD)/tests/lane_obstructions_top_case.log 2>&1; then \
+	  echo "lane_obstructions passed a top with a wire inside u_lane0's obstruction"; exit 1; fi
+	grep "FAIL: 1 top wire shapes of 1 nets lie inside lane obstructions" $(FLOW_BUILD)/tests/lane_obstructions_top_case.log
+	echo "lane_obstructions rejected the wire as expected"
 
 # The floorplan check must fail on a routed lane with a signal wire on M7
 WIRE_CASE_ODB ?= $(LANE_BUILD)/final.odb

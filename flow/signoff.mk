@@ -31,8 +31,8 @@ CHECK_LANE_ODB := $(CHECK_ROOT)/build/flow/rdo_lane/$(CHECK_STAGE).odb
 CHECK_TIMING_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_PARASITICS="$(CHECK_PARASITICS)" BUDGET_LANE_VIEW=$(CHECK_LANE_VIEW)
-OWN_CHECKS := scan-shift-sim four-state-sim flat-timing lane-budgets reserved-m7 slvt-share floorplan-check clock-slew-grep
-OWN_CASES := scan-shift-sim-case scan-in-fanout-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case slvt-share-case floorplan-check-case
+OWN_CHECKS := scan-shift-sim four-state-sim flat-timing lane-budgets reserved-m7 lane-obstructions slvt-share floorplan-check clock-slew-grep
+OWN_CASES := scan-shift-sim-case scan-in-fanout-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case lane-obstructions-case slvt-share-case floorplan-check-case
 
 .PHONY: own-checks own-checks-cases check-inputs $(OWN_CHECKS) $(OWN_CASES)
 
@@ -159,6 +159,18 @@ reserved-m7-case:
 	grep "FAIL: wire of scan_en .* lies on reserved track" $(CHECK_BUILD)/tests/reserved_m7_case.log
 	echo "reserved_m7 rejected the wire as expected"
 
+# No top wire inside a lane's obstruction
+lane-obstructions:
+	CHECK_ODB=$(CHECK_TOP_ODB) openroad -exit -no_init -threads 1 $(CHECK_ROOT)/scripts/signoff/lane_obstructions.tcl
+lane-obstructions-case:
+	mkdir -p $(CHECK_BUILD)/tests
+	CASE_INPUT=$(CHECK_TOP_ODB) CASE_OUTPUT=$(CHECK_BUILD)/tests/lane_obstruction_wire.odb \
+	  openroad -exit -no_init -threads 1 $(CHECK_ROOT)/tests/cases/lane_obstruction_wire.tcl
+	if CHECK_ODB=$(CHECK_BUILD)/tests/lane_obstruction_wire.odb openroad -exit -no_init -threads 1 \
+	    $(CHECK_ROOT)/scripts/signoff/lane_obstructions.tcl > $(CHECK_BUILD)/tests/lane_obstructions_case.log 2>&1; then \
+	  echo "lane_obstructions passed a top with an M6 wire inside u_lane0's obstruction"; exit 1; fi
+	grep "FAIL: 1 top wire shapes of 1 nets lie inside lane obstructions" $(CHECK_BUILD)/tests/lane_obstructions_case.log
+	echo "lane_obstructions rejected the wire as expected"
 # SLVT share of each level, placed and final
 slvt-share:
 	CHECK_ODB="$(sort $(CHECK_ROOT)/build/flow/rdo_lane/place.odb $(CHECK_LANE_ODB) $(CHECK_ROOT)/build/flow/daisy_rdo/place.odb $(CHECK_TOP_ODB))" \

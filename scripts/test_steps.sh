@@ -59,10 +59,12 @@ step top_synth make top-synth FLOW_THREADS=8 LANE_VIEW_STAGE=place
 signoff_step top_early run signoff/daisy_rdo.toml --early build/flow/daisy_rdo/synth.v
 
 # Top floorplan and global placement on the placed lane's views, where the top's chains are stitched; the
-# floorplan and scan target check on it, and the check failing on a chain that ends behind a clock gate
+# floorplan and scan target check on it, and the check failing on a chain that ends behind a clock gate; the lane
+# obstruction check failing on a top wire inside a lane's obstruction
 step top_global_place make top-floorplan top-global-place FLOW_THREADS=8
 step top_floorplan make check-floorplan-top FLOW_THREADS=8
 step top_floorplan_bad_case make check-floorplan-top-case FLOW_THREADS=8
+step top_lane_obstructions_bad_case make check-lane-obstructions-top-case FLOW_THREADS=8
 
 # Results of the function checks
 collect
