@@ -667,5 +667,9 @@ detailed_route -output_drc $report_dir/hold_eco_drc.rpt -output_maze $build_dir/
   {*}$iterations
 set antennas [check_antennas -report_file $report_dir/hold_eco_antennas.rpt]
 puts "antenna violations after the change: $antennas"
+# Top wires inside a lane's obstruction (flow/lane_obstructions.tcl), which the route repair takes up
+if {[info exists lane_master]} {
+  report_lane_obstruction_intrusions hold_eco [lane_obstruction_intrusions]
+}
 
 save_stage route_hold

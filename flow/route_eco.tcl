@@ -171,5 +171,10 @@ detailed_route -output_drc $report_dir/route_eco_drc.rpt -output_maze $build_dir
   {*}$iterations
 set antennas [check_antennas -report_file $report_dir/route_eco_antennas.rpt]
 puts "antenna violations after the change: $antennas"
+# Top wires inside a lane's obstruction (flow/lane_obstructions.tcl), counted for the log: the hold change routes
+# every signal net again
+if {[info exists lane_master]} {
+  report_lane_obstruction_intrusions route_eco [lane_obstruction_intrusions]
+}
 
 save_stage route

@@ -1,25 +1,18 @@
-# Router markers left by the hold change's routing at the top
+# Router markers left by the hold change's routing at the top, and top wires inside a lane's obstruction
 #
-# The hold change routes every signal net of the top again from its guides, in droute_end_iter iterations. In
-# run 35 it reached 0 markers at the 21st of 24; in run 37 it held 5 from the 11th to the end (two M6 wires at the
-# east edge of u_lane1 and u_lane2, one M3 wire against a VSS rail), which sign-off's routing check would read.
-# A second router run with every wire kept held the same 5 markers through its first 15 iterations (trial on run 37's
-# top). So this stage reads the change's marker report and, where it lists any, removes the wires of every signal
-# net that a marker names and routes those nets again on their guides, every other wire kept. It saves
-# route_hold.odb again only when the markers go down. On run 37's top (run 38) that took 5 markers to 1 in 24
-# iterations, 47 minutes on 6 threads beside other runs: the two M6 wire ends at the lanes' east edges were
-# routed clean, and the M3 wire of _10043_ against a VSS rail at 227.27, 95.58 um stayed.
-
+# The hold change routes every signal net of the top again from its guides, in droute_end_iter iterations, and can
+# end with markers, which sign-off's routing check reads. This stage reads the change's marker report and the top's
+# wire shapes inside a lane's obstruction (flow/lane_obstructions.tcl), which it repairs whether the report lists
+# them or not. It removes the wires of every signal net that a marker or an intrusion names, and of every signal net
+# with a wire within the round's reach of one, and routes those nets again on their guides, every other wire kept.
+# It saves route_hold.odb again only when neither the markers nor the intrusions go up and one of them goes down.
 #
-# A marker between a signal wire and a supply shape can outlast the rerouting: in run 38 the M3 wire of _10043_
-# came down past the M3 pad of a VSS via stack (M2 rail to M5 stripe) one row above its load's pin, 3 nm short of
-# spacing, and the router kept it there through 24 iterations. So for each such marker the cell of the named net
+# A marker between a signal wire and a supply shape can outlast the rerouting, where the router keeps a wire that
+# comes down past the pad of a supply via stack short of spacing. So for each such marker the cell of the named net
 # nearest the marker (within 2 um) moves along its row, by the fewest sites that put it 0.3 um clear of the marker
 # on both sides without overlapping another cell or a blockage, and its nets are routed again with the rest, on
 # guides that the incremental global router updates for the move (it takes their wires off itself). The move is a
-# micron or two; the setup change and sign-off time the design after it. On run 38's database (run 37's top after
-# the first repair, 1 marker) it moved _13529_ 1.674 um along its row, and the router reached 0 markers at its
-# sixth pass (25 minutes on 3 threads).
+# micron or two; the setup change and sign-off time the design after it.
 
 source [file join [file dirname [info script]] common.tcl]
 set report $report_dir/hold_eco_drc.rpt
@@ -33,36 +26,24 @@ proc count_markers {report} {
   return $count
 }
 set before [count_markers $report]
-# One round a session (FLOW_ROUND, 1 when unset), from route_hold.odb and the markers saved with it. In run 42 the
-# second and third rounds ran in the first round's session and the router did not take in the blockages that they
-# made (the M6 markers behind the M7 blockages stayed: 6 and 9 markers against the first round's 3), while the same
-# second round in a session of its own, on the first round's saved database, took the M6 markers away (3 to 2), and
-# a third in its own session moved wire5762 off net5752's VSS marker and routed clean (2 to 0; trials on run 42's
-# top, 12 threads). A round whose markers are those that the last round started from has nothing new to try.
+# One round a session (FLOW_ROUND, 1 when unset), from route_hold.odb and the markers saved with it: the router takes
+# in the blockages that a round makes only in a session of its own. Each round reaches further than the last.
 set round [expr {[info exists ::env(FLOW_ROUND)] ? $::env(FLOW_ROUND) : 1}]
 set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
 puts "route_repair: round $round of $rounds: $before markers in [file tail $report]"
-if {$before == 0 || $round > $rounds} {
+if {$round > $rounds} {
   exit
 }
-set last_input $report_dir/route_repair_input.rpt
-if {$round > 1 && [file exists $last_input]} {
-  set stream [open $last_input]
-  set last_text [read $stream]
-  close $stream
-  set stream [open $report]
-  set this_text [read $stream]
-  close $stream
-  if {$last_text eq $this_text} {
-    puts "route_repair: round $round: the last round started from these markers and saved nothing; nothing new to try"
-    exit
-  }
-}
-file copy -force $report $last_input
 load_stage route_hold
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Top wires inside a lane's obstruction are repaired as markers are, whether the router's report lists them or not
+set intrusions [lane_obstruction_intrusions]
+set intrusions_before [report_lane_obstruction_intrusions "route_repair: round $round" $intrusions]
+if {$before == 0 && $intrusions_before == 0} {
+  exit
+}
 set stream [open $report]
 set text [read $stream]
 close $stream
@@ -89,6 +70,39 @@ proc read_markers {report dbu} {
   return $markers
 }
 set markers [read_markers $report $dbu]
+foreach intrusion $intrusions {
+  lassign $intrusion name - layer x1 y1 x2 y2
+  if {$name ni $names} {
+    lappend names $name
+  }
+}
+
+# Every signal net with a wire within the round's reach of a marker or an intrusion comes off too
+# A marker that outlasts the hold change's iterations sits where the wires around it leave its own net no legal
+# path, so that net, routed alone again on the same guides, takes the same path; with the nets around it stripped as
+# well, the router can move them. The reach is route_repair_window um times the round, so that a round that starts
+# from the markers that the last round started from still has more room.
+set window [expr {[info exists route_repair_window] ? $route_repair_window : 0}]
+set reach [expr {round($round * $window * $dbu)}]
+if {$reach > 0} {
+  set boxes {}
+  foreach marker $markers {
+    lappend boxes [lindex $marker 1]
+  }
+  foreach intrusion $intrusions {
+    lappend boxes [lrange $intrusion 3 6]
+  }
+  set near [nets_near_boxes $boxes $reach]
+  set added 0
+  foreach name $near {
+    if {$name ni $names} {
+      lappend names $name
+      incr added
+    }
+  }
+  puts [format "route_repair: round %d: %d more signal nets within %.1f um of the markers and intrusions" $round $added \
+    [expr {double($reach) / $dbu}]]
+}
 
 proc box_gap {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
   set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
@@ -380,8 +394,12 @@ if {!$routed} {
 }
 set after [count_markers $repaired]
 set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
-puts "route_repair: round $round: $after markers (from $before), antenna violations: $antennas"
-if {$after < $before && $antennas == 0} {
+set intrusions_after [report_lane_obstruction_intrusions "route_repair: round $round, rerouted" \
+  [lane_obstruction_intrusions]]
+puts "route_repair: round $round: $after markers (from $before), $intrusions_after top wire shapes inside lane\
+  obstructions (from $intrusions_before), antenna violations: $antennas"
+if {$antennas == 0 && $after <= $before && $intrusions_after <= $intrusions_before &&
+    ($after < $before || $intrusions_after < $intrusions_before)} {
   save_stage route_hold
   file copy -force $repaired $report
 } else {

@@ -169,5 +169,10 @@ puts [format "slew change: %d drivers swapped to SLVT, %d pins left within %.1f%
 foreach entry $near {
   puts "slew left: $entry"
 }
+# Top wires inside a lane's obstruction (flow/lane_obstructions.tcl) in the database that the final stage reads; the
+# swaps move no wire, so these are the route repair's
+if {[info exists lane_master]} {
+  report_lane_obstruction_intrusions setup_eco [lane_obstruction_intrusions]
+}
 save_stage route_setup
 file delete $spef

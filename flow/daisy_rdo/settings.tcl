@@ -97,6 +97,10 @@ set droute_first_end_iter 3
 set droute_eco_end_iter 3
 # Rounds of the route repair after the hold change (flow/route_repair.tcl)
 set route_repair_rounds 3
+# Reach of the route repair's first round in um: every signal net with a wire this close to a marker or to a top
+# wire inside a lane's obstruction is routed again with the nets that they name, and each round reaches this much
+# further
+set route_repair_window 2.0
 # The round of the route repair from which routing blockages stand on the M7 tracks between the lanes' M6 pin cut
 # edges and their pins (flow/common.tcl, keep_block_edges_clear)
 set block_edge_keepout_round 2
