@@ -102,8 +102,9 @@ set route_repair_rounds 3
 # further
 set route_repair_window 2.0
 # The round of the route repair from which routing blockages stand on the M7 tracks between the lanes' M6 pin cut
-# edges and their pins (flow/common.tcl, keep_block_edges_clear)
-set block_edge_keepout_round 2
+# edges and their pins (flow/common.tcl, keep_block_edges_clear): from the first, since a round without them can
+# move a wire out of a lane's obstruction only to end it a few nm from the obstruction's edge
+set block_edge_keepout_round 1
 
 # Timing repair
 # Delay cells that hold repair may use (flow/common.tcl, repair_hold)
