@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 44 is the latest ``make signoff`` from a clean checkout that signed off both levels (``runs/44-clean-make-signoff.rst``), and release 1.0 rests on it (``doc/release-1.0.rst``). Both levels pass sign-off in it (SIGNOFF PASS), and flat timing passes in both modes at both corners; two of the project's own checks fail (the lane port budgets and the lane's utilization, see Estimates and open items). Run 52, the latest clean ``make signoff`` (``runs/52-clean-make-signoff.rst``), signed off the lane of the current flow (56.4% utilization, 47.1 mW at TT) and did not reach the top's sign-off, so the hand-off figures below stay those of run 44. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 44 is the latest ``make signoff`` from a clean checkout that signed off both levels (``runs/44-clean-make-signoff.rst``), and release 1.0 rests on it (``doc/release-1.0.rst``). Both levels pass sign-off in it (SIGNOFF PASS), and flat timing passes in both modes at both corners; two of the project's own checks fail (the lane port budgets and the lane's utilization, see Estimates and open items). Run 82, the latest clean ``make signoff`` (``runs/82-clean-make-signoff.rst``, commit c827438), signed off both levels of the current flow (SIGNOFF PASS; the lane's figures equal run 52's: 56.4% utilization, 47.1 mW at TT; the top 220.4 mW at TT), and of the own checks only the lane port budgets fail. The hand-off figures below were not measured again from run 82 and stay those of the runs that they name. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -366,9 +366,8 @@ Estimates and open items
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41, 42 and 44 it met setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
 * The register that ``at_mean_arrival`` takes as that reference depends on the parasitics loaded when the SDC is read. Up to commit 4e17879 the flow read the SDC before them, and in run 48 (a clean ``make signoff`` on 4e17879) the lane was repaired against another register than sign-off's and failed sign-off on its port paths by 15.1 ps of setup and 16.1 ps of hold (``runs/48-clean-make-signoff.rst``). Since commit e42946d every flow session on a built tree reads the SDC after its parasitics. If you time these SDCs in a session of your own, read the SPEF first.
-* Open items of run 44, the latest clean ``make signoff`` of both levels, as ``signoff/pending`` lists them; both are the project's own checks, and ``signoff`` passes at both levels:
+* Open item of run 82, the latest clean ``make signoff``, as ``signoff/pending`` lists it; it is the project's own check, and ``signoff`` passes at both levels:
 
-  * the lane budget check: 49 parts outside their split, all on the top's side (46 hold, whose paths meet hold in flat timing, and 3 setup, up to 45.8 ps over), and 4 unmeasured ``scan_input`` placements;
-  * the floorplan check: the lane's routed utilization, 59.3% against 54% +/- 3% (run 52's lane: 56.4%, which passes).
+  * the lane budget check: 50 group placements outside their split, all on the top's side (of the 40 printed, 37 hold parts, whose paths meet hold in flat timing, and 3 setup parts, up to 82.7 ps over).
 
-* The top's router markers at the north-east corner of ``u_lane2`` (3 in runs 40 to 42) are gone since the route repair runs each round in a session of its own (run 44: 6 after the hold change, then 3, 2 and 0). The corner, where the channel between ``u_lane1`` and ``u_lane2`` opens onto the top's logic, is where a changed top or lane would first show them again.
+* The top's routing around the lanes' east edges, where each lane has 449 M6 and 535 M4 pins along its 42.66 um edge, is where the hold change's routing leaves its last markers: in run 82, two M6 shorts of ``commit_data[262]`` with ``u_lane2``'s obstruction, which the route repair's first round removed (``flow/route_repair.tcl``). The own check ``lane-obstructions`` fails on any top wire inside a lane's obstruction.

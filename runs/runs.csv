@@ -93,3 +93,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 78,2026-12-28,daisy_rdo,signoff,13.2,,,,0,,,"trial, not a clean run: trial 74's route_slew.odb, hold change FF session with two-cell chains (586e952): 118 delay cells, 1 left, routing 0 markers after 7 iterations; setup change +13.2 ps; signoff --only slack,clocks,electrical,routing: slack and routing pass, clocks fail (port skew 50.3 ps against 47.15), electrical fails (clkbuf_0_clk/A 323.5 ps against 320 on the clk port net, u_lane3/fork_data[103] 101.8 ps against 100)"
 79,2026-12-29,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 3963fc7, fast-forwarded to 74a53ba (checks, test steps and documents) during the lane's flow: lane SIGNOFF PASS, 27 checks, recorded figures equal to run 52's"
 79,2026-12-29,daisy_rdo,signoff,26.9,,5.3,,2,2760.6,17027,"same run: top chains end on core-clock flip-flops (7 of 8 moved); SIGNOFF FAIL, 28 passed, routing failed (2 M6 shorts of commit_data[262] with u_lane2's obstruction at x 224.851 um, left by the hold change's routing and the route repair); clocks pass (port skew 44.7 ps at SS against 47.15), electrical, slack, drc, lvs, ir pass"
+80,2026-12-29,daisy_rdo,route,,,,,2,,,"trial, not a clean run: route repair round 1 of 00b226e on run 79's route_hold.odb, 4 threads: 266 nets within 2 um stripped and routed again in 24 iterations; shapes inside lane obstructions 4 to 0; 2 markers left (net5727 M6 wire end 5 nm from u_lane2's obstruction edge)"
+81,2026-12-29,daisy_rdo,route,,,,,0,,,"trial, not a clean run: route repair round 2 on trial 80's database with the block-edge blockages, 4 um reach (431 nets): 0 markers, 0 shapes inside lane obstructions, 0 antenna violations"
+82,2026-12-29,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of a91d6f1, fast-forwarded to 00b226e and c827438 before the top stages that they change: lane SIGNOFF PASS, 27 checks, recorded figures equal to runs 52 and 79"
+82,2026-12-29,daisy_rdo,signoff,26.8,,5.3,,0,2760.6,17027,"same run: SIGNOFF PASS, 29 checks; route repair round 1 (268 nets, block-edge blockages) took the hold change's 2 markers and 4 shapes inside u_lane2's obstruction to 0; port skew 44.7 ps at SS; own checks pass but lane-budgets (50 misses)"

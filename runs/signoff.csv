@@ -11,13 +11,13 @@ daisy_rdo,core_area_um2,63526.8
 daisy_rdo,die_area_um2,64651.2
 daisy_rdo,excepted_endpoints,8
 daisy_rdo,exceptions,3
-daisy_rdo,hold_slack_ns,0.005339
+daisy_rdo,hold_slack_ns,0.005338
 daisy_rdo,period_ns,0.943
 daisy_rdo,power_mw,220.436
-daisy_rdo,setup_slack_ns,0.026857
+daisy_rdo,setup_slack_ns,0.026754
 daisy_rdo,synth_cells,13671
 daisy_rdo,timed_endpoints,18070
-daisy_rdo,wire_length_um,237612
+daisy_rdo,wire_length_um,237621
 rdo_lane,bench_bins_per_cycle,4
 rdo_lane,bench_cycles,27936
 rdo_lane,bench_fork_command_cycles,132
