@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 44 is the latest ``make signoff`` from a clean checkout that signed off both levels (``runs/44-clean-make-signoff.rst``), and release 1.0 rests on it (``doc/release-1.0.rst``). Both levels pass sign-off in it (SIGNOFF PASS), and flat timing passes in both modes at both corners; two of the project's own checks fail (the lane port budgets and the lane's utilization, see Estimates and open items). Run 82, the latest clean ``make signoff`` (``runs/82-clean-make-signoff.rst``, commit c827438), signed off both levels of the current flow (SIGNOFF PASS; the lane's figures equal run 52's: 56.4% utilization, 47.1 mW at TT; the top 220.4 mW at TT), and of the own checks only the lane port budgets fail. The hand-off figures below were not measured again from run 82 and stay those of the runs that they name. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 82 is the latest clean ``make signoff`` (``runs/82-clean-make-signoff.rst``, commit c827438). Both levels pass ``signoff`` in it (SIGNOFF PASS; the lane's figures equal run 52's: 56.4% utilization, 47.1 mW at TT; the top 220.4 mW at TT), but the own check of the lane port budgets fails (see Estimates and open items), so the design is not signed off. Release 1.0 rests on run 44 (``runs/44-clean-make-signoff.rst``, ``doc/release-1.0.rst``). The hand-off figures below were not measured again from run 82 and stay those of the runs that they name. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------

@@ -8,7 +8,7 @@ The top `daisy_rdo` as routed in run 82 (321.84 x 200.88 um): the four lanes (re
 
 ## Status
 
-Both levels are **signed off** in run 82, the latest clean `make signoff` (`runs/82-clean-make-signoff.rst`): `make signoff FLOW_THREADS=12` from a clean clone of commit a91d6f1, fast-forwarded to 00b226e and then c827438 before the top's stages that those commits change (the route change's and the hold change's logging, the route repair, the setup change) ran.
+Both levels pass `signoff` (SIGNOFF PASS) in run 82, but the design is not signed off: the own check `lane-budgets` fails (`signoff/pending`). Run 82 is the latest clean `make signoff` (`runs/82-clean-make-signoff.rst`): `make signoff FLOW_THREADS=12` from a clean clone of commit a91d6f1, fast-forwarded to 00b226e and then c827438 before the top's stages that those commits change (the route change's and the hold change's logging, the route repair, the setup change) ran.
 
 - `rdo_lane`: **SIGNOFF PASS**, 27 checks, every recorded figure equal to runs 52 and 79.
 - `daisy_rdo`: **SIGNOFF PASS**, 29 checks. `routing`: 0 violations. The hold change's routing left two M6 shorts of `commit_data[262]` with `u_lane2`'s obstruction (4 wire and via shapes inside it); the route repair's first round routed the 268 nets within 2 um of them again, with the block-edge blockages standing, and reached 0 markers and 0 such shapes.
@@ -59,7 +59,7 @@ Release 1.0 rests on run 44 (`runs/44-clean-make-signoff.rst`, commit 947ae13; `
 
 ## Using the repository
 
-You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. Only SIGNOFF PASS from `signoff` counts as signed off.
+You need the tools installed on this machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off. The design is signed off when one clean `make signoff` gives SIGNOFF PASS at both levels and every own check passes.
 
 | Command | What it does |
 |---|---|
