@@ -162,10 +162,8 @@ def main():
             lane = parts[4]
             lane_budget = group["lane_setup_ps"] if check == "setup" else group["lane_hold_ps"]
             print(f"  {group['group']:16}{cells}{top:>6}{(lane[0] if lane else float('nan')):9.1f}{lane_budget:>8}")
-    for failure in failures[:40]:
+    for failure in failures:
         print(f"FAIL {failure}")
-    if len(failures) > 40:
-        print(f"... and {len(failures) - 40} more")
     print(f"checked in {time.time() - start:.0f} s")
     if failures:
         print(f"lane_budgets: FAILED, {len(failures)} misses")
