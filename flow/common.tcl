@@ -10,6 +10,34 @@ file mkdir $report_dir
 source $flow_dir/$level/settings.tcl
 source $flow_dir/lane_obstructions.tcl
 
+# A run-time copy of a kit Liberty file whose clock gates pass the rising edge when held open
+# The kit's ICG cells give their falling arc the condition (ENA) + (!ENA * SE). Where SE is held at 1, as scan_en
+# holds the top's clock gates in scan_shift, the condition is true, and OpenSTA then drops the gate's unconditional
+# arc and passes no rising edge: the registers behind the gates lose their clock, and the mean clock arrival that the
+# SDC's port delays count from is taken without them. Sign-off reads the same copy (the condition removed), so the
+# flow's scan_shift sessions time what sign-off times. Files without an ICG cell are read as they are.
+proc held_open_gate_view {path} {
+  global project_root
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {cell \(ICG} $text]} {
+    return $path
+  }
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    error "held_open_gate_view: $path has ICG cells but no held-open condition on a falling arc"
+  }
+  set dir $project_root/build/flow/liberty
+  file mkdir $dir
+  set copy $dir/[file tail $path]
+  set stream [open $copy.[pid] w]
+  puts -nonewline $stream $text
+  close $stream
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # Read a stage database with the libraries of one or more corners, the SDC of one mode and the wire model
 # With defer_sdc set, the SDC is read later by read_stage_sdc, once the session's parasitics are in place.
 proc load_stage {stage {corners SS} {mode func} {defer_sdc 0}} {
@@ -23,7 +51,8 @@ proc load_stage {stage {corners SS} {mode func} {defer_sdc 0}} {
     foreach flavor {LVT RVT SLVT} {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
         # Take the oldest release where the kit ships two, as the platform does.
-        read_liberty {*}$options [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]
+        read_liberty {*}$options [held_open_gate_view \
+          [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]]
       }
     }
     # The SRAMs have only a typical view, which serves every corner.
