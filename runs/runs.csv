@@ -97,3 +97,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 81,2026-12-29,daisy_rdo,route,,,,,0,,,"trial, not a clean run: route repair round 2 on trial 80's database with the block-edge blockages, 4 um reach (431 nets): 0 markers, 0 shapes inside lane obstructions, 0 antenna violations"
 82,2026-12-29,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of a91d6f1, fast-forwarded to 00b226e and c827438 before the top stages that they change: lane SIGNOFF PASS, 27 checks, recorded figures equal to runs 52 and 79"
 82,2026-12-29,daisy_rdo,signoff,26.8,,5.3,,0,2760.6,17027,"same run: SIGNOFF PASS, 29 checks; route repair round 1 (268 nets, block-edge blockages) took the hold change's 2 markers and 4 shapes inside u_lane2's obstruction to 0; port skew 44.7 ps at SS; own checks pass but lane-budgets (50 misses)"
+83,2026-12-30,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 9a8fe9d (the flow reads the held-open clock gate view as sign-off does): lane SIGNOFF PASS, 27 checks, figures equal to run 82's"
+83,2026-12-30,daisy_rdo,signoff,28.6,,4.3,,0,2760.3,17023,"same run: SIGNOFF PASS, 29 checks; port skew 43.7 ps at SS; lane-budgets 51 misses, setup parts se of u_lane2 565.8 ps (an HB4xp67 of the route change's hold repair before each se pin of u_lane2), cu_record of u_lane1 515.0, nbr_rsp of u_lane3 517.7"
+84a,2026-12-30,daisy_rdo,route,,,,,,,,"trial, not a clean run: route change of 97f4677 (lane input pins' hold left to the hold change) on run 83's first detailed route, 3 threads; the hold change's FF session then placed 64 delay cells, none before a lane pin (worst lane pin +7.8 ps in scan_shift at FF); stopped before its routing"
