@@ -359,10 +359,40 @@ proc nets_under_blockages {blockages} {
   return $names
 }
 
+# Input pins of the hardened blocks (lane_master in the settings), as timer pins; none where the level has no block
+proc block_input_pins {} {
+  global lane_master
+  set pins {}
+  if {![info exists lane_master]} {
+    return $pins
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "block_input_pins: no input pin of a $lane_master instance found"
+  }
+  return $pins
+}
+
 # Hold repair with the kit's delay cells
 # The platform's *xp* bars the HB*xp67 delay cells, so hold repair strung BUFx2 cells: up to seven on one port
 # input of the lane (run 18). They are allowed for hold repair only, in the regular-Vt flavor, where the
 # settings ask for it, and barred again afterwards so that no other repair picks them.
+# Hold at the hardened blocks' input pins is left to the hold change (flow/hold_eco.tcl) in every step that calls
+# this repair. repair_timing -hold inserts one buffer master for every repair, the one with the best delay per area,
+# which is HB4xp67: 36 ps at FF for a need of a few ps, and 104 ps at SS in front of a lane pin. On the top of run 83
+# the route change put one before each se pin of u_lane2 (hold +3.9 ps at FF against its 10 ps margin), and that
+# cell made the top's setup part at se_data[50] 565.8 ps against the split's 483 ps. The hold change gives each
+# endpoint under its target the smallest delay cell that covers the need. The hold checks at those pins are set
+# aside for this repair only and set back after it; the SDC that later stages and sign-off read keeps them.
 proc repair_hold {args} {
   global hold_delay_cells
   set cells {}
@@ -370,7 +400,15 @@ proc repair_hold {args} {
     set cells [get_lib_cells $hold_delay_cells]
     unset_dont_use $cells
   }
+  set block_pins [block_input_pins]
+  if {[llength $block_pins]} {
+    set_false_path -hold -to $block_pins
+    puts "repair_hold: [llength $block_pins] block input pins left to the hold change"
+  }
   repair_timing -hold {*}$args
+  if {[llength $block_pins]} {
+    unset_path_exceptions -hold -to $block_pins
+  }
   if {[llength $cells]} {
     set_dont_use $cells
   }

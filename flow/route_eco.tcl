@@ -98,31 +98,7 @@ if {[info exists block_output_slew_target]} {
   puts "buffered $buffered block output nets over $block_output_slew_target ps"
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2
-# Hold at the lanes' input pins is left to the hold change (flow/hold_eco.tcl)
-# repair_timing -hold inserts one buffer master for every repair, the one with the best delay per area, which is
-# HB4xp67: 36 ps at FF for a need of a few ps, and 104 ps at SS in front of a lane pin. On the top of run 83 it put
-# one before each se pin of u_lane2 (hold +3.9 ps at FF against this repair's 10 ps margin), and that cell made
-# the top's setup part at se_data[50] 565.8 ps against the split's 483 ps. The hold change gives each endpoint
-# under its target the smallest delay cell that covers the need. The hold checks at the lane pins are set aside in
-# this session only, for this repair; the SDC that the later stages and sign-off read keeps them.
-set lane_input_pins {}
-if {[info exists lane_master]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $lane_master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-        lappend lane_input_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  if {[llength $lane_input_pins] == 0} {
-    error "route_eco: no input pin of a $lane_master instance found"
-  }
-  set_false_path -hold -to $lane_input_pins
-  puts "[llength $lane_input_pins] lane input pins left to the hold change"
-}
+# Hold at the lanes' input pins is left to the hold change (flow/common.tcl, repair_hold)
 repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 puts [format "after repair: setup WNS %.1f ps, hold WNS %.1f ps (parasitics of new nets estimated)" [sta::worst_slack -max] [sta::worst_slack -min]]
 
