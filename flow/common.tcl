@@ -11,31 +11,11 @@ source $flow_dir/$level/settings.tcl
 source $flow_dir/lane_obstructions.tcl
 
 # A run-time copy of a kit Liberty file whose clock gates pass the rising edge when held open
-# The kit's ICG cells give their falling arc the condition (ENA) + (!ENA * SE). Where SE is held at 1, as scan_en
-# holds the top's clock gates in scan_shift, the condition is true, and OpenSTA then drops the gate's unconditional
-# arc and passes no rising edge: the registers behind the gates lose their clock, and the mean clock arrival that the
-# SDC's port delays count from is taken without them. Sign-off reads the same copy (the condition removed), so the
-# flow's scan_shift sessions time what sign-off times. Files without an ICG cell are read as they are.
+# (flow/held_open_gate.tcl). Sign-off reads the same copy, so the flow's scan_shift sessions time what sign-off times.
+source $flow_dir/held_open_gate.tcl
 proc held_open_gate_view {path} {
   global project_root
-  set stream [open $path]
-  set text [read $stream]
-  close $stream
-  if {![regexp {cell \(ICG} $text]} {
-    return $path
-  }
-  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if {$count == 0} {
-    error "held_open_gate_view: $path has ICG cells but no held-open condition on a falling arc"
-  }
-  set dir $project_root/build/flow/liberty
-  file mkdir $dir
-  set copy $dir/[file tail $path]
-  set stream [open $copy.[pid] w]
-  puts -nonewline $stream $text
-  close $stream
-  file rename -force $copy.[pid] $copy
-  return $copy
+  return [held_open_gate_copy $path $project_root/build/flow/liberty]
 }
 
 # Read a stage database with the libraries of one or more corners, the SDC of one mode and the wire model

@@ -32,7 +32,7 @@ CHECK_TIMING_INPUTS := FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) FLAT_CLOCKS=$(CHECK_CLOCKS) \
   FLAT_PARASITICS="$(CHECK_PARASITICS)" BUDGET_LANE_VIEW=$(CHECK_LANE_VIEW)
 OWN_CHECKS := scan-shift-sim four-state-sim flat-timing lane-budgets reserved-m7 lane-obstructions slvt-share floorplan-check clock-slew-grep
-OWN_CASES := scan-shift-sim-case scan-in-fanout-case four-state-sim-case flat-timing-case flat-timing-spef-case lane-budgets-case reserved-m7-case lane-obstructions-case slvt-share-case floorplan-check-case
+OWN_CASES := scan-shift-sim-case scan-in-fanout-case four-state-sim-case flat-timing-case flat-timing-spef-case flat-timing-gate-case lane-budgets-case reserved-m7-case lane-obstructions-case slvt-share-case floorplan-check-case
 
 .PHONY: own-checks own-checks-cases check-inputs $(OWN_CHECKS) $(OWN_CASES)
 
@@ -131,6 +131,16 @@ flat-timing-spef-case: check-inputs
 	  echo "flat_timing passed a top SPEF without one of its loaded nets"; exit 1; fi
 	grep "FAIL unannotated drivers in func at SS: 1 on nets" $(CHECK_BUILD)/tests/flat_timing_spef_case.log
 	echo "flat_timing rejected the missing net as expected"
+
+# The kit's clock gate view as it is: in scan_shift, scan_en at 1 stops the rising edge at every clock gate
+flat-timing-gate-case: check-inputs
+	mkdir -p $(CHECK_BUILD)/tests
+	if $(CHECK_TIMING_INPUTS) FLAT_GATE_VIEW=kit \
+	    $(CHECK_ROOT)/scripts/signoff/flat_timing.py --modes scan_shift --corners FF --work $(CHECK_BUILD)/tests/flat_timing_gate \
+	    > $(CHECK_BUILD)/tests/flat_timing_gate_case.log 2>&1; then \
+	  echo "flat_timing passed the kit's clock gate view in scan_shift"; exit 1; fi
+	grep "FAIL unclocked registers in scan_shift at FF" $(CHECK_BUILD)/tests/flat_timing_gate_case.log
+	echo "flat_timing rejected the registers behind the held clock gates as expected"
 
 # Lane budgets in all four placements
 lane-budgets: check-inputs

@@ -23,12 +23,26 @@ foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $project_root
 }
 
 # Cells of the corner and the SRAM views, but not the lane's own view
-# The kit's suppression list is written for openroad, so sta prints the Liberty warnings.
+# The kit's suppression list is written for openroad, so sta prints the Liberty warnings. The sequential views are
+# read with the clock gates held open (flow/held_open_gate.tcl), as the flow and sign-off read them: with the kit's
+# view as it is, scan_en at 1 stops the rising edge at every clock gate in scan_shift and the registers behind the
+# gates go untimed. FLAT_GATE_VIEW=kit reads the kit's view as it is, for the check's bad case only.
+source $project_root/flow/held_open_gate.tcl
+set gate_view [expr {[info exists ::env(FLAT_GATE_VIEW)] ? $::env(FLAT_GATE_VIEW) : "held_open"}]
+if {$gate_view ni {held_open kit}} {
+  puts "FAIL: FLAT_GATE_VIEW is '$gate_view', neither held_open nor kit"
+  exit 1
+}
 foreach flavor {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]
+    set view [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]
+    if {$gate_view eq "held_open"} {
+      set view [held_open_gate_copy $view $report_dir/liberty]
+    }
+    read_liberty $view
   }
 }
+puts "clock gate view: $gate_view"
 foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeram7_2048x39} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }

@@ -14,6 +14,7 @@ RESULT = re.compile(r"^RESULT (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_w
 UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.$")
 PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers\.$")
 ANNOTATION = re.compile(r"^ANNOTATION listed (\d+) no_net (\d+) on_net (\d+) unknown (\d+)$")
+CLOCKING = re.compile(r"^CLOCKING registers (\d+) unclocked (\d+)$")
 DEFAULTS = {
     "FLAT_TOP_NETLIST": "build/flow/daisy_rdo/final.v",
     "FLAT_LANE_NETLIST": "build/flow/rdo_lane/final.v",
@@ -46,6 +47,20 @@ def annotation_failures(text, mode, corner):
     if partially:
         failures.append(f"partially unannotated drivers in {mode} at {corner}: {partially}")
     return failures
+
+
+def clocking_failures(text, mode, corner):
+    """Return the failures of one session's register clocking count."""
+    counts = [CLOCKING.match(line) for line in text.splitlines() if line.startswith("CLOCKING")]
+    if len(counts) != 1 or counts[0] is None:
+        return [f"register clocking count of {mode} at {corner} is missing or unreadable"]
+    registers, unclocked = (int(value) for value in counts[0].groups())
+    print(f"  {mode} {corner}: {registers} register clock pins, {unclocked} without both clock edges")
+    if registers == 0:
+        return [f"no register clock pin found in {mode} at {corner}"]
+    if unclocked:
+        return [f"unclocked registers in {mode} at {corner}: {unclocked} of {registers} clock pins lack a clock edge"]
+    return []
 
 
 def main():
@@ -97,9 +112,11 @@ def main():
                 drivers_shown += 1
                 if drivers_shown > 10:
                     continue
-            if line.startswith(("FAIL", "note:", "linked", "Error", "unannotated driver ")):
+            if line.startswith(("FAIL", "note:", "linked", "Error", "unannotated driver ", "clock gate view",
+                                "unclocked register")):
                 print(f"  {mode} {corner}: {line}")
         failures.extend(annotation_failures(text, mode, corner))
+        failures.extend(clocking_failures(text, mode, corner))
         results = [RESULT.match(line) for line in text.splitlines() if line.startswith("RESULT")]
         if process.returncode != 0 or len(results) != 1 or results[0] is None:
             failures.append(f"{mode} at {corner} gave no result (status {process.returncode}), see {log}")

@@ -38,6 +38,26 @@ foreach name $listed {
 puts [format "ANNOTATION listed %d no_net %d on_net %d unknown %d" [llength $listed] \
   [dict get $counts no_net] [dict get $counts on_net] [dict get $counts unknown]]
 
+# Every register's clock pin must see both edges of a clock
+# A clock gate that passes no rising edge (the kit's ICG view with SE held at 1) leaves the registers behind it with
+# the falling edge alone, and their paths untimed, while the slack below still reads as met.
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unclocked "[get_full_name $pin] ($property $arrival)"
+      break
+    }
+  }
+}
+foreach entry [lrange $unclocked 0 9] {
+  puts "unclocked register: $entry"
+}
+puts [format "CLOCKING registers %d unclocked %d" $registers [llength $unclocked]]
+
 # Slack
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
