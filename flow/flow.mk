@@ -22,7 +22,8 @@ run_stage = mkdir -p $(FLOW_BUILD)/$(1)/logs && \
   -log $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_DIR)/$(3)
 
 # Hold change on the routed database: setup guard at SS, scan_shift hold at FF, then the change at FF in func;
-# then the setup change at SS (threshold-voltage swaps, no rerouting)
+# then the setup change at SS (threshold-voltage swaps, no rerouting), on the top after the lane split's listing at SS
+# and its hold guard at FF in both modes
 # The top's router markers left by the hold change's routing are routed again (flow/route_repair.tcl), one round a
 # session, up to route_repair_rounds in the settings; the lane's report holds its pin blockages' markers, which the
 # final stage removes with the blockages, so it has no repair.
@@ -33,6 +34,9 @@ hold_eco = $(call run_stage,$(1),hold_eco_ss,hold_eco.tcl,FLOW_CORNER=SS FLOW_MO
     $(call run_stage,$(1),route_repair_2,route_repair.tcl,FLOW_ROUND=2) && \
     $(call run_stage,$(1),route_repair_3,route_repair.tcl,FLOW_ROUND=3) &&) \
   $(call run_stage,$(1),setup_eco_extract,setup_eco.tcl,FLOW_STEP=extract) && \
+  $(if $(filter daisy_rdo,$(1)),$(call run_stage,$(1),split_measure,setup_eco.tcl,FLOW_STEP=split_measure) && \
+    $(call run_stage,$(1),split_guard_func,setup_eco.tcl,FLOW_STEP=split_guard FLOW_CORNER=FF FLOW_MODE=func) && \
+    $(call run_stage,$(1),split_guard_shift,setup_eco.tcl,FLOW_STEP=split_guard FLOW_CORNER=FF FLOW_MODE=scan_shift) &&) \
   $(call run_stage,$(1),setup_eco,setup_eco.tcl)
 
 report_timing = for mode in func scan_shift; do for corner in SS FF; do \

@@ -10,14 +10,30 @@
 # Extraction rewrites the database's wires: saved after it, the top of run 30 lost the router's patches (30,573
 # rectangles in the DEF before, 522 after) and sign-off read 9,771 Min_Area markers on M2. So the extraction runs
 # in a session of its own (FLOW_STEP=extract) that saves nothing, and the change reads its SPEF.
+#
+# On a level with hardened blocks (lane_master in the settings), the change also swaps the top's cells on the paths
+# whose top part misses the lane budget split (flow/lane_split.tcl). Three sessions before it save nothing: at SS in
+# func the paths' cells are listed (FLOW_STEP=split_measure), then at FF in func and in scan_shift
+# (FLOW_STEP=split_guard) each listed cell is swapped in memory and kept only where the hold slack through its
+# outputs stays at eco_split_hold_guard ps or more; the change swaps the cells that both modes keep.
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/lane_split.tcl
 set ::clock_tree_built 1
-load_stage route_hold SS func 1
+set step [expr {[info exists ::env(FLOW_STEP)] ? $::env(FLOW_STEP) : "change"}]
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+if {$step ni {extract split_measure split_guard change}} {
+  error "setup_eco: unknown step $step"
+}
+if {$step ne "split_guard" && ($corner ne "SS" || $mode ne "func")} {
+  error "setup_eco: step $step runs at SS in func, not at $corner in $mode"
+}
+load_stage route_hold $corner $mode 1
 set block [ord::get_db_block]
 
 set spef [file join $build_dir setup_eco_ss.spef]
-if {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "extract"} {
+if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
@@ -29,9 +45,11 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route_ho
 }
 read_spef $spef
 read_stage_sdc {read_spef $spef}
-set_case_analysis 0 [get_ports scan_en]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
-puts [format "extracted at SS in func: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] \
+puts [format "extracted at %s in %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $mode [sta::worst_slack -max] \
   [sta::worst_slack -min]]
 
 # The SLVT twin of a cell, or "" where the cell is a delay cell, a register, a clock-tree cell, already SLVT,
@@ -53,6 +71,131 @@ proc slvt_twin {inst} {
   }
   set twin [[ord::get_db] findMaster ${stem}SL]
   return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# The database instance of a timer instance name
+proc db_inst_of {name} {
+  set block [ord::get_db_block]
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL"} {
+    set db_inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $db_inst
+}
+
+# Lane split steps: the listed cells, and the cells that a mode's hold at FF keeps
+set split_file $build_dir/setup_eco_split.txt
+set split_margin [expr {[info exists eco_split_margin] ? $eco_split_margin : 0.0}]
+if {$step eq "split_measure"} {
+  set stream [open $split_file.[pid] w]
+  set listed {}
+  foreach miss [lane_split_misses $split_margin] {
+    lassign $miss pin part budget
+    set cells {}
+    foreach name [lane_split_path_drivers $pin $part $budget $split_margin] {
+      set db_inst [db_inst_of $name]
+      if {$db_inst eq "NULL" || [set twin [slvt_twin $db_inst]] eq ""} {
+        continue
+      }
+      lappend cells $name
+      if {![dict exists $listed $name]} {
+        dict set listed $name 1
+        puts $stream [list cell $name [[$db_inst getMaster] getName] [$twin getName]]
+      }
+    }
+    puts $stream [list pin [get_full_name $pin] [format %.1f $part] $budget [llength $cells]]
+    puts [format "split miss: %s top part %.1f ps against %s ps, %d cells with an SLVT twin on its paths" \
+      [get_full_name $pin] $part $budget [llength $cells]]
+  }
+  close $stream
+  file rename -force $split_file.[pid] $split_file
+  puts "wrote $split_file: [dict size $listed] cells; the database is not saved"
+  exit
+}
+
+# The listed cells of the split file as a dict of name -> {master twin}
+proc split_cells {split_file} {
+  if {![file exists $split_file]} {
+    error "setup_eco: $split_file is missing, run the split_measure step first"
+  }
+  set stream [open $split_file]
+  set cells {}
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "cell"} {
+      dict set cells [lindex $line 1] [lrange $line 2 3]
+    }
+  }
+  close $stream
+  return $cells
+}
+
+if {$step eq "split_guard"} {
+  set guard $eco_split_hold_guard
+  set cells [split_cells $split_file]
+  set swapped {}
+  dict for {name masters} $cells {
+    set db_inst [db_inst_of $name]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] getName] ne [lindex $masters 0]} {
+      error "setup_eco: listed cell $name is not a [lindex $masters 0] here"
+    }
+    $db_inst swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
+    lappend swapped $name
+  }
+  puts [format "split guard at %s in %s: %d listed cells swapped, hold WNS %.1f ps" $corner $mode [llength $swapped] \
+    [sta::worst_slack -min]]
+  # Swap back every cell with an output under the guard, until none is left
+  set rejected {}
+  for {set round 0} {$round < 10} {incr round} {
+    set this_round 0
+    foreach name $swapped {
+      if {$name in $rejected} {
+        continue
+      }
+      set db_inst [db_inst_of $name]
+      set worst 1e30
+      foreach iterm [$db_inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin_name "$name/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {$pin eq "NULL" || $pin eq ""} {
+          # A pin that the timer does not find is not judged, so its cell keeps its master.
+          puts "WARNING setup_eco: split guard finds no timer pin $pin_name"
+          set worst -1e30
+          break
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst < $guard} {
+        $db_inst swapMaster [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+        lappend rejected $name
+        incr this_round
+        puts [format "split guard: %s kept as %s, hold slack %.1f ps at %s in %s under %s ps as SLVT" $name \
+          [lindex [dict get $cells $name] 0] $worst $corner $mode $guard]
+      }
+    }
+    if {$this_round == 0} {
+      break
+    }
+  }
+  set kept [lmap name $swapped {if {$name in $rejected} continue; set name}]
+  set kept_file $build_dir/setup_eco_split_$mode.txt
+  set stream [open $kept_file.[pid] w]
+  foreach name $kept {
+    puts $stream [list kept $name]
+  }
+  close $stream
+  file rename -force $kept_file.[pid] $kept_file
+  puts [format "split guard at %s in %s: %d of %d cells kept, hold WNS %.1f ps; wrote %s; the database is not saved" \
+    $corner $mode [llength $kept] [llength $swapped] [sta::worst_slack -min] $kept_file]
+  exit
 }
 
 set target [expr {[info exists eco_setup_target] ? $eco_setup_target : 0.0}]
@@ -95,6 +238,46 @@ for {set round 0} {$round < 4} {incr round} {
 set left [llength [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 -endpoint_path_count 1]]
 puts [format "setup change: %d cells swapped to SLVT, setup WNS %.1f ps, %d endpoints under %.1f ps" $swapped \
   [sta::worst_slack -max] $left $target]
+
+# Lane split: swap the listed cells that hold at FF kept in both modes
+if {[info exists lane_master]} {
+  set cells [split_cells $split_file]
+  set kept {}
+  foreach kept_mode {func scan_shift} {
+    set kept_file $build_dir/setup_eco_split_$kept_mode.txt
+    if {![file exists $kept_file] || [file mtime $kept_file] < [file mtime $split_file]} {
+      error "setup_eco: $kept_file is missing or older than $split_file, run the split_guard step in $kept_mode"
+    }
+    set stream [open $kept_file]
+    set names {}
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex $line 0] eq "kept"} {
+        lappend names [lindex $line 1]
+      }
+    }
+    close $stream
+    dict set kept $kept_mode $names
+  }
+  set split_swapped 0
+  dict for {name masters} $cells {
+    if {$name ni [dict get $kept func] || $name ni [dict get $kept scan_shift]} {
+      continue
+    }
+    set db_inst [db_inst_of $name]
+    if {[[$db_inst getMaster] getName] ne [lindex $masters 0]} {
+      continue
+    }
+    $db_inst swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
+    incr split_swapped
+  }
+  set left [lane_split_misses 0.0]
+  foreach miss $left {
+    lassign $miss pin part budget
+    puts [format "split left: %s top part %.1f ps against %s ps" [get_full_name $pin] $part $budget]
+  }
+  puts [format "split change: %d of %d listed cells swapped to SLVT, %d lane pins over their top budget, setup WNS %.1f ps" \
+    $split_swapped [dict size $cells] [llength $left] [sta::worst_slack -max]]
+}
 
 # Slew at SS on the final route
 # The hold change routes every net again after its slew repair, and at the top of run 31 that left two pins over

@@ -146,3 +146,10 @@ set eco_setup_guard 180
 set eco_delay_chain 1
 # Setup slack at SS in ps that the setup change (flow/setup_eco.tcl) swaps cells to reach
 set eco_setup_target 3
+# Lane split in the setup change (flow/setup_eco.tcl, flow/lane_split.tcl): the top part of a lane pin is worked on
+# from its budget less eco_split_margin ps, since the sign-off extraction differs a little from the change's own;
+# a swapped cell must keep eco_split_hold_guard ps of hold slack at FF through its outputs in both modes, which is
+# the hold change's target behind the lane outputs (eco_hold_target plus eco_block_output_hold_extra), where the
+# lane views read hold up to 18 ps better than flat timing.
+set eco_split_margin 5
+set eco_split_hold_guard 24
