@@ -100,3 +100,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 83,2026-12-30,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 9a8fe9d (the flow reads the held-open clock gate view as sign-off does): lane SIGNOFF PASS, 27 checks, figures equal to run 82's"
 83,2026-12-30,daisy_rdo,signoff,28.6,,4.3,,0,2760.3,17023,"same run: SIGNOFF PASS, 29 checks; port skew 43.7 ps at SS; lane-budgets 51 misses, setup parts se of u_lane2 565.8 ps (an HB4xp67 of the route change's hold repair before each se pin of u_lane2), cu_record of u_lane1 515.0, nbr_rsp of u_lane3 517.7"
 84a,2026-12-30,daisy_rdo,route,,,,,,,,"trial, not a clean run: route change of 97f4677 (lane input pins' hold left to the hold change) on run 83's first detailed route, 3 threads; the hold change's FF session then placed 64 delay cells, none before a lane pin (worst lane pin +7.8 ps in scan_shift at FF); stopped before its routing"
+84,2026-12-30,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 97f4677 (the route change leaves hold at the lane input pins to the hold change): lane SIGNOFF PASS, 27 checks, figures equal to run 83's"
+84,2026-12-30,daisy_rdo,signoff,3.9,,1.4,,0,2746.9,16907,"same run: SIGNOFF PASS, 29 checks; port skew 39.0 ps at SS; lane-budgets 51 misses: setup cu_record of u_lane1 515.2 ps (42.2 over), nbr_rsp of u_lane3 507.8 ps (19.8 over), se 452.0 ps in every lane; worst hold part nbr_req of u_lane1 -29.4 ps"
