@@ -3,7 +3,7 @@ Lane port budgets
 
 The lane is hardened once and placed four times, so one set of port budgets must hold in every placement. Each budget splits the time of one path between the two levels. The lane's budget is the lane's part of the path as measured on the routed lane, plus a margin. The top's budget is the rest of the path limit and covers its launch or capture register and its wire to the lane pin.
 
-The first budgets came from the planned floorplan alone, with the top's part estimated from Steiner-tree wire lengths. Those lengths stay in the budget table as the planned lengths of the top's wires (see Planned wire lengths). The current budgets start from the lane parts measured on the routed lane of run 18, and the derivation below gives run 18's measurements. The parts as built in run 44 are given at the end of this page.
+The first budgets came from the planned floorplan alone, with the top's part estimated from Steiner-tree wire lengths. Those lengths stay in the budget table as the planned lengths of the top's wires (see Planned wire lengths). The current budgets start from the lane parts measured on the routed lane of run 18, and the derivation below gives run 18's measurements. The parts as built in run 85 are given at the end of this page.
 
 ``scripts/budgets.py`` holds the measured lane parts and the planned floorplan coordinates and writes two files:
 
@@ -53,7 +53,7 @@ The top's share is the minimum delay that it guarantees at FF from its launch re
      - 30
      - -30
 
-On the east edge the top carries most of the 80 ps. Its wires to the lane pins are about 110 to 236 um long and have repeaters, so they already supply much of the minimum delay. A hold buffer that the top adds on a broadcast group also serves all four lanes, whereas a hold buffer in the lane is built four times. On the west edge the top has only its port buffer between the die port and the lane pin, and it carries 50 ps there. With 40 ps in the lane, the lane's ``rate`` outputs of run 21 missed hold by 7.4 ps at FF, and repair could not add that delay inside their setup budget. Where the top's share falls short, as on the ``se`` inputs, whose external minimum input delay is 0, the top adds hold buffers in its port buffer column.
+On the east edge the top carries most of the 80 ps. Its wires to the lane pins are about 110 to 236 um long and have repeaters, so they already supply much of the minimum delay. A hold buffer that the top adds on a broadcast group also serves all four lanes, whereas a hold buffer in the lane is built four times. On the west edge the top has only its port buffer between the die port and the lane pin, and it carries 50 ps there. With 40 ps in the lane, the lane's ``rate`` outputs of run 21 missed hold by 7.4 ps at FF, and repair could not add that delay inside their setup budget. Where the top's share falls short, as on the ``se`` inputs, whose external minimum input delay is 0, the top's hold change (``flow/hold_eco.tcl``) puts the smallest delay cell that covers the lane view's hold need in front of the lane pin. Every hold repair before it (after the tree, at global route and in the route change; ``repair_hold`` in ``flow/common.tcl``) leaves the lane input pins alone, since ``repair_timing -hold`` inserts one master for every repair, ``HB4xp67``, which takes 104 ps at SS in front of a lane pin (run 83: 565.8 ps of top part at ``se_data[50]`` of ``u_lane2`` against 483 ps, for a hold need of a few ps at FF).
 
 In ``scan_shift`` the lane's SDC (``constraints/rdo_lane.scan_shift.sdc``) sets ``-min`` to -10 ps on ``scan_in`` and ``scan_out``, as in the functional budgets, and to 0 on every other port. Its ``-max`` values are the tester budgets of 3 ns.
 
@@ -68,7 +68,7 @@ On the east edge the lane now carries 10 ps, and the 30 ps handed to the top fre
 
 rounded up to the next 5 ps, and the top's budget is 813 ps less the lane's. The west-edge groups take the larger of 20 ps and half the room that the lane's part and the top's part of run 16 leave of the 813 ps, so that both levels keep the same margin there.
 
-``lane_idle`` keeps no margin. Its two measured parts, 169.5 ps in the lane (run 18) and 639.5 ps at the top (run 16), sum to 809 of the 813 ps, with no margin left on either side (0.5 ps in the lane and 3.5 ps at the top). Those parts were measured while ``lane_idle`` still fed the command unit's grant logic before any top register. The command unit now registers it on arrival (design review B3), so the top's part ends at that register. No layout with the register has been measured yet, so the budget stays as derived.
+``lane_idle`` keeps no margin. Its two measured parts, 169.5 ps in the lane (run 18) and 639.5 ps at the top (run 16), sum to 809 of the 813 ps, with no margin left on either side (0.5 ps in the lane and 3.5 ps at the top). Those parts were measured while ``lane_idle`` still fed the command unit's grant logic before any top register. The command unit now registers it on arrival (design review B3), so the top's part ends at that register: 107.6 to 197.4 ps in run 85. The budget stays as derived.
 
 .. list-table::
    :header-rows: 1
@@ -528,11 +528,13 @@ prints one failure for each of ``fork_addr``, ``fork_data`` and ``fork_valid`` a
 As built
 --------
 
-The tables below give each group's measured parts on the final databases of run 44 (a clean ``make signoff``, commit 947ae13, on which release 1.0 rests), in all four placements, beside its budgets. ``scripts/budgets_as_built.py`` writes them from the measurements of ``make -f flow/signoff.mk lane-budgets`` (``build/checks/lane_budgets/final``)::
+The tables below give each group's measured parts on the final databases of run 85 (a clean ``make signoff``, commit ef57558), in all four placements, beside its budgets. Release 1.0 rests on run 44. ``scripts/budgets_as_built.py`` writes them from the measurements of ``make -f flow/signoff.mk lane-budgets`` (``build/checks/lane_budgets/final``)::
 
-   python3 scripts/budgets_as_built.py --work build/checks/lane_budgets/final --run "run 44" \
+   python3 scripts/budgets_as_built.py --work build/checks/lane_budgets/final --run "run 85" \
      --output doc/budgets_as_built.inc
 
-Flat timing of the same run meets setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``), so the parts that miss below are misses against the split, not against the path. 49 group placements miss: 3 setup parts at the top (``lane_idle`` of ``u_lane0`` and ``u_lane1`` and ``fork`` of ``u_lane0``, up to 45.8 ps over) and 46 hold parts, all at the top, whose hold change meets the lane views' own hold values and not the 70 ps and 50 ps shares. ``scan_input`` has no setup path in ``func``, where the top's ``scan_in`` ports are false paths, and the check counts those 4 placements as misses too. The budgets are left as they are. The open findings on the split are B1 to B6 in ``doc/design_review.rst``.
+The top's repairs time the lane pins against the lane views' arcs, which leave 150 to 190 ps of setup slack on paths whose top part is over the split (run 84: ``cu_record`` of ``u_lane1`` 515.2 ps against 473 ps, ``nbr_rsp`` of ``u_lane3`` 507.8 ps against 488 ps). The setup change therefore measures each lane pin's top part as the check does (``flow/lane_split.tcl``) and swaps the top's cells on every path over its budget less 5 ps to their SLVT twins, keeping only the swaps after which each cell's outputs hold 24 ps of hold slack at FF in both modes (``flow/setup_eco.tcl``). In run 85 that took 16 cells on the paths of ``cu_record[3]`` and ``cu_record[4]`` of ``u_lane1`` and ``nbr_rsp_data[45]`` of ``u_lane3``, and no setup part of the top is over its split.
+
+49 group placements miss. 45 are hold parts, all at the top (worst ``nbr_req`` of ``u_lane1``, -23.5 ps against 70 ps), whose hold change meets the lane views' own hold values and not the 70 ps and 50 ps shares. ``scan_input`` has no setup path in ``func``, where the top's ``scan_in`` ports are false paths, and the check counts those 4 placements as misses too. Flat timing of the same run misses hold at FF by up to 15.0 ps on 7 paths from the top into ``u_lane2``'s input registers and meets every other path (``runs/85-clean-make-signoff.rst``); the 12 hold sums under 80 ps below are where the split's hold terms are not covered. The budgets are left as they are. The open findings on the split are B1 to B6 in ``doc/design_review.rst``.
 
 .. include:: budgets_as_built.inc

@@ -3,7 +3,7 @@ Integration
 
 ``daisy_rdo`` is delivered as a hard block of 321.84 x 200.88 um for the encoder core. It contains four placements of the hardened lane ``rdo_lane`` (``u_lane0`` to ``u_lane3``), the top's own logic and four SRAMs, and it routes signals on M1 to M7 and power on M8 and M9. This page tells you what you receive, how it was built and checked, and what you must provide around the block. The ports and their behaviour are specified in ``doc/interface.rst`` and the structure in ``doc/specification.rst``.
 
-Run 82 is the latest clean ``make signoff`` (``runs/82-clean-make-signoff.rst``, commit c827438). Both levels pass ``signoff`` in it (SIGNOFF PASS; the lane's figures equal run 52's: 56.4% utilization, 47.1 mW at TT; the top 220.4 mW at TT), but the own check of the lane port budgets fails (see Estimates and open items), so the design is not signed off. Release 1.0 rests on run 44 (``runs/44-clean-make-signoff.rst``, ``doc/release-1.0.rst``). The hand-off figures below were not measured again from run 82 and stay those of the runs that they name. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
+Run 85 is the latest clean ``make signoff`` (``runs/85-clean-make-signoff.rst``, commit ef57558). The lane passes ``signoff`` in it (SIGNOFF PASS; its figures equal run 52's: 56.4% utilization, 47.1 mW at TT), the top does not (SIGNOFF FAIL on hold at FF, on the slew at the clock tree's root and on port skew; 220.4 mW at TT), and the own checks of flat timing and of the lane port budgets fail (see Estimates and open items), so the design is not signed off. The last layout that passed ``signoff`` at both levels is run 84's (``runs/84-clean-make-signoff.rst``, commit 97f4677). Release 1.0 rests on run 44 (``runs/44-clean-make-signoff.rst``, ``doc/release-1.0.rst``). The hand-off figures below were not measured again from runs 82 to 85 and stay those of the runs that they name. Each figure below names the run that measured it: run 44 (whose lane figures equal those of runs 38 to 42), 41, 40 or 39 where it is named, and otherwise run 33 for the lane from a clean checkout and run 34 for the top (on the lane of run 27).
 
 Hand-off views
 --------------
@@ -366,8 +366,10 @@ Estimates and open items
 * The lane's Liberty views give each output one clock-to-output arc, taken from the lane's late path, and the top's early derate of 0.95 is all that shortens it for hold. Against flat timing of both netlists, hold on lane-to-top paths read about 16 ps better on the views at FF (run 34) and 27.6 to 31.6 ps better at SS (run 40). The top's hold change therefore aims 18 ps higher at FF at the endpoints behind lane outputs, and at 40 ps at SS (``eco_block_output_hold_target_ss``, since run 41), and flat timing (``make -f flow/signoff.mk flat-timing``) is the check that covers those paths. In runs 41, 42 and 44 it met setup and hold in both modes at SS and FF (``runs/44-flat-timing.rst``).
 * The lane's port budgets are timed from a register's clock pin near the mean arrival (``-reference_pin``). Sign-off derates that pin's latency like any clock path and the flow's timer does not, so a lane port path reads about 10.4 ps worse for hold at FF at sign-off than in the flow (run 37). The lane's hold touch-up stage (``flow/hold_touchup.tcl``) allows for it; a top that is timed on the lane's views meets the same derate in its own sign-off.
 * The register that ``at_mean_arrival`` takes as that reference depends on the parasitics loaded when the SDC is read. Up to commit 4e17879 the flow read the SDC before them, and in run 48 (a clean ``make signoff`` on 4e17879) the lane was repaired against another register than sign-off's and failed sign-off on its port paths by 15.1 ps of setup and 16.1 ps of hold (``runs/48-clean-make-signoff.rst``). Since commit e42946d every flow session on a built tree reads the SDC after its parasitics. If you time these SDCs in a session of your own, read the SPEF first.
-* Open item of run 82, the latest clean ``make signoff``, as ``signoff/pending`` lists it; it is the project's own check, and ``signoff`` passes at both levels:
+* Open items of run 85, the latest clean ``make signoff``, as ``signoff/pending`` lists them:
 
-  * the lane budget check: 50 group placements outside their split, all on the top's side (of the 40 printed, 37 hold parts, whose paths meet hold in flat timing, and 3 setup parts, up to 82.7 ps over).
+  * the top's ``signoff``: hold -1.0 ps at FF at ``u_lane2/nbr_rsp_data[24]``; ``clkbuf_0_clk/A`` 331.2 ps at SS against 320 ps, on the ``clk`` port net, which runs unbuffered from the port to the tree's root; port skew 50.5 ps at SS against 47.15 ps;
+  * flat timing: hold -15.0 ps at FF on 7 paths from the top into ``u_lane2``'s input registers, which the lane views read up to 14 ps better;
+  * the lane budget check: 49 group placements outside their split, 45 of them hold parts of the top (worst -23.5 ps against 70 ps) and 4 ``scan_input`` placements without a setup path; no setup part of the top is over its split.
 
-* The top's routing around the lanes' east edges, where each lane has 449 M6 and 535 M4 pins along its 42.66 um edge, is where the hold change's routing leaves its last markers: in run 82, two M6 shorts of ``commit_data[262]`` with ``u_lane2``'s obstruction, which the route repair's first round removed (``flow/route_repair.tcl``). The own check ``lane-obstructions`` fails on any top wire inside a lane's obstruction.
+* The top's routing around the lanes' east edges, where each lane has 449 M6 and 535 M4 pins along its 42.66 um edge, is where the hold change's routing leaves its last markers: in run 82, two M6 shorts of ``commit_data[262]`` with ``u_lane2``'s obstruction, which the route repair's first round removed (``flow/route_repair.tcl``); in runs 84 and 85 it left none. The own check ``lane-obstructions`` fails on any top wire inside a lane's obstruction.

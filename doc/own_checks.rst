@@ -92,11 +92,11 @@ Flat timing
 
 Each session also runs ``report_parasitic_annotation -report_unannotated``. The check fails when a driver on a net has no parasitics, when any driver is only partially annotated, or when the report cannot be read. Driver pins without a net are counted but pass, because they have no wire to extract. On the routed design these are the outputs of the clock tree's dummy loads (``clkload*/Y``) and the top inputs that nothing reads (such as ``cmd_data[7:5]``).
 
-A known weakness: the sessions read the kit's sequential views as they are, whose ICG cells pass no rising edge in OpenSTA when ``SE`` is held at 1. In ``scan_shift``, where ``scan_en`` holds the top's row gates in ``u_nbr_store`` and the clock divider's gate so, the registers behind those gates have no clock and their paths are not timed by this check. Sign-off and the flow read a copy with the gate's condition removed (``held_open_gate_view`` in ``flow/common.tcl``); this check does not yet.
+The sessions read the kit's sequential views through ``held_open_gate_copy`` (``flow/held_open_gate.tcl``), which writes a run-time copy under the check's work folder with the ICG cells' falling-arc condition ``(ENA) + (!ENA * SE)`` removed, as the flow and sign-off read them. With the kit's views as they are, OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1, so in ``scan_shift``, where ``scan_en`` holds the top's row gates in ``u_nbr_store`` and the clock divider's gate so, the registers behind those gates would have no clock and their paths would go untimed while the slack still read as met. Each session therefore counts the register clock pins (``all_registers -clock_pins``) that lack a rising or a falling arrival, lists the first ten, and the check fails on any, or when the count is missing from a session's log or no register is found.
 
 The inputs are set by ``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_LANE_SPEF`` (``%corner%`` in a SPEF name is replaced by ``ss`` or ``ff``), and ``FLAT_CLOCKS`` (``propagated`` or ``ideal``). Each session takes about a minute on the placed design.
 
-Bad input: ``tests/cases/flat_timing_heavy_top_spef.py`` multiplies every capacitance of the top's SPEF by 20. Setup in ``func`` at SS then fails. A second bad input, ``tests/cases/flat_timing_net_without_spef.py``, removes the first net with a cell driver and a cell load from the top's SPEF (target ``flat-timing-spef-case``). The script then reports ``FAIL unannotated drivers in func at SS: 1 on nets``.
+Bad input: ``tests/cases/flat_timing_heavy_top_spef.py`` multiplies every capacitance of the top's SPEF by 20. Setup in ``func`` at SS then fails. A second bad input, ``tests/cases/flat_timing_net_without_spef.py``, removes the first net with a cell driver and a cell load from the top's SPEF (target ``flat-timing-spef-case``). The script then reports ``FAIL unannotated drivers in func at SS: 1 on nets``. A third bad input is the kit's own sequential view: target ``flat-timing-gate-case`` runs ``scan_shift`` at FF with ``FLAT_GATE_VIEW=kit``, which reads the kit's files as they are, and the script must report ``FAIL unclocked registers in scan_shift at FF``.
 
 Lane budgets
 ------------

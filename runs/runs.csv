@@ -102,3 +102,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 84a,2026-12-30,daisy_rdo,route,,,,,,,,"trial, not a clean run: route change of 97f4677 (lane input pins' hold left to the hold change) on run 83's first detailed route, 3 threads; the hold change's FF session then placed 64 delay cells, none before a lane pin (worst lane pin +7.8 ps in scan_shift at FF); stopped before its routing"
 84,2026-12-30,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of 97f4677 (the route change leaves hold at the lane input pins to the hold change): lane SIGNOFF PASS, 27 checks, figures equal to run 83's"
 84,2026-12-30,daisy_rdo,signoff,3.9,,1.4,,0,2746.9,16907,"same run: SIGNOFF PASS, 29 checks; port skew 39.0 ps at SS; lane-budgets 51 misses: setup cu_record of u_lane1 515.2 ps (42.2 over), nbr_rsp of u_lane3 507.8 ps (19.8 over), se 452.0 ps in every lane; worst hold part nbr_req of u_lane1 -29.4 ps"
+85,2027-01-01,rdo_lane,signoff,3.8,,9.6,,0,3759.1,24802,"clean make signoff FLOW_THREADS=12 of ef57558 (hold repairs leave the lane input pins to the hold change; lane split in the setup change; flat timing on the held-open gate view): lane SIGNOFF PASS, 27 checks, figures equal to run 84's"
+85,2027-01-01,daisy_rdo,signoff,8.3,,-1.0,,0,2749.3,16913,"same run: SIGNOFF FAIL, 26 checks passed: hold -1.0 ps at FF at u_lane2/nbr_rsp_data[24], clkbuf_0_clk/A 331.2 ps against 320 at SS, port skew 50.5 ps against 47.15; flat timing hold -15.0 ps at FF into u_lane2; lane-budgets 49 misses, no setup part over its split"

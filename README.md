@@ -4,22 +4,23 @@ daisy-rdo is the CABAC rate estimator of one VVC encoder core. Four identical la
 
 ![daisy_rdo layout](runs/daisy_rdo_small.png)
 
-The top `daisy_rdo` as routed in run 82 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 82 (the same layout as runs 52 and 79).
+The top `daisy_rdo` as routed in run 85 (321.84 x 200.88 um): the four lanes (red outlines) on the west with their SRAMs at their east ends, the top's neighbor and master-table SRAMs and its logic on the east. Cells are shown in beige and grey, signal wires on M4 to M7 in blue, orange, green and purple; the power straps are left out (M8 and M9 faintly). `runs/rdo_lane.png` is the lane of run 85 (the same layout as runs 52 and 79 to 84).
 
 ## Status
 
-Both levels pass `signoff` (SIGNOFF PASS) in run 82, but the design is not signed off: the own check `lane-budgets` fails (`signoff/pending`). Run 82 is the latest clean `make signoff` (`runs/82-clean-make-signoff.rst`): `make signoff FLOW_THREADS=12` from a clean clone of commit a91d6f1, fast-forwarded to 00b226e and then c827438 before the top's stages that those commits change (the route change's and the hold change's logging, the route repair, the setup change) ran.
+The design is not signed off. Run 85 is the latest clean `make signoff` (`runs/85-clean-make-signoff.rst`): `make signoff FLOW_THREADS=12` from a clean clone of commit ef57558, not fast-forwarded. The lane passes `signoff`; the top fails it on three items, and the own checks `flat-timing` and `lane-budgets` fail. All five are listed in `signoff/pending` with their figures and causes. The last layout that passed `signoff` at both levels is run 84's (`runs/84-clean-make-signoff.rst`, commit 97f4677: setup +3.9 ps at SS, hold +1.4 ps at FF, port skew 39.0 ps; lane budgets 51 misses, 2 of them setup parts up to 42.2 ps over).
 
-- `rdo_lane`: **SIGNOFF PASS**, 27 checks, every recorded figure equal to runs 52 and 79.
-- `daisy_rdo`: **SIGNOFF PASS**, 29 checks. `routing`: 0 violations. The hold change's routing left two M6 shorts of `commit_data[262]` with `u_lane2`'s obstruction (4 wire and via shapes inside it); the route repair's first round routed the 268 nets within 2 um of them again, with the block-edge blockages standing, and reached 0 markers and 0 such shapes.
-- `clocks`: port skew 44.7 ps at SS against 47.15 ps, 0 of 21 port registers over; `slack`: setup +26.8 ps at SS, hold +5.3 ps at FF; `electrical`: worst slew `clkbuf_0_clk/A` 311.2 ps against 320 ps.
-- The project's own checks: all pass but `lane-budgets` (50 misses of the budget split, listed in `signoff/pending`; flat timing over both levels passes). `make signoff` therefore exits with an error.
+- `rdo_lane`: **SIGNOFF PASS**, 27 checks, every recorded figure equal to runs 52 and 82 to 84.
+- `daisy_rdo`: **SIGNOFF FAIL**, 26 checks passed. `slack`: hold -1.0 ps at FF at `u_lane2/nbr_rsp_data[24]` (1 of 8,887 endpoints), setup +8.3 ps at SS. `electrical`: `clkbuf_0_clk/A` 331.2 ps at SS against 320 ps (the `clk` port net, 34.2 fF from the port to the tree's root, unbuffered). `clocks`: port skew 50.5 ps at SS against 47.15 ps, 6 of 21 port registers over; clock-pin slew 47.4 ps at TT. `routing`: 0 violations.
+- The project's own checks: `flat-timing` fails on hold at FF (-15.0 ps, 7 paths from the top into `u_lane2`'s input registers, in both modes), and `lane-budgets` on 49 misses of the budget split, all of them hold parts of the top or `scan_input`'s placements without a setup path; no setup part of the top is over its split. The other checks pass. `make signoff` therefore exits with an error.
+
+Every hold repair before the top's hold change leaves the lanes' input pins to it (`repair_hold` in `flow/common.tcl`), so that no repair puts its one fixed delay cell before a lane pin, and the setup change swaps the top's cells on any path whose top part misses the split to SLVT (`flow/lane_split.tcl`). The hold misses of run 85 are on paths into `u_lane2`'s inputs: after the hold change's routing the top's worst hold at FF read +0.6 ps on the lane views, under the change's 6 ps target, and the views read these paths up to 14 ps better than the flat netlists.
 
 The own check `lane-obstructions` (`scripts/signoff/lane_obstructions.tcl`) fails on any top wire or via shape inside a lane's obstruction. It runs on the routed top in `make signoff`; `make test` routes nothing and runs only its bad input, on the top at global placement.
 
 What `make test` (CI) can and cannot show: it runs the bench, coverage and mutant checks of `signoff` on the RTL, the lane's flow through placement, and the top through floorplan and global placement on the placed lane's views, with the floorplan and scan target check (`scripts/check_floorplan.tcl`), which fails when a chain ends on a flip-flop that is not clocked from `clk` through buffers alone. It builds no clock tree and routes nothing, so port skew itself, slack, slew, IR drop and routing markers come only from `make signoff`. The bench's `test=template` run codes corner levels of 32 to 63 across an uncoded subblock, which the row's corner entry must carry in all six bits.
 
-Release 1.0 rests on run 44 (`runs/44-clean-make-signoff.rst`, commit 947ae13; `doc/release-1.0.rst`); `make release` has not been run on run 82. The table gives run 82's figures where the run measured them (the lane's also being run 52's), and each row names its run.
+Release 1.0 rests on run 44 (`runs/44-clean-make-signoff.rst`, commit 947ae13; `doc/release-1.0.rst`); `make release` has not been run on runs 84 or 85. The table gives run 85's figures where the run measured them (the lane's also being run 52's), and each row names its run.
 
 ## Targets and results
 
@@ -34,28 +35,28 @@ Release 1.0 rests on run 44 (`runs/44-clean-make-signoff.rst`, commit 947ae13; `
 | Lane hold cells | as few as the budgets allow | 698 delay cells in the final netlist, 76 of them driving a scan input (run 44: 1,661, and 1,086 on scan inputs in run 42's netlist, which run 44 repeats) | run 52 |
 | Lane utilization | 54% | 54% as floorplanned, 55.7% at global placement, 56.4% routed, inside the floorplan check's 54% +/- 3% (run 44: 59.3%) | run 52, `scripts/check_floorplan.tcl` on the lane |
 | Lane power | | 47.1 mW at the bench workload, TT (35.3 mW of it SRAM, 4.1 mW clock tree; `doc/integration.rst`, Power consumption, gives run 44's breakdown) | run 52 |
-| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout, in runs 52, 75, 79 and 82 with the same recorded figures; `--release` not run on them (run 44: PASS, 28 checks) | run 82, commit c827438 |
-| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +26.8 ps at SS, hold +5.3 ps at FF | run 82 |
-| Top port registers from the mean, clock-pin slew | ≤ 47.15 ps, ≤ 60 ps at TT | 44.7 ps at SS (0 of 21 over), 42.1 ps | run 82 |
-| Top slew and capacitance | within Liberty's limits | `electrical` passes; worst slew `clkbuf_0_clk/A` 311.2 ps against 320 ps at SS | run 82 |
-| Top DRC and LVS | none beyond a stock block's | `drc`, `lvs` and `routing` pass (0 violations); no top wire inside a lane's obstruction (`make -f flow/signoff.mk lane-obstructions`) | run 82 |
-| Top whole `signoff` run | SIGNOFF PASS | **PASS**, 29 checks (run 79: FAIL on `routing`; run 44: PASS, 29 checks, `--release` PASS, 30 checks, commit 947ae13) | run 82, commit c827438 |
-| Top hold buffers after the tree, delay cells final | as few as the chains allow | the hold change placed 76 delay cells and left no endpoint; 17,027 cells (2,760.6 um2) in the final netlist | run 82 |
+| Lane whole `signoff` run | SIGNOFF PASS | **PASS**, 27 checks, from a clean checkout, in runs 52, 75, 79 and 82 to 85 with the same recorded figures; `--release` not run on them (run 44: PASS, 28 checks) | run 85, commit ef57558 |
+| Top setup and hold, routed and extracted (`signoff`) | ≥ 0 | setup +8.3 ps at SS; **hold -1.0 ps at FF** at `u_lane2/nbr_rsp_data[24]`, 1 of 8,887 endpoints, in both modes (run 84: +3.9 and +1.4 ps) | run 85 |
+| Top port registers from the mean, clock-pin slew | ≤ 47.15 ps, ≤ 60 ps at TT | **50.5 ps** at SS (6 of 21 over, worst `u_cmd_unit.command[4]`), 47.4 ps (run 84: 39.0 ps, 0 over) | run 85 |
+| Top slew and capacitance | within Liberty's limits | **`clkbuf_0_clk/A` 331.2 ps against 320 ps at SS**, the `clk` port net unbuffered from the port to the tree's root (run 84: `electrical` passed) | run 85 |
+| Top DRC and LVS | none beyond a stock block's | `drc`, `lvs` and `routing` pass (0 violations); no top wire inside a lane's obstruction (`make -f flow/signoff.mk lane-obstructions`) | run 85 |
+| Top whole `signoff` run | SIGNOFF PASS | **FAIL**, 26 checks passed; `slack`, `clocks` and `electrical` failed (run 84: PASS, 29 checks, commit 97f4677; run 44: PASS, 29 checks, `--release` PASS, 30 checks, commit 947ae13) | run 85, commit ef57558 |
+| Top hold buffers after the tree, delay cells final | as few as the chains allow | with the lane input pins set aside, 243 hold buffers after the tree, 92 at global route and 113 in the route change; the hold change placed 64 delay cells, none before a lane pin, and left no endpoint; 16,913 cells (2,749.3 um2) in the final netlist | run 85 |
 | Throughput, sustained bursty workload | ≥ 4.0 bins per cycle | 4.000 (raw 2.754) | bench `test=workload`, run 44 |
 | Fork, master SRAM read to lane SRAM write | ≤ 6 cycles | 3 cycles; fork-only command 132 cycles | bench `test=latency` |
 | Neighbor lookup, lane to lane | ≤ 8 cycles | 4 alone, 7 with four lanes | bench `test=latency` |
-| All cells | about 109,000 as placed | at placement 4 x 23,377 + 14,558 = 108,066 (1% under), the top's own 14,558 **12% above its planned 13,000**; routed 4 x 24,802 + 17,027 = 116,235, **7% above 109,000**, the top's own 17,027 **31% above 13,000** | run 82, as run 79 (`build/flow/*/reports/place_cells.rpt`, `final_cells.rpt`) |
+| All cells | about 109,000 as placed | at placement 4 x 23,377 + 14,558 = 108,066 (1% under), the top's own 14,558 **12% above its planned 13,000**; routed 4 x 24,802 + 16,913 = 116,121, **7% above 109,000**, the top's own 16,913 **30% above 13,000** | run 85 (`build/flow/*/reports/place_cells.rpt`, `final_cells.rpt`) |
 | Die area | ≤ 64,652 um2 | 321.84 x 200.88 um (64,651 um2) | floorplan |
 | Channels between lanes | ≤ 12 um | 9.18 um | `make check-floorplan-placed` |
 | SLVT share per level | ≤ 25% | lane 6.0% of its routed cells (run 52's cell report; the check was not run on run 52), top 9.3% routed (run 44, `make -f flow/signoff.mk slvt-share`) | runs 52 and 44 |
 | Lane budget sums | ≤ 813 ps | 813 ps on every port group | `scripts/check_budgets.py` |
-| Lane budgets in all four places, routed | every part within its budget | **50 group placements over their split**; of the 40 that the check prints, 37 are the top's hold parts (worst `nbr_req` of `u_lane1`, -30.7 ps against 70) and 3 its setup parts (`se` of `u_lane2` 565.7 ps against 483, `cu_record` of `u_lane1` 514.9 against 473, `nbr_rsp` of `u_lane3` 511.0 against 488); `signoff/pending` (run 44: 53; `doc/budgets.rst`, As built, gives run 44's parts) | run 82, `make -f flow/signoff.mk lane-budgets` |
-| Scan shift through every chain | no error | 8 top chains and the lane's 2, no error | run 82, `scripts/signoff/scan_shift_sim.py` |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.207% (run 52); top 1.378% (run 82; run 79: 1.378% on VDD, 1.166% on VSS) | runs 52 and 82 |
-| Power at TT, bench workload | | lane 47.1 mW; top 220.4 mW with its four lanes (`doc/integration.rst`, Power consumption, gives run 44's breakdown) | runs 52 and 82 |
-| Flat setup and hold, both corners and modes | ≥ 0 | setup +37.9 ps at SS (func); hold +17.2 ps at SS, +5.3 ps at FF (both modes); run 44's paths in `runs/44-flat-timing.rst` | run 82, `make -f flow/signoff.mk flat-timing` |
-| Reserved M7 tracks | none used by the top | no M7 shape on a reserved track (95,352 checked) | run 82, `make -f flow/signoff.mk reserved-m7` |
-| Top wires inside a lane's obstruction | none | 0 shapes on 18,281 routed nets | run 82, `make -f flow/signoff.mk lane-obstructions` |
+| Lane budgets in all four places, routed | every part within its budget | **49 group placements over their split**, no setup part among them: 45 hold parts of the top (worst `nbr_req` of `u_lane1`, -23.5 ps at `nbr_req_data[9]` against 70) and `scan_input`'s 4 placements, which have no setup path in func; the largest setup parts are `cu_record` of `u_lane1` 464.8 ps against 473 and `nbr_rsp` of `u_lane3` 461.7 against 488; `signoff/pending` and `doc/budgets.rst`, As built | run 85, `make -f flow/signoff.mk lane-budgets` |
+| Scan shift through every chain | no error | 8 top chains and the lane's 2, no error | run 85, `scripts/signoff/scan_shift_sim.py` |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.207% (run 52); top 1.378% (run 85; run 79: 1.378% on VDD, 1.166% on VSS) | runs 52 and 85 |
+| Power at TT, bench workload | | lane 47.1 mW; top 220.4 mW with its four lanes (`doc/integration.rst`, Power consumption, gives run 44's breakdown) | runs 52 and 85 |
+| Flat setup and hold, both corners and modes | ≥ 0 | func: setup +8.3 ps at SS, hold +12.0 ps at SS and **-15.0 ps at FF**; scan_shift: hold +11.8 ps at SS and **-15.0 ps at FF**; the 7 failing paths run from the top into `u_lane2`'s input registers; every register clocked by both edges in all four sessions (held-open clock gate view) | run 85, `make -f flow/signoff.mk flat-timing` |
+| Reserved M7 tracks | none used by the top | no M7 shape on a reserved track (95,063 checked) | run 85, `make -f flow/signoff.mk reserved-m7` |
+| Top wires inside a lane's obstruction | none | 0 shapes on 18,167 routed nets | run 85, `make -f flow/signoff.mk lane-obstructions` |
 
 ## Using the repository
 
